@@ -1,0 +1,137 @@
+Kieserite-VDSP interface
+========================
+
+This note gives what is seen at the ports of ``vdsp_top`` and ``vdsp_quad`` and
+in the architectural registers, with the outcome wherever two requests meet on
+one address or resource. The instruction set, the configuration and status
+word formats and the pipeline offsets are in the specification (plan).
+
+Top-level ports
+---------------
+
+All ports are synchronous to ``clk``. Input delays and output delays are the
+specification's: 5.7 ns on the ``s_axis_`` ports, 5.1 ns on the ``m_axis_``
+ports.
+
+==================== ===== ===== ======== ==================================================
+port                 dir   width edge     meaning
+==================== ===== ===== ======== ==================================================
+clk                  in    1     south    12.658 ns in ``func``, 50 ns in ``shift``
+rst_n                in    1     south    synchronous reset, active low, at least 2 cycles
+s_axis_tdata         in    32    west     sample {Q, I} or configuration word
+s_axis_tuser         in    1     west     1: configuration word
+s_axis_tlast         in    1     west     not used
+s_axis_tvalid        in    1     west
+s_axis_tready        out   1     west     from a register; low in reset
+m_axis_tdata         out   32    east     output sample {Q, I} or status word
+m_axis_tuser         out   1     east     1: status word
+m_axis_tlast         out   1     east     last word of a send
+m_axis_tvalid        out   1     east     from a register; low in reset
+m_axis_tready        in    1     east
+scan_en              in    1     south    1 in ``shift``; test enable of every clock gate
+scan_in              in    12    south    scan chain inputs
+scan_out             out   12    south    scan chain outputs, tied low in the RTL
+==================== ===== ===== ======== ==================================================
+
+Both streams follow AXI4-Stream: a word moves at a rising edge with TVALID and
+TREADY high, and TVALID, once high, stays high with its word until it moves.
+
+Partition ports
+---------------
+
+``vdsp_quad`` has one pin set for all four placements. Sides are the
+partition's own, before its placement orientation.
+
+==================== ===== ===== ========== =============================================
+port                 dir   width side       meaning
+==================== ===== ===== ========== =============================================
+clk                  in    1     NE corner  clock
+reset_n              in    1     west       region reset, synchronous, active low
+quad_index           in    2     west       tied at the top; partition p holds slices 4p to 4p+3
+operation            in    39    west       operation bus (plan, unit connections)
+broadcast_data       in    16    west       broadcast word, no register at the top
+move_data            out   32    west       move registers: bits 15:0 local slice
+                                            ``mv_sel[1:0]`` (SENDP: slice 2 ``mv_sel[0]``),
+                                            bits 31:16 slice 2 ``mv_sel[0]`` + 1
+ring_in              in    16    north, NE  move register of slice 4p - 1
+ring_out             out   16    east, NE   move register of local slice 3
+load_data            in    64    west       load capture registers, local slice i in 16i+15:16i
+store_data           out   64    west       store register, same order
+scan_en              in    1     west
+scan_in              in    2     west
+scan_out             out   2     west       tied low in the RTL
+==================== ===== ===== ========== =============================================
+
+Architectural registers
+-----------------------
+
+================== ============ =========================================== ===========
+register           width        written by                                  reset
+================== ============ =========================================== ===========
+program store      32 x 80      PROG commit, only while halted              kept
+PROG staging       80 + index   PROG words                                  empty
+program counter    5            fetch; CTRL start                           0
+running            1            CTRL start; CTRL halt and halt instruction  0
+loop counters      3 x 10       fetch                                       0
+loop counts        3 x 10       REG 16 to 18                                0
+AG0, AG1           B, P, S,     REG 0 to 4 and 8 to 12; P and S at D        0
+                   stride,
+                   step, m, L
+window length w    4            REG 20                                      0 (read as 3)
+release step       10           REG 21                                      0
+wp, rp             10 each      window writes; release; CTRL 3              0
+dropped count      7            dropped samples; CTRL 3                     0
+credits            4            issue; buffer output                        8
+register files     16 x R x 16  load, move and result writes                kept
+accumulators       16 x 40      MUL, MAC, MSU                               kept
+SRAM words         8 x 512 x 32 stores, stream writes                       kept
+================== ============ =========================================== ===========
+
+A window length below 3 is taken as 3.
+
+Requests that meet
+------------------
+
+=========================================== =================================================
+case                                        outcome
+=========================================== =================================================
+store and stream write in one cycle         The store takes the RW port. The stream write
+                                            waits one cycle in the input stage, so
+                                            ``s_axis_tready`` can stay low one cycle longer.
+load and stream write to one SRAM word in   The stream write waits one cycle and the load
+one cycle                                   returns the word before the write.
+load behind a store to the same address     The load is held at issue until the store's
+                                            SRAM write edge has passed, so it returns the
+                                            stored word.
+load and store in one instruction, one      The load returns the old word (read edge 2,
+address                                     write edge 7).
+two stores                                  Never meet: both write at edge 7 of their own
+                                            issue.
+load of a window sample not yet written     Held at issue until P + 8 <= wp.
+sample word with the window full            Running: waits. Halted: accepted, dropped and
+                                            counted.
+send and status word in one instruction     The send words enter the buffer first, then the
+                                            status word.
+instruction status and configuration        The instruction's words come first; the
+status in one cycle                         configuration status word reserves in a later
+                                            cycle with no instruction taking credit.
+send or status without credit               Held at issue; no word is ever lost.
+move write and ALU result on one register   The later instruction is held at issue.
+file port at one edge
+load write and move or result write to one  Never happens: the register order check holds
+register at one edge                        the later instruction, and within one
+                                            instruction the writes land at edges 5, 6 and 10.
+read of a register with an earlier write    Held at issue until the write has landed.
+still in flight
+PROG word while running                     Refused; a status word of kind 3 is queued.
+PROG halfword for another instruction       The staged halfwords are discarded and the new
+                                            one is staged.
+REG word while running                      Takes effect at once, between two issues.
+CTRL start while running                    The program restarts at the given PC; fields
+                                            already issued complete.
+reset during a configuration packet         Staging empties; the next word after reset is
+                                            decoded on its own.
+reset during a stream transfer              No word is accepted while the region register
+                                            is asserted; words already accepted are lost,
+                                            and the output stream restarts empty.
+=========================================== =================================================

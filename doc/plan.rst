@@ -1,0 +1,577 @@
+Kieserite-VDSP specification
+============================
+
+Kieserite-VDSP is a 16-slice SIMD vector DSP array for baseband filtering in a
+sub-GHz narrowband radio. It sits between the receive decimation front end and
+the demodulator, takes I/Q samples and configuration on one AXI4-Stream input
+and returns filtered samples and status words on one AXI4-Stream output. One
+sequencer issues one decoded instruction per cycle to all sixteen slices. The
+design is built in sky130hd at 79 MHz (12.658 ns) as a top level, ``vdsp_top``,
+that holds four copies of one hardened partition, ``vdsp_quad``, of four slices
+each, and eight 512 x 32 1RW+1R SRAM macros.
+
+Data format
+-----------
+
+Samples and coefficients use the 16-bit fixed-point format of *Deep Learning
+fast inference on FPGA for CMS Muon L1 Trigger studies*, section 4.2.1: two's
+complement with a sign bit, one integer bit and 14 fraction bits (Q1.14), so a
+word covers [-2, 2) in steps of 2^-14.
+
+- A stream word carries I in bits 15:0 and Q in bits 31:16.
+- A product of two words is exact, 32 bits with 28 fraction bits.
+- The accumulator has 40 bits with 28 fraction bits, so 8 guard bits. It wraps
+  modulo 2^40 and never saturates.
+- Rounding from the accumulator adds 2^13 and shifts right by 14 (round half
+  up), then saturates to [-32768, 32767].
+- ALU additions, subtractions, negation and left shifts saturate to the same
+  range. Right shifts are arithmetic and truncate.
+
+Top-level units
+---------------
+
+===================== ===============================================================
+unit                  work
+===================== ===============================================================
+``vdsp_stream_in``    skid buffer at the west pins, configuration decoder, window
+                      write and release pointers, stream writes onto the write bus
+``vdsp_sequencer``    program store (32 x 80 bits in flops), fetch with zero-overhead
+                      loops, decode, hazard checks, issue and the field delay lines
+``vdsp_address_gen``  two instances, AG0 (load address) and AG1 (store address)
+``vdsp_memory_port``  one per SRAM: read and RW address registers, write-data mux,
+                      load capture register
+``vdsp_network``      broadcast select, network sample register
+``vdsp_stream_out``   eight-entry output buffer and the output register stage
+``vdsp_reset``        reset register at the pin and one register for each region
+``vdsp_sram``         wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``
+``vdsp_clock_gate``   wrapper of ``sky130_fd_sc_hd__sdlclkp``
+===================== ===============================================================
+
+The partition ``vdsp_quad`` holds the operation register at its boundary, four
+``vdsp_slice`` instances, the group broadcast and ring connections, the
+move-data select and the load and store boundary registers. The strap
+``quad_index[1:0]`` gives copy p the slices 4p to 4p+3. Each slice holds
+``vdsp_regfile`` (``REGISTER_COUNT`` entries of 16 bits, one clock gate per
+entry, a load write port, a result write port and three read ports),
+``vdsp_multiplier`` (16 x 16 in two stages), the 40-bit accumulator and
+``vdsp_alu``.
+
+Memories
+--------
+
+SRAM j (``u_sram0`` to ``u_sram7``) holds slice 2j in bits 15:0 and slice 2j+1
+in bits 31:16, so partition p uses SRAMs 2p and 2p+1. Every slice therefore has
+512 local words. The read port (port 1) serves loads; all eight macros read the
+same address. The RW port (port 0) serves stores, which write all eight macros
+at one address, and stream writes.
+
+A stream write is one of two kinds:
+
+- An addressed write comes from a configuration word and writes one 16-bit half
+  of one SRAM word, using ``wmask0``.
+- A window write stores input sample s in every SRAM at once. SRAM j writes it at
+  address (s - o_j) mod W, where W is the window length and o_j the SRAM's
+  window offset below. So address a of SRAM j holds sample a + o_j.
+
+== === === === === === === === ===
+j   0   1   2   3   4   5   6   7
+== === === === === === === === ===
+o_j 0   4   1   5   2   6   3   7
+== === === === === === === === ===
+
+With these offsets, pair 0 of partition p (slices 4p and 4p+1, SRAM 2p) works on
+sample n + p and pair 1 (slices 4p+2 and 4p+3, SRAM 2p+1) on sample n + p + 4 when
+all slices load address n. A pair send from every partition then carries four
+consecutive outputs in partition order (see `Inter-slice network`_).
+
+The window occupies addresses 0 to W-1, where W = 2^w and w is 3 to 9. Samples
+are counted by two 10-bit pointers in ``vdsp_stream_in``: the write pointer wp
+(the next sample to be written) and the release pointer rp (the oldest sample
+not yet released). The window is full when wp - rp = W. The program advances rp
+by the release step with an instruction's release flag.
+
+Sequencer and pipeline
+----------------------
+
+The sequencer has three stages ahead of the slices:
+
+===== ============================================================================
+stage work
+===== ============================================================================
+F     program store read at the program counter, next-PC and loop counters
+D     decode, address generator update, hazard checks; holds the instruction on a
+      hazard
+I     issue register; the fields then leave through delay lines
+===== ============================================================================
+
+Times below count clock edges after the edge that loads the issue register
+(edge 0). Each field of an instruction acts at a fixed edge, whatever happens
+to later instructions:
+
+========================== ===== ==============================================
+action                     edge  where
+========================== ===== ==============================================
+load address into column   1     ``vdsp_memory_port`` read address register
+address register
+SRAM read (port 1)         2     macro; data after the falling edge
+load capture register      3     ``vdsp_memory_port``
+partition load register    4     ``vdsp_quad``; network sample stage too
+network sample register    5     ``vdsp_network``
+register-file load write   5     slice, load port
+move register load         5     slice, reads register ``mv_src``
+move or broadcast write    6     slice, result port; multiplier operand B
+arithmetic operands        6     slice (R)
+multiplier first stage     7     E1
+product register           8     E2
+accumulate                 9     E3; an ALU result is ready at the same edge
+result write               10    slice, result port (W)
+store register             5     ``vdsp_quad`` store register, reads ``mv_src``
+top write-data register    6     ``vdsp_memory_port``
+SRAM write (port 0)        7     macro
+send or status word        7     ``vdsp_stream_out`` output buffer
+========================== ===== ==============================================
+
+So the load latency, from issue to register-file write, is 5 cycles against the
+limit of 6. The load field leaves the issue register at edge 0, the load-write,
+move and store fields at edge 3 and the arithmetic field at edge 4, so the
+loaded word is in the register file at edge 5 and the multiplier reads it at
+edge 6. A move register loads at edge 5 and drives ``broadcast_data``, so a
+broadcast reaches the multiplier's operand register at edge 6 together with
+operand A.
+
+The register file has three read ports: operand A, operand B, and the move
+source, which feeds both the move register and the store register. A store
+therefore writes register ``mv_src``, and a store and a move in one instruction
+use the same register.
+
+A register read at edge e sees every write that lands at edge e-1 or earlier.
+Inside one instruction, the arithmetic operands therefore see the
+instruction's own load, while its move, send and store fields see the register
+as it was before that load.
+
+Instruction format
+------------------
+
+An instruction has 80 bits, written as five 16-bit halfwords (halfword 0 holds
+bits 15:0).
+
+========== ======= ===========================================================
+bits       field   meaning
+========== ======= ===========================================================
+79:77      ctl     0 next, 1 end of loop 1, 2 end of loop 2, 3 end of loop 3,
+                   4 jump, 5 halt, 6 and 7 act as next
+76:72      target  loop start or jump address
+71         rel     advance the release pointer by the release step
+70         stat    queue a program status word
+69:68      ld_op   0 none, 1 register from AG0, 2 register from ``imm`` address,
+                   3 network sample register from AG0
+67:64      ld_dst  register; for ld_op 3, {SRAM j[2:0], half}
+63:62      st_op   0 none, 1 to AG1 address, 2 to ``imm`` address, 3 none;
+                   every slice stores its register ``mv_src``
+61:58      --      zero
+57:54      ar_op   arithmetic operation, table below
+53:50      ar_dst  result register
+49:46      ar_a    operand A register
+45:42      ar_b    operand B register, or the shift amount of SHL and SHR
+41         ar_bc   operand B is ``broadcast_data``
+40:38      mv_op   move operation, table below
+37:34      mv_src  register loaded into every move register
+33:30      mv_dst  destination register; for SEND1, bit 30 chooses the half
+                   (0 I, 1 Q)
+29:26      mv_sel  slice 0 to 15 (BCAST source, SEND1), slice in group
+                   (GROUP, bits 27:26), pair (SENDP, bit 26)
+25         mv_idx  indexed: {mv_src, mv_sel} + loop 1 counter
+24         mv_wr   BCAST also writes ``mv_dst`` in every slice
+23:22      bsrc    broadcast source: 0 slice ``mv_sel``, 1 ``imm``, 2 network
+                   sample register, 3 zero
+21:16      --      zero
+15:0       imm     immediate data, or a 9-bit address in bits 8:0
+========== ======= ===========================================================
+
+Arithmetic operations. A and B are the operands read at edge 6; B is the
+register ``ar_b`` or, with ``ar_bc``, ``broadcast_data``.
+
+== ===== ===================================================================
+op name  action
+== ===== ===================================================================
+0  NOP   nothing
+1  MUL   acc = A x B
+2  MAC   acc = acc + A x B
+3  MSU   acc = acc - A x B
+4  RND   dst = round and saturate (acc), acc as it stands after edge 8
+5  ADD   dst = sat(A + B)
+6  SUB   dst = sat(A - B)
+7  AND   dst = A and B
+8  OR    dst = A or B
+9  XOR   dst = A xor B
+10 SHL   dst = sat(A << ar_b)
+11 SHR   dst = A >>> ar_b
+12 MIN   dst = signed minimum of A and B
+13 MAX   dst = signed maximum of A and B
+14 PASS  dst = A
+15 NEG   dst = sat(-A)
+== ===== ===================================================================
+
+Move operations. Every move first loads each slice's move register with its
+register ``mv_src`` at edge 5; the destination write or the send happens at
+edge 6 or 7.
+
+== ====== ====================================================================
+op name   action
+== ====== ====================================================================
+0  none
+1  BCAST  ``broadcast_data`` = source ``bsrc``; with ``mv_wr`` every slice
+          writes it to ``mv_dst``; with ``ar_bc`` the multiplier takes it
+2  GROUP  every slice of a partition writes that partition's slice
+          ``mv_sel[1:0]`` move register to ``mv_dst``
+3  RING   slice i writes the move register of slice (i - 1) mod 16 to
+          ``mv_dst``
+4  ENTRY  as RING, but slice 0 writes ``broadcast_data`` (source ``bsrc``)
+5  SENDP  each partition sends pair ``mv_sel[0]`` as one word {Q = odd slice,
+          I = even slice}; four words, partition 0 first
+6  SEND1  slice ``mv_sel`` sends one word with its value in the half chosen by
+          bit 30 and zero in the other
+7  none
+== ====== ====================================================================
+
+With ``mv_idx``, the 8-bit index {mv_src, mv_sel} plus the loop 1 counter gives
+the source register (bits 7:4) and slice (bits 3:0). Indexed broadcast of 32
+coefficients stored as slice k mod 16, register r + k div 16 is therefore one
+instruction in a loop.
+
+Register indices at or above ``REGISTER_COUNT`` read as zero, and writes to
+them are dropped.
+
+Loops and control flow
+----------------------
+
+The sequencer has three loop counters. Loop l runs its body count_l + 1 times,
+where count_l is a configuration register. An instruction with ctl l (1 to 3)
+ends loop l: if the counter is below count_l, the counter increments and the
+next instruction is ``target``; otherwise the counter clears and the program
+continues at PC + 1. The decision is made at fetch, so loops and jumps cost no
+cycle. A jump goes to ``target``. A halt issues its own instruction and then
+stops the sequencer. After the last instruction (31) the program continues at
+0. CTRL start clears the three loop counters and the instruction held at D,
+and fetches from the given PC.
+
+Results never depend on holds. With the register order check, every field sees
+the register file, accumulator and memory as left by all earlier instructions
+in program order. Inside one instruction the order is: move and store source
+read, load write, arithmetic operand read, move write, result write; a load
+reads the SRAM before the same instruction's store writes it, and RND reads
+the accumulator before the same instruction's MUL, MAC or MSU changes it.
+
+Address generators
+------------------
+
+Each address generator has a base B (9 bits), a pointer P and a block start S
+(10 bits each), an inner stride and an outer step (10-bit signed), a length
+M = 2^m (m from 0 to 9) and a loop level L (0 to 3). An instruction that uses
+the generator (ld_op 1 or 3 for AG0, st_op 1 for AG1) gets the address
+(B + (P mod M)) mod 512. At D, after the address is taken:
+
+- if the instruction ends loop L and that loop finishes there, S = S + step and
+  P = S + step;
+- otherwise, if the instruction used the generator, P = P + stride.
+
+With AG0's window flag set, P counts samples: the window check below compares
+it with wp.
+
+Hazard checks at issue
+----------------------
+
+The instruction at D is held, and a bubble issues, when any check fails. A
+hold never stops fields already issued. The checks are:
+
+1. Window. A load through AG0 with the window flag is held while
+   P + 8 > wp (10-bit modular compare), so every SRAM already holds its sample.
+2. Store in flight. A load is held while a store issued earlier writes the same
+   address at or after the load's SRAM read edge.
+3. Credit. A send or status flag is held while the output buffer has fewer free
+   credits than the instruction's words (4 for SENDP, 1 for SEND1, 1 for stat).
+4. Result port. A move that writes the register file (BCAST with ``mv_wr``,
+   GROUP, RING, ENTRY) at edge 6 is held while an ALU result or RND issued four
+   cycles earlier lands at the same edge.
+5. Register order. An instruction is held while a register that it reads or
+   writes has a write from an earlier instruction that lands at or after the
+   edge at which this instruction reads or writes it. Results then never depend
+   on when a hold happened.
+
+The RW port cycle of a store (edge 7) is reserved when the store issues. Two
+stores never claim one cycle, because every store has the same offset; stream
+writes yield to the reservation.
+
+Configuration words
+-------------------
+
+A word on the input stream with TUSER = 1 is a configuration word. Every word
+stands alone; TLAST is ignored for configuration.
+
+========= =============================================================
+bits      field
+========= =============================================================
+31:29     command: 0 none, 1 MEM, 2 PROG, 3 REG, 4 CTRL, others none
+28:16     command fields
+15:0      data
+========= =============================================================
+
+- MEM: bits 28:25 slice s, bits 24:16 address. Writes data to the slice's half
+  (s mod 2) of SRAM s div 2.
+- PROG: bits 28:24 instruction, bits 18:16 halfword (0 to 4). The halfword is
+  staged. A halfword for another instruction than the staged one discards the
+  staged halfwords. When all five halfwords of one instruction are staged, the
+  instruction is written into the program store in one cycle and the staging
+  empties. While the sequencer runs, a PROG word is refused: nothing is
+  staged and a refusal status word is queued.
+- REG: bits 20:16 register address, table below.
+- CTRL: bits 18:16 action. 0 start at PC = data[4:0], 1 halt, 2 queue a status
+  word, 3 window reset (wp = rp = 0, dropped count cleared).
+
+============= ======================= =====================================
+address       register                bits
+============= ======================= =====================================
+0, 8          AG0, AG1 base B         8:0
+1, 9          AG0, AG1 pointer        9:0; sets both P and S
+2, 10         AG0, AG1 stride         9:0 signed
+3, 11         AG0, AG1 step           9:0 signed
+4, 12         AG0, AG1 control        3:0 length m, 5:4 loop level L, 6 window
+                                      flag (AG0 only)
+16, 17, 18    loop 1, 2, 3 count      9:0
+20            window length w         3:0, 3 to 9
+21            release step            9:0
+============= ======================= =====================================
+
+Status words
+------------
+
+A word on the output stream with TUSER = 1 is a status word; TLAST is 0 on it.
+
+========= ==================================================================
+bits      field
+========= ==================================================================
+31:29     kind: 1 program (stat flag), 2 requested (CTRL 2), 3 refused PROG
+28        sequencer running
+27:23     program counter at D
+22:16     dropped samples, saturating at 127
+15:0      kind 1 and 2: bits 9:0 window fill wp - rp; kind 3: bits 12:0 of
+          the refused word's command fields
+========= ==================================================================
+
+The program counter and window fill are snapshots taken when the word reserves
+credit, so they depend on stream timing; the kind, the running bit and the
+dropped count at a halted sequencer do not.
+
+Input stream
+------------
+
+A sample word (TUSER = 0) is written into the window when the window is not
+full. When it is full:
+
+- while the sequencer runs, the word waits and ``s_axis_tready`` falls;
+- while the sequencer is halted, the word is accepted and dropped, and the
+  dropped count increments. Configuration words behind it, such as the start
+  command, therefore always reach the decoder.
+
+``s_axis_tready`` comes from a register and is low during reset. TLAST on sample
+words is not used.
+
+Output stream
+-------------
+
+Sends and status words enter an eight-entry buffer in the order in which they
+reserved credit: at one issue, the instruction's send words first, then its
+status word, then a configuration status word. A configuration status word
+reserves in a cycle in which no instruction takes credit. Output words leave
+through a two-entry register stage at the east pins. TLAST is 1 on the last
+word of every SENDP (the partition 3 word) and on every SEND1 word, and 0 on
+status words.
+
+Inter-slice network
+-------------------
+
+``broadcast_data[15:0]`` is chosen in ``vdsp_network`` from the four
+partitions' ``move_data[15:0]``, the immediate, the network sample register, or
+zero. It reaches all partitions without a register, so a broadcast goes from a
+move register to an operand or register file in one cycle. When no broadcast is
+issued it is zero.
+
+The ring runs inside each partition from slice 4p to 4p+3 and from partition
+p's ``ring_out`` to partition (p+1) mod 4's ``ring_in``. Only the partition with
+``quad_index`` 0 uses ``broadcast_data`` for its slice 0 at an ENTRY.
+
+The network sample register gives the ring a way in: a load with ld_op 3 takes
+half h of SRAM j's capture register into a 16-bit stage at edge 4 and into the
+sample register at edge 5, and an ENTRY with bsrc 2 in the same instruction
+puts it into slice 0 at edge 6. The extra stage keeps a younger instruction's
+sample load from reaching an older instruction's broadcast.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is registered at the pin and then
+by one register for each region (each partition's ``reset_n``, the top band,
+each SRAM column). It must be low for at least 2 cycles; every control register
+is cleared at the first edge at which its region register is low, so 2 cycles
+leave margin for the extra pin and region stages without adding logic. Reset
+clears:
+
+- the sequencer to halted, PC 0, no instruction in flight, full credit;
+- the staging of program words (a packet cut by reset restarts cleanly);
+- the configuration registers, window pointers and dropped count to zero;
+- the input skid buffer and the output buffer and stage.
+
+Reset keeps the program store, the register files, the accumulators and the
+SRAM contents. No port accepts a transfer while its region register is
+asserted: ``s_axis_tready`` and ``m_axis_tvalid`` are gated by it.
+
+FIR mapping
+-----------
+
+A 32-tap FIR with real coefficients on complex samples runs as below. With
+every slice loading address n - k in step k, pair 0 of partition p computes
+output n + p and pair 1 output n + p + 4. Coefficient h[k] sits in slice
+k mod 16, register rc + k div 16, and one block produces 16 real outputs (8
+words).
+
+==== ================================================================ =========
+PC   work                                                             ctl
+==== ================================================================ =========
+0    load sample from AG0; BCAST h[0]; MUL sample x broadcast          next
+1    load sample from AG0; indexed BCAST h[1 + count]; MAC             loop 1
+2    SENDP pair 0 from the result register; release                    next
+3    SENDP pair 1; RND into the result register                        jump 0
+==== ================================================================ =========
+
+Loop 1 runs 31 times, so a block is 34 cycles with no hold. AG0 has base 0,
+length W, stride -1, step +8 and level 1, and starts at P = S = 31. The round
+sits in the second send: the sends read the result register at edge 5 of their
+own issue, before the round of the same instruction writes it at edge 10, so a
+hold between the two sends cannot change what is sent.
+
+Floorplan and clocking
+----------------------
+
+The sizes below are first estimates; the outline is set at RTL freeze from
+the partition's synthesis.
+
+.. code-block:: text
+
+    +------------------------------------------------+------------+
+    | stream in   sequencer   network   output buffer |  keep-out  |
+    +-------+-----+-------------+-------------+-----+-+  (PLL)    |
+    | SRAM6 |     | quad 3 (MX) | quad 2      |     | SRAM4      |
+    | SRAM7 | gap |     TL      | (R180) TR   | gap | SRAM5      |
+    |-------|     |-------------+-------------|     |------------|-> m_axis
+    | SRAM1 |     | quad 0 (R0) | quad 1 (MY) |     | SRAM3      |
+    | SRAM0 |     |     BL      |     BR      |     | SRAM2      |
+    +-------+-----+-------------+-------------+-----+------------+
+
+- The four partitions form a 2 x 2 cluster with 25 um channels, placed R0, MY,
+  R180 and MX, so every partition's north and east edges face the cluster's
+  centre lines. ``ring_in``, ``ring_out`` and ``clk`` sit at each partition's own
+  north-east corner; the other pins sit on its own west edge.
+- The SRAM columns are west and east of the cluster, four macros each, with
+  alternating orientations so that the channels alternate between load
+  channels (two dout1 edges facing) and store channels. Each column has an
+  outer strip of about 20 um for the port-0 control drivers.
+- The north-east keep-out (0.25 S + 20 um square) has a hard placement blockage
+  and routing blockages on met1 to met5, and no power strap enters it.
+- One clock enters on the south edge below the cluster's vertical channel; one
+  buffer at the cluster centre drives the four partition clock pins.
+
+========================= =========================================
+item                      first estimate
+========================= =========================================
+SRAM                      683.1 x 416.5 um
+partition                 18,000 cells, 0.43 mm2 at 50% utilization
+SRAM column               about 703 x 1990 um
+die side S                about 2750 um
+========================= =========================================
+
+The column is four macros and five channels of about 66 um on the 6.9 um grid
+plus the outer strip, about 1990 um. Its top must stay below the keep-out at
+0.75 S - 20 um, so S must be at least 2680 um.
+
+Unit connections
+----------------
+
+Cycle c runs from edge c to edge c+1, counted from the issue edge of the
+instruction that the signal belongs to. Every signal below comes from a
+register unless it is marked as combinational.
+
+Sequencer to partitions, ``operation[38:0]``. The load-write, move and store
+fields are valid in cycle 3 and the arithmetic fields in cycle 4, so each copy
+of ``vdsp_quad`` loads them into its operation register at edges 4 and 5.
+
+========= ========= ====================================================
+bits      field     meaning
+========= ========= ====================================================
+0         ld_en     load write at edge 5
+4:1       ld_dst    load destination register
+7:5       mv_op     move operation
+11:8      mv_src    move source (after indexing), also the store source
+15:12     mv_dst    move destination, or the SEND1 half in bit 12
+19:16     mv_sel    slice (after indexing)
+20        mv_wr     BCAST writes ``mv_dst``
+21        st_en     store register loads at edge 5
+25:22     ar_op     arithmetic operation
+29:26     ar_dst    result register
+33:30     ar_a      operand A register
+37:34     ar_b      operand B register or shift amount
+38        ar_bc     operand B is ``broadcast_data``
+========= ========= ====================================================
+
+Sequencer to memory ports and network:
+
+======================== ===== ===============================================
+signal                   cycle meaning
+======================== ===== ===============================================
+load_valid, load_address 0     read port request, address 8:0
+store_write,             5     RW port store; data comes from the partitions'
+store_address                  ``store_data`` in the same cycle
+sample_load,             3     network sample stage takes half
+sample_select[3:0]             sample_select[0] of SRAM sample_select[3:1];
+                               the sample register follows at edge 5
+broadcast_enable,        4     network select register loads at edge 5
+broadcast_source[1:0],
+broadcast_slice[3:0],
+broadcast_immediate
+======================== ===== ===============================================
+
+Sequencer to output stream, valid in cycle 5 beside the partitions'
+``move_data``: send_pair, send_single, single_slice[3:0], single_half,
+status_valid and status_word[31:0]. ``vdsp_stream_out`` captures them at edge
+6 and writes the buffer at edge 7, and returns ``credit_return`` for each word
+that leaves the buffer.
+
+Input stream and sequencer:
+
+======================= ========================================================
+signal                  meaning
+======================= ========================================================
+config_valid,           a configuration word leaves the decoder this cycle; the
+config_word[31:0]       sequencer takes PROG, REG 0 to 18 and CTRL 0 to 2
+write_pointer[9:0]      wp, incremented at the edge that puts a window write on
+                        the write bus
+window_fill[9:0],       for status words
+dropped[6:0]
+running                 sequencer started and not halted
+release                 an instruction with ``rel`` issues
+store_next              ``store_write`` is high in the next cycle
+load_issue,             combinational: the instruction at D issues a read-port
+load_issue_address      load at the next edge, at this address
+======================= ========================================================
+
+The write bus from ``vdsp_stream_in`` to the eight memory ports carries
+stream_write, stream_window, stream_address[9:0] (sample index, or a 9-bit
+address), stream_slice[3:0], stream_data[31:0] and window_length[3:0]. A memory
+port loads it into its RW registers at the end of the cycle in which it is
+valid, and the macro takes it at the next edge. ``vdsp_stream_in`` never drives
+it in a cycle in which ``store_write`` is high, and never in the cycle in which
+a load issued at the same edge reads the same word of any SRAM.
+
+Each memory port returns its load capture register. Partition p gets
+``load_data[63:0]`` = {capture of SRAM 2p+1, capture of SRAM 2p} and drives
+``store_data[63:0]`` in the same order, so local slice i of partition p uses
+bits 16i+15:16i.
