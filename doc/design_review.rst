@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written, by reading it against the
+requirements from three sides: ordinary operation, limits and mode changes,
+and budgets. A second reading of the plan gave four more cases (R1 to R4). Each
+row gives the failing case, its severity, the fix now in the specification and
+the test or run that covers it. Test names are bench runs and case files of
+tests/cases (listed in tests/cases/CASES.rst).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - The coefficient broadcast used the result port and ``move_data`` in
+       every step, so the round and the send of a block had no slot and 34
+       cycles could not be scheduled.
+     - high
+     - ``broadcast_data`` feeds operand B directly; the two cycles between
+       blocks send the previous block; the FIR needs four registers.
+     - run ``fir`` (FIGURE fir_block_cycles), ``make regcount`` at
+       ``REGISTER_COUNT`` 4 and 16
+   * - DR2
+     - With loads six steps ahead and one sample register, step k read the
+       sample of step k+2, so an impulse gave y[n] = x[n-2].
+     - high
+     - One instruction is one data step; the arithmetic field leaves four
+       cycles after the load field.
+     - run ``fir_stress``: cases fir_impulse, fir_step
+   * - DR3
+     - Nothing tied the program to the input: slow input read stale words,
+       fast input overwrote unread samples, and AG0 could not step n to n-31
+       then n+8.
+     - high
+     - Window write and release pointers, loads of unwritten samples held at
+       issue, ``s_axis_tready`` low on a full window, an outer step in each
+       address generator.
+     - run ``fir_stress``: slow input, long output stall
+   * - DR4
+     - A hold at issue let earlier loads land while later multiplies waited.
+     - high
+     - Fields of an issued instruction always complete; holds only insert
+       bubbles at issue.
+     - run ``fir_stress``: output stall in mid-block
+   * - DR5
+     - A load two cycles behind a store to its address met it in one macro
+       cycle, where the read is undefined.
+     - medium
+     - A load behind a store to its address is held until the store has
+       reached the macro; a load and a store in one instruction return the
+       old word.
+     - run ``hazards``: store then load at distances 0 to 4; run ``iir``
+   * - DR6
+     - Room was checked at issue but words arrive later, so back-to-back
+       sends could overflow the output buffer, with status words as a second
+       writer.
+     - medium
+     - Sends and status words reserve credit at issue, sends first.
+     - run ``hazards``: back-to-back sends and status with TREADY low
+   * - DR7
+     - A packet cut by reset resumed mid-instruction, a short packet shifted
+       decoding, a program write could be fetched half old, and a
+       registered ``s_axis_tready`` took a word in reset.
+     - high
+     - Self-contained configuration words, staged program words committed
+       whole and only while halted, ``s_axis_tready`` gated by the region
+       reset register.
+     - runs ``reset`` and ``config``
+   * - DR8
+     - The ring had no way in or out for an IIR cascade.
+     - medium
+     - ENTRY gives slice 0 ``broadcast_data``; SEND1 sends one slice.
+     - run ``iir``: identity cascade, then real coefficients
+   * - DR9
+     - The SRAM port-0 control pins faced a core edge with no room for
+       drivers.
+     - high
+     - An outer strip of about 20 um with tap rows beside each column.
+     - top floorplan and global route with no overflow at those pins
+   * - DR10
+     - A window register chain of about 9.5 mm of 32-bit links overloaded
+       the east gap and the store-channel mouths.
+     - high
+     - One 32-bit write bus; each sample is written once into every SRAM
+       at its own offset; gaps sized from a track count.
+     - top global route with its congestion map
+   * - DR11
+     - The die side left about 19 um below the keep-out on the 6.9 um grid.
+     - medium
+     - S of about 2750 um as the first estimate, set at RTL freeze.
+     - flow/check_floorplan.py on the placed top
+   * - R1
+     - A full window while halted blocked the configuration words behind a
+       waiting sample, so the start command never arrived and the block hung
+       until reset.
+     - high
+     - While halted, a sample that finds the window full is accepted,
+       dropped and counted in the status word.
+     - run ``config``: full window while halted
+   * - R2
+     - With the planned offset j for SRAM j, the two sends of a block gave
+       outputs in the order 0, 2, 4, 6, 1, 3, 5, 7.
+     - high
+     - Window offsets 0, 4, 1, 5, 2, 6, 3, 7 for SRAMs 0 to 7, so each send
+       carries four consecutive outputs.
+     - run ``fir``: output order against the model
+   * - R3
+     - With only four credits free, the first send issued, the second was
+       held, and the round in the first overwrote the result register before
+       the second read it.
+     - high
+     - A register order check holds any instruction whose register has an
+       earlier write still in flight; the round sits in the second send.
+     - run ``hazards``: FIR with four credits free
+   * - R4
+     - The entry shift had no source for a new sample: every broadcast source
+       was an old output or an immediate.
+     - medium
+     - A network sample register, loaded from one SRAM half by a load, is a
+       broadcast source for ENTRY.
+     - run ``iir``
