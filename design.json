@@ -51,7 +51,8 @@
       "+test=load",
       "+test=alu",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=stress +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

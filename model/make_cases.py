@@ -584,6 +584,33 @@ def case_hazard_move_result(R):
         *send_both(3, ctl="HALT"),
     ]
     run_program(case, program)
+
+    # Operand B of every two-operand operation reads register 2 right behind
+    # the result that writes it, so the read must wait for edge 10 of the
+    # writer. Operand A reads register 0, which no step writes.
+    for r in range(3):
+        case.config(table(110 + r, distinct_values(rng)))
+    loads = [I(ld_op="IMM", ld_dst=r, imm=110 + r) for r in range(3)]
+    writers = [
+        dict(ar_op="ADD", ar_a=1, ar_b=2), dict(ar_op="XOR", ar_a=2, ar_b=1), dict(ar_op="NEG", ar_a=2),
+        dict(ar_op="SUB", ar_a=1, ar_b=2), dict(ar_op="SHR", ar_a=2, ar_b=3), dict(ar_op="OR", ar_a=2, ar_b=1),
+        dict(ar_op="PASS", ar_a=1), dict(ar_op="SHL", ar_a=2, ar_b=1), dict(ar_op="RND"),
+        dict(ar_op="ADD", ar_a=2, ar_b=0),
+    ]
+    readers = ["ADD", "SUB", "AND", "OR", "XOR", "MIN", "MAX", "MUL", "MAC", "MSU"]
+    steps = []
+    for writer, reader in zip(writers, readers):
+        step = [I(ar_dst=2, **writer)]
+        if reader in ("MUL", "MAC", "MSU"):
+            step += [I(ar_op=reader, ar_a=0, ar_b=2), I(ar_op="RND", ar_dst=3)]
+        else:
+            step.append(I(ar_op=reader, ar_dst=3, ar_a=0, ar_b=2))
+        steps.append(step + send_both(3))
+
+    # two programs, as the steps do not fit in the program store at once
+    for program in (loads + sum(steps[:5], []), sum(steps[5:], [])):
+        program[-1] |= I(ctl="HALT")
+        run_program(case, program)
     case.end()
     return case
 
@@ -591,6 +618,11 @@ def case_hazard_move_result(R):
 def case_hazard_send_status(R):
     case = Case("hazard_send_status", "hazards", R)
     rng = random.Random(306)
+    # The bench holds TREADY low from the start, so ten requests fill the
+    # buffer and the output stage and the last three wait together for credit.
+    # The start follows their words, because a status word takes its running
+    # bit when it gets credit.
+    case.config([asm.status_request()] * 13)
     case.config(table(100, random_values(rng)), table(101, random_values(rng)))
     program = [
         I(ld_op="IMM", ld_dst=0, imm=100),
@@ -604,7 +636,10 @@ def case_hazard_send_status(R):
         I(mv_op="SEND1", mv_src=0, mv_sel=15, stat=1),
         last_send(0, 3),
     ]
-    run_program(case, program, [asm.loop_words(3)])
+    case.config(asm.prog_words(program), asm.loop_words(3))
+    case.wait(13)
+    case.config(asm.start(0))
+    case.wait_all()
     case.end()
     return case
 
@@ -705,6 +740,31 @@ def case_config_truncated(R):
     case.wait_all()
     case.config(asm.start(12))
     case.wait_all()
+
+    # A program in all 32 words, each of which sends or loads and releases
+    # one sample, so every word shows in the output and the dropped count.
+    # Four halfwords for every word then change nothing.
+    case.config(table(65, distinct_values(rng)))
+    sends = [dict(mv_op="SEND1", mv_src=0, mv_sel=k % 16, mv_dst=k // 16) for k in range(1, 32)]
+    program = [I(ld_op="IMM", ld_dst=0, imm=64, rel=1)]
+    program += [I(rel=1, **fields) for fields in sends]
+    program[-1] |= I(ctl="HALT")
+    other = [I(ld_op="IMM", ld_dst=0, imm=65, rel=1)]
+    other += [I(rel=1, **dict(fields, mv_sel=(fields["mv_sel"] + 5) % 16, mv_dst=1 - fields["mv_dst"]))
+              for fields in sends]
+    case.config(asm.prog_words(program))
+    case.config(asm.reg_word(asm.REG_WINDOW_LENGTH, 6), asm.reg_word(asm.REG_RELEASE_STEP, 1))
+    case.samples(noise(rng, 64, 32767))
+    for truncated in (False, True):
+        if truncated:
+            for pc, word in enumerate(other):
+                case.config([asm.prog_word(pc, h, asm.halfwords(word)[h]) for h in range(4)])
+        case.config(asm.start(0))
+        case.wait_all()
+        # 32 samples fit after the releases, 32 are dropped
+        case.samples(noise(rng, 64, 32767))
+        case.config(asm.status_request())
+        case.wait_all()
     case.end()
     return case
 
@@ -1152,6 +1212,10 @@ def case_alu_shift(R):
     return case
 
 
+CHAIN_MULTIPLIERS = 199
+CHAIN_OPERANDS = 200
+
+
 def case_alu_mac(R):
     case = Case("alu_mac", "alu", R)
     rng = random.Random(803)
@@ -1196,6 +1260,38 @@ def case_alu_mac(R):
         last_send(2),
     ]
     run_program(case, program, [asm.loop_words(129, 3, 3)])
+
+    # Chains of fifteen odd products, so the low accumulator bits carry into
+    # the round. A last MAC by 1 leaves each sum exactly one LSB below or at
+    # the rounding point (0x1fff or 0x2000 modulo 2^14), where an error in any
+    # low bit moves the rounded word in one of the two directions.
+    chains, length = 8, 16
+    b = [rng.randrange(-32767, 32767, 2) for _ in range(16)]
+    a = [[0] * 16 for _ in range(chains * length)]
+    for s in range(16):
+        for chain in range(chains):
+            first = chain * length
+            total = 0
+            for k in range(length - 1):
+                a[first + k][s] = rng.choice((-1, 1)) * rng.randrange(1, 256, 2)
+                total += a[first + k][s] * b[s] * (-1 if k > 10 else 1)
+            adjust = (0x1FFF + chain % 2 - total) % (1 << 14)
+            a[first + length - 1][s] = adjust - rng.choice((0, 1 << 14))
+    case.config(table(CHAIN_MULTIPLIERS, b))
+    for k, values in enumerate(a):
+        case.config(table(CHAIN_OPERANDS + k, values))
+    program = [
+        I(ld_op="IMM", ld_dst=1, imm=CHAIN_MULTIPLIERS),
+        I(ld_op="AG0", ld_dst=0, ar_op="MUL", ar_a=0, ar_b=1),
+        I(ld_op="AG0", ld_dst=0, ar_op="MAC", ar_a=0, ar_b=1, ctl="LOOP1", target=2),
+        I(ld_op="AG0", ld_dst=0, ar_op="MSU", ar_a=0, ar_b=1, ctl="LOOP2", target=3),
+        I(ld_op="AG0", ld_dst=0, ar_op="MAC", ar_a=0, ar_bc=1, mv_op="BCAST", bsrc="IMM", imm=1),
+        I(ar_op="RND", ar_dst=3),
+        *send_both(3, ctl="LOOP3", target=1),
+        last_send(3),
+    ]
+    run_program(case, program, [asm.ag_words(0, base=CHAIN_OPERANDS, stride=1, length_log2=7),
+                                asm.loop_words(9, 3, chains - 1)])
     case.end()
     return case
 

@@ -5,6 +5,8 @@ module vdsp_tb;
   localparam int CASE_RESET_CYCLES = 4;
   localparam int QUIET_CYCLES      = 200;
   localparam int WAIT_LIMIT        = 20000;  // cycles without progress before the watchdog fires
+  localparam int BLOCK_LIMIT       = 34;     // FIR cycles per block at full input rate
+  localparam int LATENCY_LIMIT     = 6;      // load issue to register-file write
 
   // Both arrays are filled with this record before each load, so a missing
   // or truncated file is caught. Type 14 is used by neither file.
@@ -410,7 +412,8 @@ module vdsp_tb;
   // after its own issue and sees writes landing at edge 4 or earlier. The
   // send words leave one per cycle with TREADY high, so their port spacing is
   // the issue spacing, holds included: latency = 4 + the cycles from the
-  // first send word to the first one that carries the loaded word.
+  // first send word to the first one that carries the loaded word. Without a
+  // hold this is 4 + the number of that send.
   function automatic int load_latency();
     for (int word = 1; word < data_values.size(); word++) begin
       if (data_values[word] != data_values[0]) begin
@@ -423,31 +426,47 @@ module vdsp_tb;
   endfunction
 
   // RUNS
+  localparam string DIRECTED_RUNS [8] = '{"fir", "fir_stress", "iir", "hazards", "config", "reset", "load", "alu"};
+
+  typedef string name_list [$];
+
+  function automatic name_list cases_of(input string run);
+    case (run)
+      "fir":        return '{"fir_workload"};
+      "fir_stress": return '{"fir_slow_input", "fir_output_stall", "fir_impulse", "fir_step"};
+      "iir":        return '{"iir_identity", "iir_biquad"};
+      "hazards":    return '{"hazard_store_load", "hazard_load_window", "hazard_store_stream",
+                             "hazard_fir_credit", "hazard_move_result", "hazard_send_status"};
+      "config":     return '{"config_prog_running", "config_prog_discard", "config_truncated",
+                             "config_status", "config_window_reset", "config_window_full"};
+      "reset":      return '{"reset_packet", "reset_mid_traffic", "reset_first_access", "reset_minimum"};
+      "load":       return '{"load_latency", "load_address_gen", "load_immediate", "load_sample", "load_loops"};
+      "alu":        return '{"alu_ops", "alu_shift", "alu_mac", "alu_broadcast", "alu_network",
+                             "alu_register_count"};
+      "random":     return '{"random_1", "random_2", "random_3", "random_4"};
+      default:      return '{};
+    endcase
+  endfunction
+
   task automatic select_run();
     string listed;
     int    start;
 
-    case (test_name)
-      "fir":        case_names = '{"fir_workload"};
-      "fir_stress": case_names = '{"fir_slow_input", "fir_output_stall", "fir_impulse", "fir_step"};
-      "iir":        case_names = '{"iir_identity", "iir_biquad"};
-      "hazards":    case_names = '{"hazard_store_load", "hazard_load_window", "hazard_store_stream",
-                                   "hazard_fir_credit", "hazard_move_result", "hazard_send_status"};
-      "config":     case_names = '{"config_prog_running", "config_prog_discard", "config_truncated",
-                                   "config_status", "config_window_reset", "config_window_full"};
-      "reset":      case_names = '{"reset_packet", "reset_mid_traffic", "reset_first_access", "reset_minimum"};
-      "load":       case_names = '{"load_latency", "load_address_gen", "load_immediate", "load_sample", "load_loops"};
-      "alu":        case_names = '{"alu_ops", "alu_shift", "alu_mac", "alu_broadcast", "alu_network",
-                                   "alu_register_count"};
-      "random": begin
-        case_names           = '{"random_1", "random_2", "random_3", "random_4"};
-        input_gap_percent    = 20;
-        input_gap_max        = 12;
-        output_stall_percent = 5;
-        output_stall_max     = 40;
-      end
-      default:      fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    // The stress run plays every directed case with random input gaps and
+    // output stalls, which the cases allow.
+    if (test_name == "stress") begin
+      foreach (DIRECTED_RUNS[i]) case_names = {case_names, cases_of(DIRECTED_RUNS[i])};
+    end else begin
+      case_names = cases_of(test_name);
+    end
+    if (case_names.size() == 0) fail($sformatf("unknown test '%s'", test_name));
+
+    if (test_name == "random" || test_name == "stress") begin
+      input_gap_percent    = 20;
+      input_gap_max        = 12;
+      output_stall_percent = 5;
+      output_stall_max     = 40;
+    end
 
     // +cases=a,b,c replaces the run's list
     if ($value$plusargs("cases=%s", listed)) begin
@@ -494,15 +513,18 @@ module vdsp_tb;
       select_stall(case_names[i]);
       play_case(case_names[i]);
 
-      if (test_name == "fir" && i == 0) begin
+      // Both figures need TREADY high and no input gaps.
+      if (test_name == "fir" && case_names[i] == "fir_workload") begin
         cycles = block_cycles();
         if (cycles < 0) fail("too few blocks for fir_block_cycles");
         $display("FIGURE fir_block_cycles %0d", cycles);
+        if (cycles > BLOCK_LIMIT) fail($sformatf("FIR block takes %0d cycles, above %0d", cycles, BLOCK_LIMIT));
       end
-      if (case_names[i] == "load_latency") begin
+      if (test_name == "load" && case_names[i] == "load_latency") begin
         latency = load_latency();
         if (latency < 0) fail("no send carried the loaded word");
         $display("FIGURE load_latency_cycles %0d", latency);
+        if (latency > LATENCY_LIMIT) fail($sformatf("load latency of %0d cycles, above %0d", latency, LATENCY_LIMIT));
       end
     end
 
