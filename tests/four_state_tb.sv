@@ -50,11 +50,11 @@ module four_state_tb;
 
   always @(negedge clk) begin
     if (checking) begin
-      if ($isunknown({s_axis_tready, m_axis_tvalid, scan_out})) begin
+      if ((^{s_axis_tready, m_axis_tvalid, scan_out}) === 1'bx) begin
         errors++;
         $display("FOUR-STATE FAIL at %0t: s_axis_tready=%b m_axis_tvalid=%b scan_out=%b", $time, s_axis_tready, m_axis_tvalid, scan_out);
       end
-      if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tuser, m_axis_tlast})) begin
+      if (m_axis_tvalid === 1'b1 && (^{m_axis_tuser, m_axis_tlast}) === 1'bx) begin
         errors++;
         $display("FOUR-STATE FAIL at %0t: m_axis_tuser=%b m_axis_tlast=%b with m_axis_tvalid", $time, m_axis_tuser, m_axis_tlast);
       end
