@@ -68,7 +68,7 @@ Architectural registers
 ================== ============ =========================================== ===========
 register           width        written by                                  reset
 ================== ============ =========================================== ===========
-program store      32 x 80      PROG commit, only while halted              kept
+program store      32 x 70      PROG commit, only while halted              kept
 PROG staging       80 + index   PROG words                                  empty
 program counter    5            fetch; CTRL start                           0
 running            1            CTRL start; CTRL halt and halt instruction  0

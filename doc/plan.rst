@@ -153,7 +153,8 @@ Instruction format
 ------------------
 
 An instruction has 80 bits, written as five 16-bit halfwords (halfword 0 holds
-bits 15:0).
+bits 15:0). The zero fields (bits 61:58 and 21:16) are not stored, so the
+program store holds 70 bits per instruction.
 
 ========== ======= ===========================================================
 bits       field   meaning
@@ -253,7 +254,9 @@ continues at PC + 1. The decision is made at fetch, so loops and jumps cost no
 cycle. A jump goes to ``target``. A halt issues its own instruction and then
 stops the sequencer. After the last instruction (31) the program continues at
 0. CTRL start clears the three loop counters and the instruction held at D,
-and fetches from the given PC.
+and fetches from the given PC. An instruction that issues in the cycle of a
+start completes. The loop 1 counter used by an indexed move is its value when
+that instruction is fetched, before the instruction's own loop update.
 
 Results never depend on holds. With the register order check, every field sees
 the register file, accumulator and memory as left by all earlier instructions

@@ -27,38 +27,71 @@ module vdsp_address_gen #(
   logic [3:0] length;
   logic [1:0] level;
 
-  // ADDRESS
-  logic [8:0] mask;
-
-  always_comb begin
-    for (int i = 0; i < 9; i++) begin
-      mask[i] = length > 4'(i);
-    end
-  end
-
-  assign address = base + (pointer[8:0] & mask);
-
   // POINTER UPDATE
   logic [3:0] level_finish;
+  logic       pointer_write;
   logic       block_end;
+  logic       advance;
   logic [9:0] next_block;
+  logic [9:0] next_pointer;
 
-  assign level_finish = {loop_finish, 1'b0};
-  assign block_end    = issue && level_finish[level];
-  assign next_block   = block_start + step;
+  assign level_finish  = {loop_finish, 1'b0};
+  assign pointer_write = write_enable && write_select == 3'd1;
+  assign block_end     = issue && level_finish[level];
+  assign advance       = issue && use_address;
+  assign next_block    = block_start + step;
+  assign next_pointer  = pointer + stride;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pointer     <= '0;
       block_start <= '0;
-    end else if (write_enable && write_select == 3'd1) begin
+    end else if (pointer_write) begin
       pointer     <= write_data;
       block_start <= write_data;
     end else if (block_end) begin
       pointer     <= next_block;
       block_start <= next_block;
-    end else if (issue && use_address) begin
-      pointer <= pointer + stride;
+    end else if (advance) begin
+      pointer <= next_pointer;
+    end
+  end
+
+  // ADDRESS REGISTER
+  // Every possible next address is formed ahead from the next base and
+  // length, so the late issue only selects and the address at D comes from a
+  // register.
+  logic [8:0] next_base;
+  logic [3:0] next_length;
+  logic [8:0] mask;
+  logic [8:0] held_pointer;
+  logic [8:0] held_address;
+  logic [8:0] block_address;
+  logic [8:0] stride_address;
+
+  assign next_base    = write_enable && write_select == 3'd0 ? write_data[8:0] : base;
+  assign next_length  = write_enable && write_select == 3'd4 ? write_data[3:0] : length;
+  assign held_pointer = pointer_write ? write_data[8:0] : pointer[8:0];
+
+  always_comb begin
+    for (int i = 0; i < 9; i++) begin
+      mask[i] = next_length > 4'(i);
+    end
+  end
+
+  assign held_address   = next_base + (held_pointer & mask);
+  assign block_address  = next_base + (next_block[8:0] & mask);
+  assign stride_address = next_base + (next_pointer[8:0] & mask);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      address <= '0;
+    end else if (block_end && !pointer_write) begin
+      address <= block_address;
+    end else if (advance && !pointer_write) begin
+      address <= stride_address;
+    end else begin
+      address <= held_address;
     end
   end
 

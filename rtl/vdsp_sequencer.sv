@@ -190,6 +190,7 @@ module vdsp_sequencer
   always_ff @(posedge clk) begin
     if (stage_halfword) begin
       staged_index <= program_index;
+      // Halfword lanes in the stored layout, without the reserved bits.
       case (halfword)
         3'd0: staged[15:0] <= config_data;
         3'd1: staged[25:16] <= config_data[15:6];
@@ -293,25 +294,25 @@ module vdsp_sequencer
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      instruction.halt         <= fetched.ctl == CTL_HALT;
-      instruction.loop_finish  <= loop_end & ~loop_below;
-      instruction.rel          <= fetched.rel;
-      instruction.stat         <= fetched.stat;
-      instruction.ld_op        <= fetched.ld_op;
-      instruction.ld_dst       <= fetched.ld_dst;
-      instruction.st_op        <= fetched.st_op;
-      instruction.ar_op        <= fetched.ar_op;
-      instruction.ar_dst       <= fetched.ar_dst;
-      instruction.ar_a         <= fetched.ar_a;
-      instruction.ar_b         <= fetched.ar_b;
-      instruction.ar_bc        <= fetched.ar_bc;
-      instruction.mv_op        <= fetched.mv_op;
-      instruction.mv_src       <= move_index[7:4];
-      instruction.mv_dst       <= fetched.mv_dst;
-      instruction.mv_sel       <= move_index[3:0];
-      instruction.mv_wr        <= fetched.mv_wr;
-      instruction.bsrc         <= fetched.bsrc;
-      instruction.imm          <= fetched.imm;
+      instruction.halt        <= fetched.ctl == CTL_HALT;
+      instruction.loop_finish <= loop_end & ~loop_below;
+      instruction.rel         <= fetched.rel;
+      instruction.stat        <= fetched.stat;
+      instruction.ld_op       <= fetched.ld_op;
+      instruction.ld_dst      <= fetched.ld_dst;
+      instruction.st_op       <= fetched.st_op;
+      instruction.ar_op       <= fetched.ar_op;
+      instruction.ar_dst      <= fetched.ar_dst;
+      instruction.ar_a        <= fetched.ar_a;
+      instruction.ar_b        <= fetched.ar_b;
+      instruction.ar_bc       <= fetched.ar_bc;
+      instruction.mv_op       <= fetched.mv_op;
+      instruction.mv_src      <= move_index[7:4];
+      instruction.mv_dst      <= fetched.mv_dst;
+      instruction.mv_sel      <= move_index[3:0];
+      instruction.mv_wr       <= fetched.mv_wr;
+      instruction.bsrc        <= fetched.bsrc;
+      instruction.imm         <= fetched.imm;
     end
   end
 
@@ -423,17 +424,17 @@ module vdsp_sequencer
   assign load_address_d  = instruction.ld_op == LD_IMM ? instruction.imm[8:0] : generator_address[0];
   assign store_address_d = instruction.st_op == ST_IMM ? instruction.imm[8:0] : generator_address[1];
 
-  // DELAY LINES
-  early_t      early_stage [4];
-  arithmetic_t arithmetic_stage [5];
-  late_t       late_stage [6];
+  // DELAY LINE STAGES
+  early_t      [3:0] early_stage;
+  arithmetic_t [4:0] arithmetic_stage;
+  late_t       [5:0] late_stage;
 
   // HAZARD CHECKS
   // A write is tracked from its issue until it can no longer meet a later
-  // access. Bit k of a pending entry means that the latest write to that
-  // register lands at or after edge 5 + k of the next issue. Registers at or
-  // above REGISTER_COUNT are never written, so they have no entry.
-  logic [4:0]  pending [REGISTER_COUNT];
+  // access. Column k of pending marks the registers whose latest write lands
+  // at or after edge 5 + k of the next issue. Registers at or above
+  // REGISTER_COUNT are never written, so they have no bit.
+  logic [4:0][REGISTER_COUNT-1:0] pending;
   logic [15:0] landing_from_5;
   logic [15:0] landing_from_6;
   logic [9:0]  window_gap;
@@ -446,23 +447,15 @@ module vdsp_sequencer
   logic        hazard_order;
   logic        hazard;
 
-  always_comb begin
-    landing_from_5 = '0;
-    landing_from_6 = '0;
-    for (int r = 0; r < REGISTER_COUNT; r++) begin
-      landing_from_5[r] = pending[r][0];
-      landing_from_6[r] = pending[r][1];
-    end
-  end
+  assign landing_from_5 = 16'(pending[0]);
+  assign landing_from_6 = 16'(pending[1]);
 
   // P + 8 > wp in modular arithmetic when wp - P - 8 is negative.
   assign window_gap    = write_pointer - generator_pointer[0] - 10'd8;
   assign hazard_window = load_ag0 && generator_window[0] && window_gap >= 10'd512;
 
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      store_match[k] = late_stage[k].store && late_stage[k].store_address == load_address_d;
-    end
+  for (genvar k = 0; k < 5; k++) begin : g_store_match
+    assign store_match[k] = late_stage[k].store && late_stage[k].store_address == load_address_d;
   end
 
   assign hazard_store  = load && |store_match;
@@ -479,19 +472,25 @@ module vdsp_sequencer
   assign issue   = running && decode_valid && !hazard;
   assign advance = running && (!decode_valid || !(hazard || instruction.halt));
 
-  // The result write at edge 10 sets the entry to 9, a move write at edge 6 to
-  // 5. A load write at edge 5 can never meet a later access.
+  // A result write at edge 10 sets all five columns, a move write at edge 6
+  // column 0 only. A load write at edge 5 can never meet a later access.
+  logic [REGISTER_COUNT-1:0] result_target;
+  logic [REGISTER_COUNT-1:0] move_target;
+  logic [REGISTER_COUNT-1:0] written;
+
+  assign result_target = REGISTER_COUNT'(16'(issue && result_write) << instruction.ar_dst);
+  assign move_target   = REGISTER_COUNT'(16'(issue && move_write) << instruction.mv_dst);
+  assign written       = result_target | move_target;
+
   always_ff @(posedge clk) begin
-    for (int r = 0; r < REGISTER_COUNT; r++) begin
-      if (!reset_n) begin
-        pending[r] <= '0;
-      end else if (issue && result_write && instruction.ar_dst == 4'(r)) begin
-        pending[r] <= 5'b11111;
-      end else if (issue && move_write && instruction.mv_dst == 4'(r)) begin
-        pending[r] <= 5'b00001;
-      end else begin
-        pending[r] <= pending[r] >> 1;
-      end
+    if (!reset_n) begin
+      pending <= '0;
+    end else begin
+      pending[0] <= (pending[1] & ~written) | written;
+      pending[1] <= (pending[2] & ~written) | result_target;
+      pending[2] <= (pending[3] & ~written) | result_target;
+      pending[3] <= (pending[4] & ~written) | result_target;
+      pending[4] <= result_target;
     end
   end
 
@@ -622,30 +621,39 @@ module vdsp_sequencer
   // DELAY LINES
   // Data fields shift without reset; only the fields that start an action are
   // cleared.
-  always_ff @(posedge clk) begin
-    early_stage[0]      <= early_issue;
-    arithmetic_stage[0] <= arithmetic_issue;
-    late_stage[0]       <= late_issue;
-    for (int k = 1; k < 4; k++) begin
-      early_stage[k] <= early_stage[k - 1];
-    end
-    for (int k = 1; k < 5; k++) begin
-      arithmetic_stage[k] <= arithmetic_stage[k - 1];
-    end
-    for (int k = 1; k < 6; k++) begin
-      late_stage[k] <= late_stage[k - 1];
-    end
-    if (!reset_n) begin
-      for (int k = 0; k < 4; k++) begin
+  early_t      [3:0] early_chain;
+  arithmetic_t [4:0] arithmetic_chain;
+  late_t       [5:0] late_chain;
+
+  assign early_chain      = {early_stage[2:0], early_issue};
+  assign arithmetic_chain = {arithmetic_stage[3:0], arithmetic_issue};
+  assign late_chain       = {late_stage[4:0], late_issue};
+
+  for (genvar k = 0; k < 4; k++) begin : g_early_stage
+    always_ff @(posedge clk) begin
+      early_stage[k] <= early_chain[k];
+      if (!reset_n) begin
         early_stage[k].load_write  <= 1'b0;
         early_stage[k].sample_load <= 1'b0;
         early_stage[k].move_op     <= MV_NONE;
       end
-      for (int k = 0; k < 5; k++) begin
+    end
+  end
+
+  for (genvar k = 0; k < 5; k++) begin : g_arithmetic_stage
+    always_ff @(posedge clk) begin
+      arithmetic_stage[k] <= arithmetic_chain[k];
+      if (!reset_n) begin
         arithmetic_stage[k].ar_op     <= AR_NOP;
         arithmetic_stage[k].broadcast <= 1'b0;
       end
-      for (int k = 0; k < 6; k++) begin
+    end
+  end
+
+  for (genvar k = 0; k < 6; k++) begin : g_late_stage
+    always_ff @(posedge clk) begin
+      late_stage[k] <= late_chain[k];
+      if (!reset_n) begin
         late_stage[k].store       <= 1'b0;
         late_stage[k].send_pair   <= 1'b0;
         late_stage[k].send_single <= 1'b0;

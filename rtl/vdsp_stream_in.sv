@@ -90,8 +90,10 @@ module vdsp_stream_in (
   assign window_reset   = config_head && command == CMD_CTRL && head_data[18:16] == CTRL_WINDOW_RESET;
 
   // WINDOW STATE
-  logic [9:0] release_pointer;
+  // The fill wp - rp is kept in its own register instead of rp, so the full
+  // check and the status snapshot need no subtractor.
   logic [9:0] release_step;
+  logic [9:0] released_fill;
   logic [8:0] window_mask;
   logic       window_full;
   logic       sample_write;
@@ -104,15 +106,17 @@ module vdsp_stream_in (
     end
   end
 
-  assign window_fill  = write_pointer - release_pointer;
-  assign window_full  = |(window_fill & ~{1'b0, window_mask});
-  assign sample_write = sample_head && !window_full;
-  assign sample_drop  = sample_head && window_full && !running;
+  assign window_full   = |(window_fill & ~{1'b0, window_mask});
+  assign released_fill = window_release ? window_fill - release_step : window_fill;
+  assign sample_write  = sample_head && !window_full;
+  assign sample_drop   = sample_head && window_full && !running;
 
   // BUS ARBITRATION
   // A write yields to a store in the same cycle and to a load that issues at
-  // the same edge and reads a word that the write would change. The load side
-  // is late, so it enters the decision last.
+  // the same edge and reads a word that the write would change. A window
+  // write of sample wp changes address (wp - o_j) mod W of SRAM j, so it meets
+  // a load of address a when a < W and (wp - a) mod W is below 8. The load
+  // side is late, so it enters the decision last.
   logic [8:0] sample_offset;
   logic       address_match;
   logic       window_match;
@@ -132,7 +136,7 @@ module vdsp_stream_in (
       config_valid    <= 1'b0;
       stream_write    <= 1'b0;
       write_pointer   <= '0;
-      release_pointer <= '0;
+      window_fill     <= '0;
       dropped         <= '0;
       window_length   <= '0;
       release_step    <= '0;
@@ -147,9 +151,11 @@ module vdsp_stream_in (
       end
 
       if (window_reset) begin
-        release_pointer <= '0;
-      end else if (window_release) begin
-        release_pointer <= release_pointer + release_step;
+        window_fill <= '0;
+      end else if (bus_grant && !head_user) begin
+        window_fill <= released_fill + 10'd1;
+      end else begin
+        window_fill <= released_fill;
       end
 
       if (window_reset) begin
