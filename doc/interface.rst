@@ -29,8 +29,9 @@ m_axis_tlast         out   1     east     last word of a send
 m_axis_tvalid        out   1     east     from a register; low in reset
 m_axis_tready        in    1     east
 scan_en              in    1     south    1 in ``shift``; test enable of every clock gate
-scan_in              in    12    south    scan chain inputs
-scan_out             out   12    south    scan chain outputs, tied low in the RTL
+scan_in              in    12    south    scan chain inputs; 0 to 7 pass to the partitions
+scan_out             out   12    south    scan chain outputs; 0 to 7 from the partitions,
+                                          8 to 11 tied low in the RTL
 ==================== ===== ===== ======== ==================================================
 
 Both streams follow AXI4-Stream: a word moves at a rising edge with TVALID and
@@ -87,7 +88,7 @@ accumulators       16 x 40      MUL, MAC, MSU                               kept
 SRAM words         8 x 512 x 32 stores, stream writes                       kept
 ================== ============ =========================================== ===========
 
-A window length below 3 is taken as 3.
+A window length below 3 is taken as 3, and one above 9 as 9.
 
 Requests that meet
 ------------------
@@ -116,6 +117,10 @@ instruction status and configuration        The instruction's words come first; 
 status in one cycle                         configuration status word reserves in a later
                                             cycle with no instruction taking credit.
 send or status without credit               Held at issue; no word is ever lost.
+configuration status word with four waiting The decoder holds the word, so
+                                            ``s_axis_tready`` falls until one has credit.
+loads of the same words in every cycle      The stream write waits at most one cycle: after
+against a waiting stream write              a delayed write, loads are held for one cycle.
 move write and ALU result on one register   The later instruction is held at issue.
 file port at one edge
 load write and move or result write to one  Never happens: the register order check holds

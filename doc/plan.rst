@@ -296,7 +296,10 @@ hold never stops fields already issued. The checks are:
 4. Result port. A move that writes the register file (BCAST with ``mv_wr``,
    GROUP, RING, ENTRY) at edge 6 is held while an ALU result or RND issued four
    cycles earlier lands at the same edge.
-5. Register order. An instruction is held while a register that it reads or
+5. Stream write starvation. A read-port load is held for one cycle after a
+   stream write was delayed by a load, so a program that loads the same words
+   in every cycle cannot keep the input stream waiting.
+6. Register order. An instruction is held while a register that it reads or
    writes has a write from an earlier instruction that lands at or after the
    edge at which this instruction reads or writes it. Results then never depend
    on when a hold happened.
@@ -385,7 +388,10 @@ Output stream
 Sends and status words enter an eight-entry buffer in the order in which they
 reserved credit: at one issue, the instruction's send words first, then its
 status word, then a configuration status word. A configuration status word
-reserves in a cycle in which no instruction takes credit. Output words leave
+reserves in a cycle in which no instruction takes credit. Up to four
+configuration status words (CTRL 2 requests and PROG refusals) can wait for
+credit; while four wait, the decoder holds the next word that would add one,
+so ``s_axis_tready`` falls and no status word is lost. Output words leave
 through a two-entry register stage at the east pins. TLAST is 1 on the last
 word of every SENDP (the partition 3 word) and on every SEND1 word, and 0 on
 status words.
@@ -564,11 +570,13 @@ release                 an instruction with ``rel`` issues
 store_next              ``store_write`` is high in the next cycle
 load_issue,             combinational: the instruction at D issues a read-port
 load_issue_address      load at the next edge, at this address
+stream_wait             a stream write was delayed by a load at the last edge
+request_full            four configuration status words wait for credit
 ======================= ========================================================
 
 The write bus from ``vdsp_stream_in`` to the eight memory ports carries
-stream_write, stream_window, stream_address[9:0] (sample index, or a 9-bit
-address), stream_slice[3:0], stream_data[31:0] and window_length[3:0]. A memory
+stream_write, stream_window, stream_address[8:0] (the window address of SRAM
+0, or the MEM address), stream_slice[3:0], stream_data[31:0] and window_length[3:0]. A memory
 port loads it into its RW registers at the end of the cycle in which it is
 valid, and the macro takes it at the next edge. ``vdsp_stream_in`` never drives
 it in a cycle in which ``store_write`` is high, and never in the cycle in which
