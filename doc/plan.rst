@@ -575,8 +575,8 @@ request_full            four configuration status words wait for credit
 ======================= ========================================================
 
 The write bus from ``vdsp_stream_in`` to the eight memory ports carries
-stream_write, stream_window, stream_address[8:0] (the window address of SRAM
-0, or the MEM address), stream_slice[3:0], stream_data[31:0] and window_length[3:0]. A memory
+stream_write, stream_window, stream_address[8:0] (the low 9 bits of the sample
+index, or the MEM address), stream_slice[3:0], stream_data[31:0] and window_length[3:0]. A memory
 port loads it into its RW registers at the end of the cycle in which it is
 valid, and the macro takes it at the next edge. ``vdsp_stream_in`` never drives
 it in a cycle in which ``store_write`` is high, and never in the cycle in which
