@@ -12,7 +12,7 @@ THREADS ?= 4
 stamp = $(shell mkdir -p build/stamps; f=build/stamps/$(1).md5; n=$$(cat $(2) | md5sum); [ -f $$f ] && [ "$$(cat $$f)" = "$$n" ] || echo "$$n" > $$f; echo $$f)
 
 help:
-	@echo "make test        RTL bench and the project's own checks, as CI runs them"
+	@echo "make test        the checks that CI runs (summary at the end)"
 	@echo "make quad-place  partition through global and detailed placement"
 	@echo "make top-place   top level through placement"
 	@echo "make signoff     every level from a clean checkout, then sign-off"
@@ -20,4 +20,53 @@ help:
 -include flow/vdsp_quad/rules.mk
 -include flow/vdsp_top/rules.mk
 
-.PHONY: help
+# CONTINUOUS INTEGRATION
+# Every check writes build/ci/NAME.log and, when it passes, build/ci/NAME.ok.
+CI_CHECKS := cases top-function quad-function four-state four-state-fault \
+  quad-flow quad-early quad-floorplan quad-floorplan-fault top-synth top-early
+CI_LOG = > build/ci/$(1).log 2>&1 && touch build/ci/$(1).ok
+
+test:
+	@rm -rf build/ci
+	@mkdir -p build/ci
+	-@$(MAKE) --no-print-directory -k -j 6 $(addprefix ci-,$(CI_CHECKS))
+	@failed=0; for check in $(CI_CHECKS); do \
+	  if [ -f build/ci/$$check.ok ]; then echo "PASS $$check"; \
+	  else echo "FAIL $$check: last lines of build/ci/$$check.log"; tail -15 build/ci/$$check.log; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$(( $(words $(CI_CHECKS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
+
+ci-cases:
+	python3 model/make_cases.py --check $(call CI_LOG,cases)
+
+ci-top-function:
+	signoff run signoff/vdsp_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(THREADS) $(call CI_LOG,top-function)
+
+ci-quad-function:
+	signoff run signoff/vdsp_quad.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_quad -j $(THREADS) $(call CI_LOG,quad-function)
+
+ci-four-state:
+	tests/four_state.sh $(call CI_LOG,four-state)
+
+ci-four-state-fault:
+	tests/four_state.sh --fault $(call CI_LOG,four-state-fault)
+
+ci-quad-flow:
+	$(MAKE) --no-print-directory quad-ci $(call CI_LOG,quad-flow)
+
+ci-quad-early: ci-quad-flow
+	signoff run signoff/vdsp_quad.toml --early build/vdsp_quad/3_1_global_place.odb --out build/signoff/ci_quad_early -j $(THREADS) $(call CI_LOG,quad-early)
+
+ci-quad-floorplan: ci-quad-flow
+	openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb $(call CI_LOG,quad-floorplan)
+
+ci-quad-floorplan-fault: ci-quad-flow
+	openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb --plant-fault $(call CI_LOG,quad-floorplan-fault)
+
+ci-top-synth:
+	$(MAKE) --no-print-directory top-synth $(call CI_LOG,top-synth)
+
+ci-top-early: ci-top-synth
+	signoff run signoff/vdsp_top.toml --early build/vdsp_top/synth/vdsp_top.v --out build/signoff/ci_top_early -j $(THREADS) $(call CI_LOG,top-early)
+
+.PHONY: help test $(addprefix ci-,$(CI_CHECKS))

@@ -117,8 +117,10 @@ instruction status and configuration        The instruction's words come first; 
 status in one cycle                         configuration status word reserves in a later
                                             cycle with no instruction taking credit.
 send or status without credit               Held at issue; no word is ever lost.
-configuration status word with four waiting The decoder holds the word, so
-                                            ``s_axis_tready`` falls until one has credit.
+CTRL 2 or PROG word while four              The decoder holds the word, so
+configuration status words wait             ``s_axis_tready`` falls until one has credit;
+                                            instructions that take credit are held
+                                            meanwhile, so the waiting words get it.
 loads of the same words in every cycle      The stream write waits at most one cycle: after
 against a waiting stream write              a delayed write, loads are held for one cycle.
 move write and ALU result on one register   The later instruction is held at issue.

@@ -299,7 +299,10 @@ hold never stops fields already issued. The checks are:
 5. Stream write starvation. A read-port load is held for one cycle after a
    stream write was delayed by a load, so a program that loads the same words
    in every cycle cannot keep the input stream waiting.
-6. Register order. An instruction is held while a register that it reads or
+6. Status requests. An instruction that takes credit is held while
+   ``request_full`` is high, so a program that takes credit in every cycle
+   cannot keep configuration status words, and the input behind them, waiting.
+7. Register order. An instruction is held while a register that it reads or
    writes has a write from an earlier instruction that lands at or after the
    edge at which this instruction reads or writes it. Results then never depend
    on when a hold happened.
@@ -390,8 +393,9 @@ reserved credit: at one issue, the instruction's send words first, then its
 status word, then a configuration status word. A configuration status word
 reserves in a cycle in which no instruction takes credit. Up to four
 configuration status words (CTRL 2 requests and PROG refusals) can wait for
-credit; while four wait, the decoder holds the next word that would add one,
-so ``s_axis_tready`` falls and no status word is lost. Output words leave
+credit. While ``request_full`` is high, the decoder holds every CTRL 2 and PROG
+word (a PROG word even while halted, because a start just ahead of it can make
+it a refusal), so ``s_axis_tready`` falls and no status word is lost. Output words leave
 through a two-entry register stage at the east pins. TLAST is 1 on the last
 word of every SENDP (the partition 3 word) and on every SEND1 word, and 0 on
 status words.
@@ -571,7 +575,9 @@ store_next              ``store_write`` is high in the next cycle
 load_issue,             combinational: the instruction at D issues a read-port
 load_issue_address      load at the next edge, at this address
 stream_wait             a stream write was delayed by a load at the last edge
-request_full            four configuration status words wait for credit
+request_full            four configuration status words wait for credit, or
+                        three when request_full was low in the cycle before,
+                        since a word may then be on its way from the decoder
 ======================= ========================================================
 
 The write bus from ``vdsp_stream_in`` to the eight memory ports carries

@@ -491,6 +491,30 @@ def case_hazard_load_window(R):
     case.config(echo_registers(3), asm.loop_words(iterations - 1))
     case.config(asm.start(8))
     case.samples(x)
+    case.wait_all()
+
+    # A loop that loads address 3 in every cycle meets every window write of
+    # a window of 8 and every addressed write to address 3. The writes and
+    # the halt behind them must still get through while the loop runs. Left
+    # alone, the loop would run for 32800 cycles, longer than the bench waits
+    # for an input word.
+    spin = [
+        I(ld_op="IMM", ld_dst=0, imm=3, ctl="LOOP1", target=0),
+        I(ld_op="IMM", ld_dst=0, imm=3, ctl="LOOP2", target=0),
+        I(ctl="HALT"),
+    ]
+    case.config(asm.window_reset())
+    case.config(asm.prog_words(spin), asm.loop_words(1023, 31))
+    case.config(asm.start(0))
+    case.samples(noise(rng, 8, 32767))
+    case.config(asm.mem_word(0, 3, rng.randint(-32768, 32767)), asm.mem_word(9, 3, rng.randint(-32768, 32767)))
+    case.config(asm.halt(), asm.status_request())
+    readback = [
+        I(ld_op="AG0", ld_dst=0),
+        *send_both(0, ctl="LOOP1", target=0),
+        last_send(0),
+    ]
+    run_program(case, readback, [asm.ag_words(0, base=0, stride=1, length_log2=3), asm.loop_words(7)])
     case.end()
     return case
 
@@ -619,10 +643,10 @@ def case_hazard_send_status(R):
     case = Case("hazard_send_status", "hazards", R)
     rng = random.Random(306)
     # The bench holds TREADY low from the start, so ten requests fill the
-    # buffer and the output stage and the last three wait together for credit.
-    # The start follows their words, because a status word takes its running
-    # bit when it gets credit.
-    case.config([asm.status_request()] * 13)
+    # buffer and the output stage, four wait for credit and the decoder holds
+    # the last four. The start follows their words, because a status word
+    # takes its running bit when it gets credit.
+    case.config([asm.status_request()] * 18)
     case.config(table(100, random_values(rng)), table(101, random_values(rng)))
     program = [
         I(ld_op="IMM", ld_dst=0, imm=100),
@@ -637,7 +661,7 @@ def case_hazard_send_status(R):
         last_send(0, 3),
     ]
     case.config(asm.prog_words(program), asm.loop_words(3))
-    case.wait(13)
+    case.wait(18)
     case.config(asm.start(0))
     case.wait_all()
     case.end()
@@ -663,9 +687,13 @@ def case_config_prog_running(R):
     case.samples(x[:8])
     case.wait_all()
 
-    # The program now waits for sample 8, so the refusal and the requested
-    # status come after its words and before the next ones.
-    case.config(asm.prog_word(5, 0, asm.halfwords(new)[0]))
+    # The program now waits for sample 8, so the refusals and the requested
+    # status words come after its words and before the next ones. The bench
+    # holds TREADY low from here, so the buffer and the output stage take ten
+    # words, four requests wait for credit and the decoder holds the last six
+    # refusals. A refusal let through would overwrite a waiting request.
+    refusal = asm.prog_word(5, 0, asm.halfwords(new)[0])
+    case.config([refusal] * 8, [asm.status_request()] * 6, [refusal] * 6)
     case.wait_all()
     case.config(asm.status_request())
     case.wait_all()

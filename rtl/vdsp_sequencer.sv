@@ -17,6 +17,8 @@ module vdsp_sequencer
   output logic        store_next,
   output logic        load_issue,          // combinational
   output logic [8:0]  load_issue_address,  // combinational
+  input  logic        stream_wait,
+  output logic        request_full,
 
   // MEMORY PORTS
   output logic        load_valid,
@@ -444,6 +446,8 @@ module vdsp_sequencer
   logic        hazard_store;
   logic        hazard_credit;
   logic        hazard_port;
+  logic        hazard_stream;
+  logic        hazard_request;
   logic        hazard_order;
   logic        hazard;
 
@@ -461,6 +465,8 @@ module vdsp_sequencer
   assign hazard_store  = load && |store_match;
   assign hazard_credit = credits < 4'(words);
   assign hazard_port   = move_write && arithmetic_stage[3].ar_op >= AR_RND;
+  assign hazard_stream = load && stream_wait;
+  assign hazard_request = request_full && words != 3'd0;
 
   assign hazard_order = (source_read && landing_from_5[instruction.mv_src])
                      || (load_write && landing_from_5[instruction.ld_dst])
@@ -468,7 +474,7 @@ module vdsp_sequencer
                      || (operand_b && landing_from_6[instruction.ar_b])
                      || (move_write && landing_from_6[instruction.mv_dst]);
 
-  assign hazard  = hazard_window || hazard_store || hazard_credit || hazard_port || hazard_order;
+  assign hazard  = hazard_window || hazard_store || hazard_credit || hazard_port || hazard_stream || hazard_request || hazard_order;
   assign issue   = running && decode_valid && !hazard;
   assign advance = running && (!decode_valid || !(hazard || instruction.halt));
 
@@ -507,11 +513,15 @@ module vdsp_sequencer
 
   // CONFIGURATION STATUS REQUESTS
   // A request waits here until a cycle in which no instruction takes credit.
-  // A request that finds the queue full is dropped.
+  // A word that the input decoder takes reaches the queue two edges later,
+  // behind at most one word already on its way, which only a cycle with
+  // request_full low can have let through. request_full therefore also rises
+  // at three waiting after such a cycle, and the queue never overflows.
   logic [13:0] request_entry [REQUEST_DEPTH];  // {refused, command fields}
   logic [1:0]  request_head;
   logic [1:0]  request_tail;
   logic [2:0]  request_count;
+  logic [2:0]  request_level;
   logic        request_ready;
   logic        request_push;
   logic        request_pop;
@@ -519,18 +529,21 @@ module vdsp_sequencer
 
   assign request_ready   = request_count != 3'd0 && credits != 4'd0;
   assign request_pop     = request_ready && !(issue && words != 3'd0);
-  assign request_push    = (status_request || refused) && (request_count != 3'(REQUEST_DEPTH) || request_pop);
+  assign request_push    = status_request || refused;
   assign request_refused = request_entry[request_head][13];
+  assign request_level   = request_count + 3'(request_push) - 3'(request_pop);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       request_head  <= '0;
       request_tail  <= '0;
       request_count <= '0;
+      request_full  <= 1'b0;
     end else begin
       request_head  <= request_head + 2'(request_pop);
       request_tail  <= request_tail + 2'(request_push);
-      request_count <= request_count + 3'(request_push) - 3'(request_pop);
+      request_count <= request_level;
+      request_full  <= request_level == 3'(REQUEST_DEPTH) || (request_level == 3'(REQUEST_DEPTH - 1) && !request_full);
     end
   end
 

@@ -20,6 +20,8 @@ module vdsp_stream_in (
   input  logic        store_next,
   input  logic        load_issue,
   input  logic [8:0]  load_issue_address,
+  output logic        stream_wait,
+  input  logic        request_full,
 
   // WRITE BUS
   output logic        stream_write,
@@ -75,6 +77,7 @@ module vdsp_stream_in (
   logic       config_head;
   logic       sample_head;
   logic       memory_write;
+  logic       status_add;
   logic       register_write;
   logic       length_write;
   logic       step_write;
@@ -84,6 +87,7 @@ module vdsp_stream_in (
   assign config_head    = head_valid && head_user;
   assign sample_head    = head_valid && !head_user;
   assign memory_write   = config_head && command == CMD_MEM;
+  assign status_add     = command == CMD_PROG || (command == CMD_CTRL && head_data[18:16] == CTRL_STATUS);
   assign register_write = config_head && command == CMD_REG;
   assign length_write   = register_write && head_data[20:16] == 5'd20;
   assign step_write     = register_write && head_data[20:16] == 5'd21;
@@ -116,7 +120,9 @@ module vdsp_stream_in (
   // the same edge and reads a word that the write would change. A window
   // write of sample wp changes address (wp - o_j) mod W of SRAM j, so it meets
   // a load of address a when a < W and (wp - a) mod W is below 8. The load
-  // side is late, so it enters the decision last.
+  // side is late, so it enters the decision last. A delayed write raises
+  // stream_wait, which holds loads at issue for one cycle so that a program
+  // loading the same words in every cycle cannot keep the write waiting.
   logic [8:0] sample_offset;
   logic       address_match;
   logic       window_match;
@@ -128,13 +134,18 @@ module vdsp_stream_in (
   assign window_match  = !(|(load_issue_address & ~window_mask)) && !(|(sample_offset & window_mask & 9'h1F8));
   assign bus_request   = (memory_write || sample_write) && !store_next;
   assign bus_grant     = bus_request && !(load_issue && (head_user ? address_match : window_match));
-  assign pop           = (config_head && !memory_write) || sample_drop || bus_grant;
+
+  // A word that can queue a status word waits while request_full is high.
+  // Every PROG word counts, because a start just ahead of it can turn it into
+  // a refusal.
+  assign pop = (config_head && !memory_write && !(status_add && request_full)) || sample_drop || bus_grant;
 
   // CONTROL REGISTERS
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       config_valid    <= 1'b0;
       stream_write    <= 1'b0;
+      stream_wait     <= 1'b0;
       write_pointer   <= '0;
       window_fill     <= '0;
       dropped         <= '0;
@@ -143,6 +154,7 @@ module vdsp_stream_in (
     end else begin
       config_valid <= config_head && pop;
       stream_write <= bus_grant;
+      stream_wait  <= bus_request && !bus_grant;
 
       if (window_reset) begin
         write_pointer <= '0;

@@ -56,6 +56,8 @@ module vdsp_top (
   logic        store_next;
   logic        load_issue;
   logic [8:0]  load_issue_address;
+  logic        stream_wait;
+  logic        request_full;
   logic        load_valid;
   logic [8:0]  load_address;
   logic        store_write;
@@ -94,6 +96,8 @@ module vdsp_top (
     .store_next          (store_next),
     .load_issue          (load_issue),
     .load_issue_address  (load_issue_address),
+    .stream_wait         (stream_wait),
+    .request_full        (request_full),
     .load_valid          (load_valid),
     .load_address        (load_address),
     .store_write         (store_write),
@@ -139,6 +143,8 @@ module vdsp_top (
     .store_next         (store_next),
     .load_issue         (load_issue),
     .load_issue_address (load_issue_address),
+    .stream_wait        (stream_wait),
+    .request_full       (request_full),
     .stream_write       (stream_write),
     .stream_window      (stream_window),
     .stream_address     (stream_address),

@@ -494,6 +494,10 @@ module vdsp_tb;
         stall_after_words = 0;
         stall_cycles      = 300;
       end
+      "config_prog_running": begin
+        stall_after_words = 4;  // the echo words ahead of the refusals
+        stall_cycles      = 300;
+      end
       default: ;
     endcase
   endtask
