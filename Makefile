@@ -22,7 +22,7 @@ help:
 
 # CONTINUOUS INTEGRATION
 # Every check writes build/ci/NAME.log and, when it passes, build/ci/NAME.ok.
-CI_CHECKS := cases top-function quad-function four-state four-state-fault \
+CI_CHECKS := cases register-count top-function quad-function four-state four-state-fault \
   quad-flow quad-early quad-floorplan quad-floorplan-fault top-synth top-early
 CI_LOG = > build/ci/$(1).log 2>&1 && touch build/ci/$(1).ok
 
@@ -38,6 +38,9 @@ test:
 
 ci-cases:
 	python3 model/make_cases.py --check $(call CI_LOG,cases)
+
+ci-register-count:
+	tests/register_count.sh $(call CI_LOG,register-count)
 
 ci-top-function:
 	signoff run signoff/vdsp_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(THREADS) $(call CI_LOG,top-function)
