@@ -1668,9 +1668,18 @@ def write(path, lines):
             handle.write(f"{line:09x}\n")
 
 
+def package_register_count():
+    with open(os.path.join(ROOT, "rtl", "vdsp_pkg.sv")) as package:
+        text = package.read()
+    match = re.search(r"`define\s+VDSP_REGISTER_COUNT\s+(\d+)", text)
+    if not match:
+        raise SystemExit("rtl/vdsp_pkg.sv: no default VDSP_REGISTER_COUNT")
+    return int(match.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the case files of the bench from the reference model.")
-    parser.add_argument("--register-count", type=int, default=8, help="REGISTER_COUNT of the design (4 to 16)")
+    parser.add_argument("--register-count", type=int, default=package_register_count(), help="REGISTER_COUNT of the design (4 to 16); default: rtl/vdsp_pkg.sv")
     parser.add_argument("--out", default=None, help="case folder (default tests/cases)")
     parser.add_argument("--only", nargs="*", help="case names to write")
     parser.add_argument("--check", action="store_true", help="compare with the case folder instead of writing it")

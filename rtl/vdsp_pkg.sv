@@ -1,12 +1,12 @@
 // Shared encodings of the Kieserite-VDSP instruction set and operation bus.
 `ifndef VDSP_REGISTER_COUNT
-`define VDSP_REGISTER_COUNT 8
+`define VDSP_REGISTER_COUNT 4
 `endif
 
 package vdsp_pkg;
 
   // SIZING
-  localparam int REGISTER_COUNT = `VDSP_REGISTER_COUNT;  // register-file entries per slice, 4 to 16
+  localparam int REGISTER_COUNT = `VDSP_REGISTER_COUNT;  // register-file entries per slice, 4 to 16; 4 comes nearest the size estimate
 
   // ARITHMETIC OPERATIONS
   localparam logic [3:0] AR_NOP  = 4'd0;

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs every bench run at REGISTER_COUNT 4 and 16, with cases written for that size.
+# Runs every bench run at REGISTER_COUNT 8 and 16, with cases written for that size.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,7 +8,7 @@ runs=$(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 failed=0
 
-for count in 4 16; do
+for count in 8 16; do
   out=build/register_count/r$count
   mkdir -p "$out"
   python3 model/make_cases.py --register-count $count --out "$out/cases" > "$out/cases.log"
