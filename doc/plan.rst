@@ -493,14 +493,49 @@ the partition's synthesis.
 - One clock enters on the south edge below the cluster's vertical channel; one
   buffer at the cluster centre drives the four partition clock pins.
 
-========================= =========================================
-item                      first estimate
-========================= =========================================
-SRAM                      683.1 x 416.5 um
-partition                 18,000 cells, 0.43 mm2 at 50% utilization
-SRAM column               about 703 x 1990 um
-die side S                about 2750 um
-========================= =========================================
+========================= ========================================= ===============================================
+item                      first estimate                            first synthesis and placement
+========================= ========================================= ===============================================
+SRAM                      683.1 x 416.5 um                          683.1 x 416.54 um
+partition                 18,000 cells, 0.43 mm2 at 50% utilization 18,119 cells at ``REGISTER_COUNT`` 4 (19,163 at
+                                                                    8), 0.14 mm2 of cells, core 398 x 745 um at 50%
+SRAM column               about 703 x 1990 um                       see the top floorplan
+die side S                about 2750 um                             see the top floorplan
+========================= ========================================= ===============================================
+
+``REGISTER_COUNT`` is 4 because that size comes nearest the estimate of
+18,000 cells (4: 18,119, 8: 19,163, 16: 21,239 cells from the flow's
+synthesis with ABC's delay script). The FIR needs four registers, so it runs
+unchanged; the IIR cascade keeps its coefficients in memory and loads them
+each step.
+
+Partition port budgets
+----------------------
+
+One constraint set serves all four placements, so every budget is taken from
+the worst copy. Times are the part of the cycle left outside the partition, as
+input or output delays against the 12.658 ns period less 0.38 ns of setup
+uncertainty. The wire estimate is about 0.5 ns/mm for buffered wire at the slow
+corner.
+
+================================ ========== ===================================================
+ports                            budget     derivation
+================================ ========== ===================================================
+``broadcast_data`` in,           9.0 ns     The top keeps 9.0 + 9.0 - 12.28 = 5.72 ns for about
+``move_data`` out                each       4.8 mm of wire (2.4 ns), the network select and the
+                                            fanout to four partitions. Each partition keeps
+                                            3.28 ns; placement needs 3.03 ns (move side) and
+                                            about 2.9 ns (broadcast side).
+``ring_in``, ``ring_out``        6.4 ns     The hop is under 100 um at the cluster centre, so the
+                                 each       top keeps 0.52 ns and the rest is split evenly.
+``operation``, ``reset_n``,      3.0 ns     The farthest copy is about 2.1 mm from the top band:
+``quad_index``                              0.6 ns clock to output, 1.1 ns of wire, 0.3 ns of
+                                            fanout, and margin. A register sits at the pins.
+``load_data`` in,                2.0 ns     At most about 1 mm to the memory port, with the
+``store_data`` out                          write-data mux and setup on the top side.
+scan ports                       22.0 ns    The top's own 20 ns at the south edge plus about
+                                 (shift)    2 mm; in ``func`` they are held by case analysis.
+================================ ========== ===================================================
 
 The column is four macros and five channels of about 66 um on the 6.9 um grid
 plus the outer strip, about 1990 um. Its top must stay below the keep-out at
