@@ -1236,8 +1236,45 @@ def case_alu_shift(R):
     program.append(I(mv_op="SENDP", mv_src=1, mv_sel=1, ctl="LOOP1", target=0))
     program.append(last_send(0))
     run_program(case, program, [asm.ag_words(0, base=100, stride=1, length_log2=1), asm.loop_words(1)])
+
+    # SHL sweep
+    # Row r gives slice s operand (r + s) mod 64, which takes every operand
+    # through every slice. Sixteen amounts and their sends do not fit in the
+    # program store, so two passes of eight amounts run over the same rows.
+    operands = shift_operands(rng)
+    for row in range(len(operands)):
+        case.config(table(SHIFT_ROWS + row, [operands[(row + s) % len(operands)] for s in range(16)]))
+    for first in (0, 8):
+        program = [I(ld_op="AG0", ld_dst=0, ar_op="SHL", ar_dst=1, ar_a=0, ar_b=first)]
+        for amount in range(first + 1, first + 8):
+            program.append(I(mv_op="SENDP", mv_src=1, mv_sel=0))
+            program.append(I(mv_op="SENDP", mv_src=1, mv_sel=1, ar_op="SHL", ar_dst=1, ar_a=0, ar_b=amount))
+        program.append(I(mv_op="SENDP", mv_src=1, mv_sel=0))
+        program.append(I(mv_op="SENDP", mv_src=1, mv_sel=1, ctl="LOOP1", target=0))
+        program.append(last_send(0))
+        run_program(case, program, [asm.ag_words(0, base=SHIFT_ROWS, stride=1, length_log2=6),
+                                    asm.loop_words(len(operands) - 1)])
     case.end()
     return case
+
+
+SHIFT_ROWS = 128
+
+
+def shift_operands(rng):
+    """One-hot values of both signs and both sides of every SHL limit."""
+    values = [0x7FFF, -0x8000, -1]
+    for bit in range(15):
+        values += [1 << bit, -(1 << bit)]
+    for amount in range(16):
+        largest, smallest = 0x7FFF >> amount, -(0x8000 >> amount)
+        values += [largest, largest + 1, smallest, smallest - 1]
+    values = [v for k, v in enumerate(values) if -0x8000 <= v <= 0x7FFF and v not in values[:k]]
+    while len(values) < 64:
+        value = rng.randint(-32768, 32767)
+        if value not in values:
+            values.append(value)
+    return values
 
 
 CHAIN_MULTIPLIERS = 199
