@@ -21,7 +21,7 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 name = "vdsp_quad"
 lef = "build/vdsp_quad/views/vdsp_quad.lef"
 gds = "build/vdsp_quad/final/vdsp_quad.gds"
-lib = { slow = "build/vdsp_quad/views/vdsp_quad_slow.lib", typical = "build/vdsp_quad/views/vdsp_quad_typical.lib", fast = "build/vdsp_quad/views/vdsp_quad_fast.lib" }
+lib = { slow = "build/vdsp_quad/views/vdsp_quad_ss_100C_1v60.lib", typical = "build/vdsp_quad/views/vdsp_quad_tt_025C_1v80.lib", fast = "build/vdsp_quad/views/vdsp_quad_ff_n40C_1v95.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

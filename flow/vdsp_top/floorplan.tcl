@@ -1,0 +1,279 @@
+source flow/vdsp_top/setup.tcl
+
+read_views
+read_verilog $build/synth/vdsp_top.v
+link_design vdsp_top
+set_constraints
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {round($value * $::dbu)}] }
+proc snap {value pitch} { return [expr {ceil($value / $pitch - 1e-9) * $pitch}] }
+
+# SIZES
+# Every figure is in um from the die's lower-left corner. The routing grid
+# has 6.9 um cells (15 met2 tracks).
+set grid 6.9
+set row 2.72
+set core_margin 5.52 ;# 12 sites, and two rows at the bottom
+set edge_strip 22.08 ;# die edge to SRAM column, holds the port-0 drivers
+set cluster_channel 24.0 ;# 25 at most once snapped to the tracks
+set gap_min 160.0 ;# 321 nets up each gap on 2.06 vertical tracks per um
+
+set sram_master_db [[ord::get_db] findMaster $sram_master]
+set sram_w [expr {[$sram_master_db getWidth] / double($dbu)}]
+set sram_h [expr {[$sram_master_db getHeight] / double($dbu)}]
+set quad_master_db [[ord::get_db] findMaster vdsp_quad]
+set quad_w [expr {[$quad_master_db getWidth] / double($dbu)}]
+set quad_h [expr {[$quad_master_db getHeight] / double($dbu)}]
+
+# An SRAM top edge 0.8 um above a grid line keeps the routing cell above it
+# almost free. Macros repeat every 70 grid cells, which leaves channels of
+# 66.46 um.
+set sram_pitch [expr {$grid * ceil(($sram_h + 66.0) / $grid)}]
+set channel [expr {$sram_pitch - $sram_h}]
+set first_top [expr {$grid * ceil(($core_margin + $channel + $sram_h) / $grid) + 0.8}]
+set column_top [expr {$first_top + 3 * $sram_pitch + $channel}]
+
+# The die side is the larger of the row across the die and the height that
+# keeps the column one routing cell under the keep-out, on the routing grid.
+set across [expr {2 * ($edge_strip + $sram_w + $gap_min) + 2 * $quad_w + $cluster_channel}]
+set tall [expr {($column_top + $grid + 20.0) / 0.75}]
+set side [snap [expr {max($across, $tall)}] $grid]
+set keepout [expr {0.25 * $side + 20.0}]
+set keepout_edge [expr {$side - $keepout}]
+set gap [expr {($side - 2 * ($edge_strip + $sram_w) - 2 * $quad_w - $cluster_channel) / 2}]
+if {$column_top > $keepout_edge} {
+  error "SRAM column top $column_top above the keep-out edge $keepout_edge"
+}
+
+set middle [expr {$first_top + $sram_pitch + $channel / 2}]
+set cluster_x [expr {$edge_strip + $sram_w + $gap}]
+set cluster_y [expr {$middle - $quad_h - $cluster_channel / 2}]
+set cluster_centre_x [expr {$cluster_x + $quad_w + $cluster_channel / 2}]
+puts [format "die %.2f, keep-out %.2f from %.2f, gap %.2f, column top %.2f, cluster at (%.2f %.2f)" \
+  $side $keepout $keepout_edge $gap $column_top $cluster_x $cluster_y]
+
+# DIE, CORE AND ROWS
+set core_top [expr {$side - $core_margin}]
+initialize_floorplan -site unithd \
+  -die_area [list 0 0 $side $side] \
+  -core_area [list $core_margin [expr {2 * $row}] $core_top $core_top]
+source $platform/make_tracks.tcl
+set_routing
+
+# PARTITIONS
+# Every partition's own north and east edges face the cluster's centre, where
+# its clock and ring pins sit.
+set quad_slots {
+  0 {0 0 R0}
+  1 {1 0 MY}
+  2 {1 1 R180}
+  3 {0 1 MX}
+}
+foreach entry [instances_of vdsp_quad] {
+  lassign $entry index inst
+  lassign [dict get $quad_slots $index] column level orientation
+  set x [expr {$cluster_x + $column * ($quad_w + $cluster_channel)}]
+  set y [expr {$cluster_y + $level * ($quad_h + $cluster_channel)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# SRAMS
+# Channels alternate between load channels (dout1 edges facing) and store
+# channels (din0 edges facing). Every port-0 control edge faces the die edge.
+set sram_slots {
+  0 {west 0 R0}
+  1 {west 1 MX}
+  7 {west 2 R0}
+  6 {west 3 MX}
+  2 {east 0 MY}
+  3 {east 1 R180}
+  5 {east 2 MY}
+  4 {east 3 R180}
+}
+foreach entry [instances_of $sram_master] {
+  lassign $entry index inst
+  lassign [dict get $sram_slots $index] side_name level orientation
+  if {$side_name eq "west"} {
+    set x $edge_strip
+  } else {
+    set x [expr {$side - $edge_strip - $sram_w}]
+  }
+  set y [expr {$first_top + $level * $sram_pitch - $sram_h}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+
+# KEEP-OUT
+# The north-east square is left to the PLL: no cell, wire or strap inside.
+set keepout_box [list $keepout_edge $keepout_edge $side $side]
+create_blockage -region $keepout_box
+foreach layer {met1 met2 met3 met4 met5} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [um $keepout_edge] [um $keepout_edge] [um $side] [um $side]
+}
+
+# ROWS
+# Rows under macros and in the keep-out go. A row beside a macro keeps its
+# taps only if it is at least 14 um long. Macro edges sit off the row grid,
+# and check_placement failed cells in rows that started 0.06 and 0.68 um
+# above one, so rows within one row height of a macro go too.
+cut_rows -halo_width_x 1.38 -halo_width_y 2.72 -row_min_width 14.0
+
+proc clear_rows {x0 y0 x1 y1} {
+  global block
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [um $y0] || [$box yMin] >= [um $y1] || [$box xMax] <= [um $x0] || [$box xMin] >= [um $x1]} {
+      continue
+    }
+    set name [$row getName]
+    lassign [$row getOrigin] origin_x origin_y
+    set site_db [$row getSite]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set end [$box xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr {([um $x0] - $origin_x) / $spacing}]
+    if {$left_sites * $spacing >= [um 14.0]} {
+      odb::dbRow_create $block ${name}_left $site_db $origin_x $origin_y $orient HORIZONTAL $left_sites $spacing
+    }
+    set right_x [expr {$origin_x + (([um $x1] - $origin_x + $spacing - 1) / $spacing) * $spacing}]
+    set right_sites [expr {($end - $right_x) / $spacing}]
+    if {$right_x > $origin_x && $right_sites * $spacing >= [um 14.0]} {
+      odb::dbRow_create $block ${name}_right $site_db $right_x $origin_y $orient HORIZONTAL $right_sites $spacing
+    }
+  }
+}
+clear_rows $keepout_edge $keepout_edge $side $side
+
+# The cluster's channels carry the clock and the ring and hold no logic. Only
+# the crossing keeps rows, for the buffer that drives the four clock pins.
+set boxes {}
+foreach entry [instances_of vdsp_quad] {
+  set box [[lindex $entry 1] getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+lassign [lindex $boxes 0] left bottom inner_x inner_y
+lassign [lindex $boxes 2] outer_x outer_y right top
+lassign [lmap value [list $left $bottom $inner_x $inner_y $outer_x $outer_y $right $top] {
+  expr {$value / double($dbu)}
+}] left bottom inner_x inner_y outer_x outer_y right top
+clear_rows $inner_x $bottom $outer_x $inner_y
+clear_rows $inner_x $outer_y $outer_x $top
+clear_rows $left $inner_y $inner_x $outer_y
+clear_rows $outer_x $inner_y $right $outer_y
+
+# MOUTH BLOCKAGES
+# The channels between SRAMs hold the memory ports' capture and write
+# registers, beside the dout1 and din0 pins. Left open, the mouths filled
+# with the gaps' own logic, and the output buffer ran deep into the east
+# channels, whose wires then crossed the SRAMs. Soft blockages cover each
+# channel from its mouth to 10 um short of its first data pin.
+proc pin_reach {pattern} {
+  global sram_master_db sram_w dbu
+  set reach $sram_w
+  foreach mterm [$sram_master_db getMTerms] {
+    if {[string match $pattern [$mterm getName]]} {
+      set reach [expr {min($reach, $sram_w - [[$mterm getBBox] xMax] / double($dbu))}]
+    }
+  }
+  return [expr {$reach - 10.0}]
+}
+set mouth_depth [dict create 0 [pin_reach dout1*] 1 [pin_reach din0*] 2 [pin_reach dout1*]]
+foreach column_side {west east} {
+  for {set level 0} {$level < 3} {incr level} {
+    set y0 [expr {$first_top + $level * $sram_pitch}]
+    set y1 [expr {$y0 + $channel - 0.8}]
+    set depth [dict get $mouth_depth $level]
+    if {$column_side eq "west"} {
+      set x1 [expr {$edge_strip + $sram_w}]
+      set x0 [expr {$x1 - $depth}]
+    } else {
+      set x0 [expr {$side - $edge_strip - $sram_w}]
+      set x1 [expr {$x0 + $depth}]
+    }
+    create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+  }
+}
+
+# GAP DENSITY
+# Every wire between the top band and the partitions and SRAM channels runs
+# up the two gaps. Packed at the placer's density, the sequencer and the
+# output buffer took the gaps' vertical tracks, and global routing spilled
+# over the SRAMs. Partial blockages spread the gaps' cells during global
+# placement, which removes them again.
+set gap_density 30
+create_blockage -region [list [expr {$edge_strip + $sram_w}] $core_margin $left $column_top] -max_density $gap_density
+create_blockage -region [list $right $core_margin [expr {$side - $edge_strip - $sram_w}] $column_top] -max_density $gap_density
+
+# TAPS
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
+  -halo_width_x 1.38 -halo_width_y 2.72 -row_min_width 14.0
+
+# PINS
+proc place_pins_along {ports edge start step layer} {
+  global side
+  set position $start
+  foreach port $ports {
+    switch $edge {
+      west { set location [list 0 $position] }
+      east { set location [list $side $position] }
+      south { set location [list $position 0] }
+    }
+    if {$layer eq "met3"} {
+      set size {1.0 0.3}
+    } else {
+      set size {0.14 1.0}
+    }
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+}
+
+proc port_names {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+# input stream at the middle of the top band's west edge
+set s_axis [port_names s_axis_*]
+set band_middle [expr {($column_top + $side) / 2}]
+place_pins_along $s_axis west [expr {$band_middle - 0.68 * [llength $s_axis]}] 1.36 met3
+
+# output stream beside the east column's middle store channel
+set m_axis [port_names m_axis_*]
+place_pins_along $m_axis east [expr {$middle - 0.68 * [llength $m_axis]}] 1.36 met3
+
+# clock in the middle of the south pins, below the cluster's vertical channel
+set south [concat rst_n scan_en [port_names scan_in*]]
+set south_east [port_names scan_out*]
+set south_pins [concat [lreverse $south] clk $south_east]
+set start [expr {$cluster_centre_x - 0.46 * ([llength $south_pins] - 1)}]
+place_pins_along $south_pins south $start 0.92 met2
+
+# POWER
+# Straps reach the die edge, where the supply enters. Partitions and SRAMs
+# take met5 on their met4 pins and rings.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^(VPWR|VPB|VDD|vccd1)$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^(VGND|VNB|VSS|vssd1)$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57 -extend_to_boundary
+add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+define_pdn_grid -name macros -macro -cells [list vdsp_quad $sram_master] \
+  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid macros -layers {met4 met5}
+pdngen
+
+save_stage floorplan
