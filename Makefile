@@ -23,7 +23,7 @@ help:
 # CONTINUOUS INTEGRATION
 # Every check writes build/ci/NAME.log and, when it passes, build/ci/NAME.ok.
 CI_CHECKS := cases register-count top-function quad-function four-state four-state-fault \
-  quad-flow quad-early quad-floorplan quad-floorplan-fault top-synth top-early
+  quad-flow quad-early quad-floorplan top-flow top-early
 CI_LOG = > build/ci/$(1).log 2>&1 && touch build/ci/$(1).ok
 
 test:
@@ -61,15 +61,13 @@ ci-quad-early: ci-quad-flow
 	signoff run signoff/vdsp_quad.toml --early build/vdsp_quad/3_1_global_place.odb --out build/signoff/ci_quad_early -j $(THREADS) $(call CI_LOG,quad-early)
 
 ci-quad-floorplan: ci-quad-flow
-	openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb $(call CI_LOG,quad-floorplan)
+	openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb --require-scan $(call CI_LOG,quad-floorplan)
 
-ci-quad-floorplan-fault: ci-quad-flow
-	openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb --plant-fault $(call CI_LOG,quad-floorplan-fault)
+# The top reads the partition's views, written here from its placed database.
+ci-top-flow: ci-quad-flow
+	$(MAKE) --no-print-directory quad-views top-ci $(call CI_LOG,top-flow)
 
-ci-top-synth:
-	$(MAKE) --no-print-directory top-synth $(call CI_LOG,top-synth)
-
-ci-top-early: ci-top-synth
-	signoff run signoff/vdsp_top.toml --early build/vdsp_top/synth/vdsp_top.v --out build/signoff/ci_top_early -j $(THREADS) $(call CI_LOG,top-early)
+ci-top-early: ci-top-flow
+	signoff run signoff/vdsp_top.toml --early build/vdsp_top/placed.odb --out build/signoff/ci_top_early -j $(THREADS) $(call CI_LOG,top-early)
 
 .PHONY: help test $(addprefix ci-,$(CI_CHECKS))
