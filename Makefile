@@ -46,7 +46,7 @@ ci-top-function:
 	signoff run signoff/vdsp_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(THREADS) $(call CI_LOG,top-function)
 
 ci-quad-function:
-	signoff run signoff/vdsp_quad.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_quad -j $(THREADS) $(call CI_LOG,quad-function)
+	env -u QUAD_VIEWS signoff run signoff/vdsp_quad.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_quad -j $(THREADS) $(call CI_LOG,quad-function)
 
 ci-four-state:
 	tests/four_state.sh $(call CI_LOG,four-state)
@@ -57,15 +57,19 @@ ci-four-state-fault:
 ci-quad-flow:
 	$(MAKE) --no-print-directory quad-ci $(call CI_LOG,quad-flow)
 
+# The top's rules export QUAD_VIEWS, which the partition's SDC takes as a
+# session that writes views, so it is removed for sign-off.
 ci-quad-early: ci-quad-flow
-	signoff run signoff/vdsp_quad.toml --early build/vdsp_quad/3_1_global_place.odb --out build/signoff/ci_quad_early -j $(THREADS) $(call CI_LOG,quad-early)
+	env -u QUAD_VIEWS signoff run signoff/vdsp_quad.toml --early build/vdsp_quad/3_1_global_place.odb --out build/signoff/ci_quad_early -j $(THREADS) $(call CI_LOG,quad-early)
 
 ci-quad-floorplan: ci-quad-flow
 	openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb --require-scan $(call CI_LOG,quad-floorplan)
 
 # The top reads the partition's views, written here from its placed database.
+# They must exist before the top's rules are read, so two make runs are used.
 ci-top-flow: ci-quad-flow
-	$(MAKE) --no-print-directory quad-views top-ci $(call CI_LOG,top-flow)
+	$(MAKE) --no-print-directory quad-views > build/ci/quad-views.log 2>&1
+	$(MAKE) --no-print-directory top-ci $(call CI_LOG,top-flow)
 
 ci-top-early: ci-top-flow
 	signoff run signoff/vdsp_top.toml --early build/vdsp_top/placed.odb --out build/signoff/ci_top_early -j $(THREADS) $(call CI_LOG,top-early)
