@@ -69,7 +69,7 @@ ci-quad-floorplan: ci-quad-flow
 # They must exist before the top's rules are read, so two make runs are used.
 ci-top-flow: ci-quad-flow
 	$(MAKE) --no-print-directory quad-views > build/ci/quad-views.log 2>&1
-	$(MAKE) --no-print-directory top-ci $(call CI_LOG,top-flow)
+	$(MAKE) --no-print-directory -j1 top-ci $(call CI_LOG,top-flow)
 
 ci-top-early: ci-top-flow
 	signoff run signoff/vdsp_top.toml --early build/vdsp_top/placed.odb --out build/signoff/ci_top_early -j $(THREADS) $(call CI_LOG,top-early)
