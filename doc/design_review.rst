@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed before the RTL was written, by reading it against the
 requirements from three sides: ordinary operation, limits and mode changes,
-and budgets. A second reading of the plan gave four more cases (R1 to R4). Each
+and budgets. A second reading of the plan gave four more cases (R1 to R4),
+and unit tests of the RTL two more (R5, R6). Each
 row gives the failing case, its severity, the fix now in the specification and
-the test or run that covers it. Test names are bench runs and case files of
-tests/cases (listed in tests/cases/CASES.rst).
+the test or run that covers it. Test names are case files of tests/cases,
+listed with their bench runs in tests/cases/CASES.rst.
 
 Findings
 --------
@@ -27,15 +28,15 @@ Findings
      - high
      - ``broadcast_data`` feeds operand B directly; the two cycles between
        blocks send the previous block; the FIR needs four registers.
-     - run ``fir`` (FIGURE fir_block_cycles), ``make regcount`` at
-       ``REGISTER_COUNT`` 4 and 16
+     - case fir_workload (``bench_fir_block_cycles`` 34); tests/register_count.sh
+       at ``REGISTER_COUNT`` 8 and 16, the bench itself at 4
    * - DR2
      - With loads six steps ahead and one sample register, step k read the
        sample of step k+2, so an impulse gave y[n] = x[n-2].
      - high
      - One instruction is one data step; the arithmetic field leaves four
        cycles after the load field.
-     - run ``fir_stress``: cases fir_impulse, fir_step
+     - cases fir_impulse, fir_step
    * - DR3
      - Nothing tied the program to the input: slow input read stale words,
        fast input overwrote unread samples, and AG0 could not step n to n-31
@@ -44,13 +45,13 @@ Findings
      - Window write and release pointers, loads of unwritten samples held at
        issue, ``s_axis_tready`` low on a full window, an outer step in each
        address generator.
-     - run ``fir_stress``: slow input, long output stall
+     - cases fir_slow_input, fir_output_stall
    * - DR4
      - A hold at issue let earlier loads land while later multiplies waited.
      - high
      - Fields of an issued instruction always complete; holds only insert
        bubbles at issue.
-     - run ``fir_stress``: output stall in mid-block
+     - case fir_output_stall (TREADY low for 600 cycles inside block 3)
    * - DR5
      - A load two cycles behind a store to its address met it in one macro
        cycle, where the read is undefined.
@@ -58,14 +59,14 @@ Findings
      - A load behind a store to its address is held until the store has
        reached the macro; a load and a store in one instruction return the
        old word.
-     - run ``hazards``: store then load at distances 0 to 4; run ``iir``
+     - cases hazard_store_load, iir_biquad
    * - DR6
      - Room was checked at issue but words arrive later, so back-to-back
        sends could overflow the output buffer, with status words as a second
        writer.
      - medium
      - Sends and status words reserve credit at issue, sends first.
-     - run ``hazards``: back-to-back sends and status with TREADY low
+     - case hazard_send_status
    * - DR7
      - A packet cut by reset resumed mid-instruction, a short packet shifted
        decoding, a program write could be fetched half old, and a
@@ -74,30 +75,35 @@ Findings
      - Self-contained configuration words, staged program words committed
        whole and only while halted, ``s_axis_tready`` gated by the region
        reset register.
-     - runs ``reset`` and ``config``
+     - cases reset_packet, reset_mid_traffic, reset_first_access,
+       reset_minimum, config_truncated, config_prog_running,
+       config_prog_discard
    * - DR8
      - The ring had no way in or out for an IIR cascade.
      - medium
      - ENTRY gives slice 0 ``broadcast_data``; SEND1 sends one slice.
-     - run ``iir``: identity cascade, then real coefficients
+     - cases iir_identity, iir_biquad
    * - DR9
      - The SRAM port-0 control pins faced a core edge with no room for
        drivers.
      - high
      - An outer strip of about 20 um with tap rows beside each column.
-     - top floorplan and global route with no overflow at those pins
+     - top floorplan with a 22.08 um outer strip (run top_place_first);
+       global route with no overflow at those pins is still open
    * - DR10
      - A window register chain of about 9.5 mm of 32-bit links overloaded
        the east gap and the store-channel mouths.
      - high
      - One 32-bit write bus; each sample is written once into every SRAM
        at its own offset; gaps sized from a track count.
-     - top global route with its congestion map
+     - gaps of 230 um against 155 um from a count of 321 nets each
+       (run top_place_first); the top's routed congestion map is still open
    * - DR11
      - The die side left about 19 um below the keep-out on the 6.9 um grid.
      - medium
      - S of about 2750 um as the first estimate, set at RTL freeze.
-     - flow/check_floorplan.py on the placed top
+     - flow/check_floorplan.py on the placed top: die 2711.7 um, column top
+       7.6 um below the keep-out
    * - R1
      - A full window while halted blocked the configuration words behind a
        waiting sample, so the start command never arrived and the block hung
@@ -105,14 +111,14 @@ Findings
      - high
      - While halted, a sample that finds the window full is accepted,
        dropped and counted in the status word.
-     - run ``config``: full window while halted
+     - case config_window_full
    * - R2
      - With the planned offset j for SRAM j, the two sends of a block gave
        outputs in the order 0, 2, 4, 6, 1, 3, 5, 7.
      - high
      - Window offsets 0, 4, 1, 5, 2, 6, 3, 7 for SRAMs 0 to 7, so each send
        carries four consecutive outputs.
-     - run ``fir``: output order against the model
+     - case fir_workload, against numpy in the generator
    * - R3
      - With only four credits free, the first send issued, the second was
        held, and the round in the first overwrote the result register before
@@ -120,11 +126,25 @@ Findings
      - high
      - A register order check holds any instruction whose register has an
        earlier write still in flight; the round sits in the second send.
-     - run ``hazards``: FIR with four credits free
+     - case hazard_fir_credit
    * - R4
      - The entry shift had no source for a new sample: every broadcast source
        was an old output or an immediate.
      - medium
      - A network sample register, loaded from one SRAM half by a load, is a
        broadcast source for ENTRY.
-     - run ``iir``
+     - cases iir_identity, iir_biquad
+   * - R5
+     - A running program that loads the same words in every cycle kept a
+       waiting stream write, and the configuration words behind it, out for
+       good.
+     - high
+     - Loads are held for one cycle after a stream write was delayed by a load.
+     - case hazard_load_window
+   * - R6
+     - A fifth configuration status request while four waited for credit was
+       dropped, and a program taking credit in every cycle kept them waiting.
+     - medium
+     - The decoder holds the word while four wait, and instructions that take
+       credit yield to waiting status words.
+     - cases hazard_send_status, config_prog_running
