@@ -147,4 +147,6 @@ Findings
      - medium
      - The decoder holds the word while four wait, and instructions that take
        credit yield to waiting status words.
-     - cases hazard_send_status, config_prog_running
+     - cases hazard_send_status, config_prog_running; the hold of instructions
+       that take credit has no case yet, because its output order depends on
+       timing
