@@ -15,10 +15,12 @@ help:
 	@echo "make test        the checks that CI runs (summary at the end)"
 	@echo "make quad-place  partition through global and detailed placement"
 	@echo "make top-place   top level through placement"
+	@echo "make flat-timing flat timing and skew of both levels from their sign-off runs"
 	@echo "make signoff     every level from a clean checkout, then sign-off"
 
 -include flow/vdsp_quad/rules.mk
 -include flow/vdsp_top/rules.mk
+-include flow/flat/rules.mk
 
 # CONTINUOUS INTEGRATION
 # Every check writes build/ci/NAME.log and, when it passes, build/ci/NAME.ok.

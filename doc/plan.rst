@@ -492,6 +492,11 @@ the partition's synthesis.
   and routing blockages on met1 to met5, and no power strap enters it.
 - One clock enters on the south edge below the cluster's vertical channel; one
   buffer at the cluster centre drives the four partition clock pins.
+- Skew is limited to 0.8 ns across every flip-flop of both levels. The
+  partition's own tree adds about 2.3 ns at ss behind its clock pin (the
+  maximum clock tree path of its Liberty view), so the top's tree delays its
+  own flip-flops and the SRAM clock pins by the same amount, and flat timing
+  (flow/flat) checks the result.
 
 ========================= ========================================= ===============================================
 item                      first estimate                            first synthesis and placement
