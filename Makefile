@@ -48,7 +48,7 @@ ci-top-function:
 	signoff run signoff/vdsp_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(THREADS) $(call CI_LOG,top-function)
 
 ci-quad-function:
-	env -u QUAD_VIEWS signoff run signoff/vdsp_quad.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_quad -j $(THREADS) $(call CI_LOG,quad-function)
+	signoff run signoff/vdsp_quad.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_quad -j $(THREADS) $(call CI_LOG,quad-function)
 
 ci-four-state:
 	tests/four_state.sh $(call CI_LOG,four-state)
@@ -59,21 +59,26 @@ ci-four-state-fault:
 ci-quad-flow:
 	$(MAKE) --no-print-directory quad-ci $(call CI_LOG,quad-flow)
 
-# The top's rules export QUAD_VIEWS, which the partition's SDC takes as a
-# session that writes views, so it is removed for sign-off.
 ci-quad-early: ci-quad-flow
-	env -u QUAD_VIEWS signoff run signoff/vdsp_quad.toml --early build/vdsp_quad/3_1_global_place.odb --out build/signoff/ci_quad_early -j $(THREADS) $(call CI_LOG,quad-early)
+	signoff run signoff/vdsp_quad.toml --early build/vdsp_quad/3_1_global_place.odb --out build/signoff/ci_quad_early -j $(THREADS) $(call CI_LOG,quad-early)
 
 ci-quad-floorplan: ci-quad-flow
 	openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb --require-scan $(call CI_LOG,quad-floorplan)
 
-# The top reads the partition's views, written here from its placed database.
-# They must exist before the top's rules are read, so two make runs are used.
+# The top in CI reads views of the placed partition, written into its own
+# folder, and builds in its own folder too. The views must exist before the
+# top's rules are read, so two make runs are used.
+CI_QUAD_VIEWS := build/ci/quad_views
+CI_TOP_BUILD := build/ci/vdsp_top
+
 ci-top-flow: ci-quad-flow
-	$(MAKE) --no-print-directory quad-views > build/ci/quad-views.log 2>&1
-	$(MAKE) --no-print-directory -j1 top-ci $(call CI_LOG,top-flow)
+	$(MAKE) --no-print-directory quad-place > build/ci/quad-place.log 2>&1
+	set -e; for corner in slow fast typical; do \
+	  QUAD_CORNER=$$corner QUAD_VIEWS_OUT=$(CI_QUAD_VIEWS) openroad -no_init -exit -threads $(THREADS) flow/vdsp_quad/views_placed.tcl; \
+	done >> build/ci/quad-place.log 2>&1
+	$(MAKE) --no-print-directory -j1 top-ci QUAD_VIEWS=$(CI_QUAD_VIEWS) TOP_BUILD=$(CI_TOP_BUILD) $(call CI_LOG,top-flow)
 
 ci-top-early: ci-top-flow
-	signoff run signoff/vdsp_top.toml --early build/vdsp_top/placed.odb --out build/signoff/ci_top_early -j $(THREADS) $(call CI_LOG,top-early)
+	signoff run signoff/vdsp_top.toml --early $(CI_TOP_BUILD)/placed.odb --out build/signoff/ci_top_early -j $(THREADS) $(call CI_LOG,top-early)
 
 .PHONY: help test $(addprefix ci-,$(CI_CHECKS))

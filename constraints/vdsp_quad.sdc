@@ -29,8 +29,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # DRIVERS AND LOADS
 # The partition views are written without drivers, because write_timing_model
-# would add the clock driver's delay to every arc.
-if {![info exists ::env(QUAD_VIEWS)]} {
+# would add the clock driver's delay to every arc. Only the view sessions set
+# this Tcl variable; an environment switch caught the top's exported QUAD_VIEWS.
+if {![info exists ::quad_timing_view]} {
   set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 }
 set_load 0.015 [all_outputs]

@@ -2,3 +2,21 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count,area_um
 quad_place_area_script,vdsp_quad,detailed placement,0.24,0.00,0.04,,,183483,REGISTER_COUNT 8; ABC area script; 31610 cells without taps; ideal clock; placement parasitics
 quad_place_r4,vdsp_quad,detailed placement,0.23,0.00,0.04,,,154419,REGISTER_COUNT 4; ABC delay script; 17823 cells; ideal clock; placement parasitics
 top_place_first,vdsp_top,detailed placement,2.36,0.00,0.13,,,166905,own logic 17401 cells; ideal clock; placement parasitics; -1.10 ns on broadcast at global route
+top_grt_network_band,vdsp_top,global route before repair,-7.13,-116.15,,,,,network in the top band; scan; final partition views; ideal clock
+top_grt_repair,vdsp_top,global route after repair and full reroute,-3.76,-43.34,,,,,repair met +0.13 ns on its own routes; full reroute moved the broadcast nets
+top_cts,vdsp_top,clock tree and repair,-0.96,-0.96,0.01,,,,placement parasitics at both RC corners; latency 1.21 to 4.71 ns; sample select into u_network.sample_stage
+quad_cts_first,vdsp_quad,clock tree and repair,0.12,0.00,0.06,,,162139,clusters of 16 within 40 um; placement parasitics; skew 0.46 ns at ss; eight flops on trunk nets
+quad_cts_fixed,vdsp_quad,clock tree and repair,0.15,0.00,0.10,,,160609,own clustering; leaf buffer for lone flops; root buffer at the pin; skew 0.21 ns at ss
+quad_grt_ndr,vdsp_quad,global route,,,,,,,GRT-0183 on clknet_0_clk; tree built with -apply_ndr none since
+quad_grt_repair_first,vdsp_quad,global route with repair and diodes,-0.64,-5.52,0.08,0,,162651,repair ahead of 533 diodes; 49 slew misses; SDC without input drivers under make
+quad_grt_diodes_first,vdsp_quad,global route with repair and diodes,-0.30,-1.45,0.09,0,,163333,diodes ahead of repair; 679 diodes; SDC without input drivers under make
+quad_grt_wire_length,vdsp_quad,global route with repair and diodes,,,,,,,max_wire_length 200: 755 buffers on 442 nets; GRT-0232 congestion
+quad_route_first,vdsp_quad,detailed route (extracted),-0.51,-1.99,0.10,,0,163355,broadcast_data input buffer 1.12 ns; 4 slew misses
+quad_eco_first,vdsp_quad,ECO round (extracted),0.06,0.00,0.10,,0,163373,9 cells resized; 22 nets routed again
+quad_signoff_1,vdsp_quad,sign-off,0.061,0.000,0.100,,0,163373,FAIL structure (operation[19:18] unread; now listed) and record
+quad_grt_2,vdsp_quad,global route with repair and diodes,0.05,0.00,0.09,0,,163355,setup repair after the second diode pass; SDC without input drivers under make
+quad_route_2,vdsp_quad,detailed route (extracted),-0.10,-0.26,0.11,,0,163395,the flow read -0.02 ns without input drivers
+quad_eco_2,vdsp_quad,ECO round (extracted),0.07,0.00,0.11,,0,163408,6 cells resized; the flow read +0.127 ns without input drivers
+quad_signoff_2,vdsp_quad,sign-off,0.068,0.000,0.107,,0,163408,FAIL record only; flow and sign-off 0.06 ns apart: the SDC's QUAD_VIEWS switch caught the top's export
+top_route,vdsp_top,detailed route (two passes),-1.67,-9.58,-0.06,244,1477,,global route estimate before detailed route; no repair after the tree; 1158 antenna nets; partition views of 03:50
+top_final_extracted,vdsp_top,routed and extracted (no ECO round),-2.03,-19.73,-0.03,244,1477,,calibre max/min RC extraction; 80 slew or capacitance misses; broadcast_data[12] into u_quad1 and u_quad2

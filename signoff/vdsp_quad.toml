@@ -20,6 +20,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement; the RTL ties scan_out low"
 
+# The operation bus is one for all partitions; mv_sel[3:2] picks the
+# partition at the top's network and is not needed inside.
+[[allow]]
+what = "unread_input"
+names = ["operation[18]", "operation[19]"]
+reason = "mv_sel[3:2] of the operation bus selects the partition in the top network; slices use mv_sel[1:0] only"
+
 # the top's SRAMs, which the bench instantiates around the partition
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -5,11 +5,16 @@ QUAD_SYNTH_RESULTS := $(QUAD_ORFS)/results/sky130hd/vdsp_quad/base
 QUAD_OPENROAD := openroad -no_init -threads $(THREADS) -exit
 QUAD_SCRIPTS := flow/vdsp_quad/setup.tcl constraints/vdsp_quad.sdc
 
-.PHONY: quad-synth quad-floorplan quad-place quad-views quad-ci
+QUAD_FINAL := $(QUAD_BUILD)/final
+
+.PHONY: quad-synth quad-floorplan quad-place quad-cts quad-route quad-final quad-views quad-scan quad-ci
 
 quad-synth: $(QUAD_BUILD)/1_synth.v
 quad-floorplan: $(QUAD_BUILD)/2_floorplan.odb
 quad-place: $(QUAD_BUILD)/3_place.odb
+quad-cts: $(QUAD_BUILD)/4_cts.odb
+quad-route: $(QUAD_BUILD)/5_route.odb
+quad-final: $(QUAD_FINAL)/vdsp_quad.gds $(QUAD_BUILD)/reports/6_final.rpt $(QUAD_BUILD)/reports/layout.png
 quad-views: $(QUAD_BUILD)/views/vdsp_quad.lef
 quad-ci: $(QUAD_BUILD)/3_1_global_place.odb
 
@@ -37,10 +42,71 @@ $(QUAD_BUILD)/3_place.odb: $(QUAD_BUILD)/3_1_global_place.odb $(call stamp,quad-
 	mkdir -p $(QUAD_BUILD)/logs
 	set -o pipefail; $(QUAD_OPENROAD) flow/vdsp_quad/place.tcl 2>&1 | tee $(QUAD_BUILD)/logs/3_place.log
 
+$(QUAD_BUILD)/4_cts.odb: $(QUAD_BUILD)/3_place.odb $(call stamp,quad-cts,$(QUAD_SCRIPTS) flow/vdsp_quad/layer_rc.tcl flow/vdsp_quad/cts.tcl)
+	set -o pipefail; $(QUAD_OPENROAD) flow/vdsp_quad/cts.tcl 2>&1 | tee $(QUAD_BUILD)/logs/4_cts.log
+
+$(QUAD_BUILD)/5_1_global_route.odb: $(QUAD_BUILD)/4_cts.odb $(call stamp,quad-global-route,$(QUAD_SCRIPTS) flow/vdsp_quad/layer_rc.tcl flow/vdsp_quad/global_route.tcl)
+	set -o pipefail; $(QUAD_OPENROAD) flow/vdsp_quad/global_route.tcl 2>&1 | tee $(QUAD_BUILD)/logs/5_1_global_route.log
+
+$(QUAD_BUILD)/5_route.odb: $(QUAD_BUILD)/5_1_global_route.odb $(call stamp,quad-route,$(QUAD_SCRIPTS) flow/vdsp_quad/route.tcl flow/vdsp_quad/fill.json)
+	set -o pipefail; $(QUAD_OPENROAD) flow/vdsp_quad/route.tcl 2>&1 | tee $(QUAD_BUILD)/logs/5_route.log
+
+# EXTRACTION
+# Each corner in a session of its own, with the rules that sign-off uses.
+# Extraction drops the router's patches, so it never writes a database.
+$(QUAD_BUILD)/spef/5_route_%.spef: $(QUAD_BUILD)/5_route.odb flow/vdsp_quad/extract.tcl
+	mkdir -p $(@D)
+	set -o pipefail; QUAD_DB=$< QUAD_CORNER=$* QUAD_SPEF=$@ $(QUAD_OPENROAD) flow/vdsp_quad/extract.tcl 2>&1 | tee $(QUAD_BUILD)/logs/5_extract_$*.log
+
+$(QUAD_FINAL)/vdsp_quad_%.spef: $(QUAD_FINAL)/vdsp_quad.odb flow/vdsp_quad/extract.tcl
+	set -o pipefail; QUAD_DB=$< QUAD_CORNER=$* QUAD_SPEF=$@ $(QUAD_OPENROAD) flow/vdsp_quad/extract.tcl 2>&1 | tee $(QUAD_BUILD)/logs/6_extract_$*.log
+
+# ECO
+# The round repairs what the extracted layout misses, and writes the routed
+# database unchanged when nothing is missed. Its DEF and netlist go with it.
+$(QUAD_FINAL)/vdsp_quad.odb: $(QUAD_BUILD)/5_route.odb $(QUAD_BUILD)/spef/5_route_slow.spef $(QUAD_BUILD)/spef/5_route_fast.spef \
+    $(call stamp,quad-eco,$(QUAD_SCRIPTS) flow/vdsp_quad/layer_rc.tcl flow/vdsp_quad/eco.tcl flow/vdsp_quad/fill.json)
+	mkdir -p $(@D)
+	set -o pipefail; $(QUAD_OPENROAD) flow/vdsp_quad/eco.tcl 2>&1 | tee $(QUAD_BUILD)/logs/6_eco.log
+
+$(QUAD_BUILD)/reports/6_final.rpt: $(QUAD_FINAL)/vdsp_quad_slow.spef $(QUAD_FINAL)/vdsp_quad_fast.spef flow/vdsp_quad/report.tcl
+	set -o pipefail; $(QUAD_OPENROAD) flow/vdsp_quad/report.tcl 2>&1 | tee $(QUAD_BUILD)/logs/6_report.log
+
+$(QUAD_BUILD)/reports/layout.png: $(QUAD_FINAL)/vdsp_quad.odb flow/vdsp_quad/layout_image.py
+	openroad -python -exit flow/vdsp_quad/layout_image.py $< $@
+
+# SCAN SHIFT
+# Both chains of the final netlist, then a copy with one chain cut.
+quad-scan: $(QUAD_FINAL)/vdsp_quad.odb
+	tests/scan_shift.sh
+	tests/scan_shift.sh --fault
+
+# GDS
+# KLayout finds the LEFs relative to the DEF's folder, so the technology
+# file is written there. The platform's file streams fill to the drawing
+# layers' numbers, so the fill layers are mapped to the kit's own.
+QUAD_FILL_LAYERS := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';
+$(QUAD_FINAL)/klayout.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(@D) \
+	  --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+	sed -i "s|layer_map('areaid.analog|layer_map($(QUAD_FILL_LAYERS)'areaid.analog|" $@
+	grep -q "met4.FILL : 51/28" $@
+
+$(QUAD_FINAL)/vdsp_quad.gds: $(QUAD_FINAL)/vdsp_quad.odb $(QUAD_FINAL)/klayout.lyt
+	set -o pipefail; klayout -zz -rd design_name=vdsp_quad -rd in_def=$(QUAD_FINAL)/vdsp_quad.def \
+	  -rd in_files="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(QUAD_FINAL)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(QUAD_BUILD)/logs/6_gds.log
+	! grep -qi "warn\|error" $(QUAD_BUILD)/logs/6_gds.log
+
 # PARTITION VIEWS
-# The LEF comes with the typical corner, so it is written after every Liberty.
-$(QUAD_BUILD)/views/vdsp_quad.lef: $(QUAD_BUILD)/3_place.odb $(call stamp,quad-views,$(QUAD_SCRIPTS) flow/vdsp_quad/views.tcl)
+# The LEF comes with the typical corner, so it is written after every Liberty,
+# and gets its pins' antenna areas last.
+$(QUAD_BUILD)/views/vdsp_quad.lef: $(QUAD_FINAL)/vdsp_quad_slow.spef $(QUAD_FINAL)/vdsp_quad_typical.spef $(QUAD_FINAL)/vdsp_quad_fast.spef \
+    $(call stamp,quad-views,$(QUAD_SCRIPTS) flow/vdsp_quad/views.tcl flow/vdsp_quad/lef_antenna.py)
 	mkdir -p $(QUAD_BUILD)/logs
 	set -o pipefail; for corner in slow fast typical; do \
-	  QUAD_CORNER=$$corner $(QUAD_OPENROAD) flow/vdsp_quad/views.tcl 2>&1 | tee $(QUAD_BUILD)/logs/4_views_$$corner.log || exit 1; \
+	  QUAD_CORNER=$$corner $(QUAD_OPENROAD) flow/vdsp_quad/views.tcl 2>&1 | tee $(QUAD_BUILD)/logs/7_views_$$corner.log || exit 1; \
 	done
+	openroad -python -exit flow/vdsp_quad/lef_antenna.py $(QUAD_FINAL)/vdsp_quad.odb $@

@@ -4,14 +4,15 @@ set corner $::env(QUAD_CORNER)
 set corners [list $corner]
 source flow/vdsp_quad/setup.tcl
 
-read_db $build/3_place.odb
-source $platform_dir/setRC.tcl
-set ::env(QUAD_VIEWS) 1
+read_db $build/final/vdsp_quad.odb
+read_spef $build/final/vdsp_quad_$corner.spef
+set ::quad_timing_view 1
+set ::clock_tree_built 1
 read_sdc constraints/vdsp_quad.sdc
-estimate_parasitics -placement
 
 # TIMING VIEW
-# write_timing_model puts the source latency into the model.
+# write_timing_model puts the source latency into the model. The tree's own
+# insertion delay stays in every arc, since the clock is propagated.
 set_clock_latency -source 0 [all_clocks]
 set library vdsp_quad_[file rootname [string map {sky130_fd_sc_hd__ ""} [dict get $corner_libs $corner]]]
 file mkdir $build/views

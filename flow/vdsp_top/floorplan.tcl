@@ -8,6 +8,32 @@ set_constraints
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+
+# SCAN FLOPS
+# odb can't swap masters with different pins, so each flop is rebuilt under
+# its own name. SCD stays open until the chains are stitched by location.
+# The clock gates take scan_en from the RTL, and the partitions and SRAMs
+# are left as they are.
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach flop [all_registers -edge_triggered -cells] {
+  set inst [sta::sta_to_db_inst $flop]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match *__sdlclkp_* $master]} continue
+  if {![regsub {__dfxtp_} $master {__sdfxtp_} scan_master]} {
+    error "[$inst getName] is a $master, which has no scan twin"
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D Q} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [[ord::get_db] findMaster $scan_master] $name]
+  dict for {pin net} $nets {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  [$scan_flop findITerm SCE] connect $scan_enable
+}
 proc um {value} { return [expr {round($value * $::dbu)}] }
 proc snap {value pitch} { return [expr {ceil($value / $pitch - 1e-9) * $pitch}] }
 
@@ -211,6 +237,38 @@ create_blockage -region [list $right $core_margin [expr {$side - $edge_strip - $
 # TAPS
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x 1.38 -halo_width_y 2.72 -row_min_width 14.0
+
+# NETWORK
+# The broadcast select sits in the top band above the cluster's vertical
+# channel, as far from the west gap as from the east one. Left free, the
+# placer pulled it into the east gap, and the broadcast into u_quad0 missed
+# setup by 1.10 ns at global route. The network's registers and every gate
+# between move_data and broadcast_data are spread over a box there and
+# locked through global placement, which frees them again. A fence region
+# made the placer diverge (GPL-0304), and cells placed ahead of the taps
+# pushed two taps off the site grid.
+set network_cells [lmap cell [get_fanin -to [get_pins {u_quad*/broadcast_data[*]}] -only_cells -flat] {
+  sta::sta_to_db_inst $cell
+}]
+foreach inst [$block getInsts] {
+  if {[string match u_network.* [$inst getName]]} {
+    lappend network_cells $inst
+  }
+}
+set network_cells [lsort -unique $network_cells]
+set network_x [expr {$cluster_centre_x - 100.0}]
+set network_y [expr {$row * ceil(($column_top + 8.0) / $row)}]
+set columns 16
+set index 0
+foreach inst $network_cells {
+  if {[[$inst getMaster] isBlock]} continue
+  set x [expr {$network_x + ($index % $columns) * 200.0 / $columns}]
+  set y [expr {$network_y + ($index / $columns) * 3 * $row}]
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus LOCKED
+  incr index
+}
+puts [format "network: %d cells from (%.2f %.2f)" [llength $network_cells] $network_x $network_y]
 
 # PINS
 proc place_pins_along {ports edge start step layer} {

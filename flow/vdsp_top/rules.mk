@@ -20,11 +20,13 @@ export TOP_BUILD QUAD_VIEWS QUAD_SLOW_LIB QUAD_FAST_LIB TOP_SRAM TOP_SRAM_VIEWS
 TOP_OPENROAD = openroad -exit -no_init -threads $(THREADS)
 TOP_LOG = 2>&1 | tee $(TOP_BUILD)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: top-synth top-floorplan top-place top-ci top-clean
+.PHONY: top-synth top-floorplan top-place top-route top-final top-ci top-clean
 
 top-synth: $(TOP_BUILD)/synth/vdsp_top.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/reports/floorplan.rpt
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final/vdsp_top.gds
 
 # Synthesis through placement takes about 4 minutes on 4 threads, so CI
 # runs the whole of it.
@@ -36,6 +38,21 @@ top-ci: top-place
 $(TOP_BUILD)/views/$(TOP_SRAM).lib: $(call stamp,top-sram-lib,$(TOP_SRAM_VIEWS)/lib/$(TOP_SRAM)_TT_1p8V_25C.lib)
 	mkdir -p $(@D)
 	sed '/max_transition *: *0.04 *;/d' $(TOP_SRAM_VIEWS)/lib/$(TOP_SRAM)_TT_1p8V_25C.lib > $@
+
+# MACRO LEF COPIES
+# The SRAM's LEF and the partition's first abstracts have no antenna values,
+# so a net into them could break the ratio in the GDS while check_antennas
+# passes. The layout is made with copies that give each input a gate area,
+# unless the view already has its own.
+TOP_MACRO_LEFS := $(TOP_BUILD)/views/$(TOP_SRAM).lef $(TOP_BUILD)/views/vdsp_quad.lef
+antenna_lef = mkdir -p $(@D); if grep -q ANTENNAGATEAREA $(1); then cp $(1) $@; \
+  else sed '/DIRECTION INPUT *;/a\    ANTENNAGATEAREA 0.06 ;' $(1) > $@; fi
+
+$(TOP_BUILD)/views/$(TOP_SRAM).lef: $(call stamp,top-sram-lef,$(TOP_SRAM_VIEWS)/lef/$(TOP_SRAM).lef)
+	$(call antenna_lef,$(TOP_SRAM_VIEWS)/lef/$(TOP_SRAM).lef)
+
+$(TOP_BUILD)/views/vdsp_quad.lef: $(call stamp,top-quad-lef,$(QUAD_VIEWS)/vdsp_quad.lef)
+	$(call antenna_lef,$(QUAD_VIEWS)/vdsp_quad.lef)
 
 # SYNTHESIS
 # ORFS starts clean, because a stamp can call for a rerun that its own date
@@ -51,7 +68,7 @@ $(TOP_BUILD)/synth/vdsp_top.v: $(call stamp,top-synth,$(TOP_RTL) $(TOP_FLOW)/con
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
 
 # FLOORPLAN AND PLACEMENT
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth/vdsp_top.v $(call stamp,top-floorplan,$(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(wildcard $(TOP_QUAD_VIEWS)))
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth/vdsp_top.v $(TOP_MACRO_LEFS) $(call stamp,top-floorplan,$(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(wildcard $(TOP_QUAD_VIEWS)))
 	$(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl $(call TOP_LOG,floorplan)
 
 $(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/floorplan.odb $(call stamp,top-global-place,$(TOP_COMMON) $(TOP_FLOW)/global_place.tcl)
@@ -62,6 +79,46 @@ $(TOP_BUILD)/repair.odb: $(TOP_BUILD)/global_place.odb $(call stamp,top-repair,$
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/repair.odb $(call stamp,top-detail-place,$(TOP_COMMON) $(TOP_FLOW)/detail_place.tcl)
 	$(TOP_OPENROAD) $(TOP_FLOW)/detail_place.tcl $(call TOP_LOG,detail_place)
+
+# ROUTING
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/placed.odb $(call stamp,top-global-route,$(TOP_COMMON) $(TOP_FLOW)/global_route.tcl)
+	$(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl $(call TOP_LOG,global_route)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/global_route.odb $(call stamp,top-cts,$(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(QUAD_SLOW_LIB))
+	$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl $(call TOP_LOG,cts)
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(call stamp,top-route,$(TOP_COMMON) $(TOP_FLOW)/route.tcl)
+	$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl $(call TOP_LOG,route)
+
+# EXTRACTION AND ECO
+# Each corner is extracted in a session of its own with the rules that
+# sign-off uses. Extraction drops the router's patches, so it writes no
+# database.
+$(TOP_BUILD)/spef/route_%.spef: $(TOP_BUILD)/route.odb $(TOP_FLOW)/extract.tcl
+	mkdir -p $(@D)
+	TOP_DB=$< TOP_CORNER=$* TOP_SPEF=$@ $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl $(call TOP_LOG,extract_$*)
+
+$(TOP_BUILD)/final/vdsp_top.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/spef/route_slow.spef $(TOP_BUILD)/spef/route_fast.spef \
+    $(call stamp,top-eco,$(TOP_COMMON) $(TOP_FLOW)/eco.tcl)
+	$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl $(call TOP_LOG,eco)
+
+# GDS
+# KLayout finds the LEFs relative to the DEF's folder, so the technology
+# file is written there. The partition's and the SRAMs' layouts are merged
+# by cell name.
+TOP_GDS_CELLS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(TOP_SRAM_VIEWS)/gds/$(TOP_SRAM).gds build/vdsp_quad/final/vdsp_quad.gds
+
+$(TOP_BUILD)/final/klayout.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(TOP_MACRO_LEFS)
+	mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(@D) \
+	  --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(TOP_MACRO_LEFS)
+
+$(TOP_BUILD)/final/vdsp_top.gds: $(TOP_BUILD)/final/vdsp_top.odb $(TOP_BUILD)/final/klayout.lyt $(TOP_GDS_CELLS)
+	klayout -zz -rd design_name=vdsp_top -rd in_def=$(TOP_BUILD)/final/vdsp_top.def \
+	  -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/final/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py $(call TOP_LOG,gds)
+	! grep -qi "warn\|error" $(TOP_BUILD)/logs/gds.log
+	openroad -python -exit $(TOP_FLOW)/layout_image.py $(TOP_BUILD)/final/vdsp_top.odb $(TOP_BUILD)/final/vdsp_top.png $(call TOP_LOG,final_image)
 
 # REPORTS
 # The floorplan check writes the target last, and only when every floorplan

@@ -1,5 +1,4 @@
 set build $::env(TOP_BUILD)
-set quad_views $::env(QUAD_VIEWS)
 set sram_master $::env(TOP_SRAM)
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -16,20 +15,56 @@ foreach corner {slow fast} {
 }
 
 proc read_views {} {
-  global platform quad_views sram_master
+  global platform build sram_master
   read_lef $platform/lef/sky130_fd_sc_hd.tlef
   read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-  read_lef $::env(TOP_SRAM_VIEWS)/lef/$sram_master.lef
-  read_lef $quad_views/vdsp_quad.lef
+  read_lef $build/views/$sram_master.lef
+  read_lef $build/views/vdsp_quad.lef
+}
+
+# WIRE RC BY CORNER
+# The platform's per-layer values are nominal. Sign-off extracts the slow
+# corner with the kit's max calibre rules and the fast one with its min
+# rules, so each corner scales resistance and capacitance by the ratio of
+# those rules to the nominal ones (capacitance at twice the minimum spacing).
+set layer_rc {
+  li1  {7.176e-02 1.499e-04}
+  met1 {8.929e-04 1.72375e-04}
+  met2 {8.929e-04 1.36233e-04}
+  met3 {1.567e-04 2.14962e-04}
+  met4 {1.567e-04 1.48128e-04}
+  met5 {1.781e-05 1.54087e-04}
+}
+set layer_rc_scale {
+  slow {
+    li1 {1.33 1.07} met1 {1.35 1.09} met2 {1.35 1.11}
+    met3 {1.36 1.04} met4 {1.36 1.06} met5 {1.28 1.10}
+  }
+  fast {
+    li1 {0.75 0.91} met1 {0.76 0.89} met2 {0.76 0.90}
+    met3 {0.74 0.91} met4 {0.74 0.94} met5 {0.76 0.95}
+  }
 }
 
 # Long top-level nets run on met2 to met4, so the placement estimate takes
 # met2 and met3 rather than the platform's met1.
 proc set_parasitics {} {
-  global platform
-  source $platform/setRC.tcl
-  set_wire_rc -signal -layers {met2 met3}
-  set_wire_rc -clock -layers {met3 met4}
+  global layer_rc layer_rc_scale
+  foreach corner {slow fast} {
+    dict for {layer values} $layer_rc {
+      lassign $values resistance capacitance
+      lassign [dict get $layer_rc_scale $corner $layer] resistance_scale capacitance_scale
+      set_layer_rc -corner $corner -layer $layer \
+        -resistance [expr {$resistance * $resistance_scale}] \
+        -capacitance [expr {$capacitance * $capacitance_scale}]
+    }
+    # Cuts as the kit's nominal LEF gives them, in kilohms.
+    foreach {via resistance} {mcon 9.3e-3 via 4.5e-3 via2 3.41e-3 via3 3.41e-3 via4 0.38e-3} {
+      set_layer_rc -corner $corner -via $via -resistance $resistance
+    }
+    set_wire_rc -corner $corner -signal -layers {met2 met3}
+    set_wire_rc -corner $corner -clock -layers {met3 met4}
+  }
 }
 
 # The platform's probe and low-power cells stay out of repair, and the
@@ -42,6 +77,27 @@ proc set_constraints {} {
 
 proc set_routing {} {
   set_routing_layers -signal met1-met5 -clock met3-met5
+}
+
+# Lower layers keep more of their tracks back for pin access, which cuts
+# the detailed router's work. These apply to routing alone.
+proc set_global_routing_adjustment {} {
+  set_global_routing_layer_adjustment met1 0.6
+  set_global_routing_layer_adjustment met2 0.45
+  set_global_routing_layer_adjustment met3 0.2
+  set_global_routing_layer_adjustment met4 0.15
+  set_global_routing_layer_adjustment met5 0.15
+}
+
+# A move register in u_quad0 or u_quad1 drives move_data, the network
+# selects it, and broadcast_data returns to every partition without a
+# register.
+proc report_broadcast {} {
+  set sources [get_pins -quiet {u_quad0/move_data[*] u_quad1/move_data[*]}]
+  foreach quad {u_quad0 u_quad1 u_quad2 u_quad3} {
+    puts "broadcast into $quad"
+    report_checks -path_delay max -scenes slow -through $sources -to [get_pins $quad/broadcast_data[*]] -format end
+  }
 }
 
 proc load_stage {name} {

@@ -1,0 +1,108 @@
+source flow/vdsp_top/setup.tcl
+set ::clock_tree_built 1
+load_stage route
+read_spef -corner slow $build/spef/route_slow.spef
+read_spef -corner fast $build/spef/route_fast.spef
+set block [ord::get_db_block]
+
+# MISSES ON THE EXTRACTED LAYOUT
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+# The fanout count crashed the timer here (sta::CheckFanouts, signal 11),
+# so slew and capacitance are counted alone.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "before the round: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
+  [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $electrical]
+utl::teeFileBegin $build/reports/eco_before.rpt
+check_antennas
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -violators
+utl::teeFileEnd
+
+# TOP_ECO_ROUNDS=0 writes the routed database as it stands, with the misses
+# above, when there is no time for another detailed route.
+set rounds 1
+if {[info exists ::env(TOP_ECO_ROUNDS)]} {
+  set rounds $::env(TOP_ECO_ROUNDS)
+}
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+  puts "nothing to repair: the routed database is written unchanged"
+} elseif {$rounds == 0} {
+  puts "no ECO round asked for: the routed database is written with its misses"
+} else {
+  # NET SIGNATURES
+  # A net whose pins change or move loses its wires, and only those nets
+  # are routed again.
+  proc net_signatures {block} {
+    set signatures {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set pins {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      }
+      dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+  }
+
+  remove_fillers
+  set before [net_signatures $block]
+  set old_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend old_cells $inst
+    }
+  }
+
+  # REPAIR
+  set_global_routing_adjustment
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.03 -setup_margin 0.03
+
+  # Cells that were there keep their places: only new and resized ones move.
+  foreach inst $old_cells {
+    $inst setPlacementStatus LOCKED
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement -max_displacement {1000 300}
+  foreach inst $old_cells {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set after [net_signatures $block]
+  set rerouted 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "nets routed again: $rerouted"
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
+
+  # ROUTE
+  set route_args [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+
+  # FILL
+  filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  check_placement -verbose
+  global_connect
+}
+
+file mkdir $build/final
+write_db $build/final/vdsp_top.odb
+write_def $build/final/vdsp_top.def
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} $build/final/vdsp_top.v
