@@ -67,7 +67,8 @@ ci-quad-floorplan: ci-quad-flow
 
 # The top in CI reads views of the placed partition, written into its own
 # folder, and builds in its own folder too. The views must exist before the
-# top's rules are read, so two make runs are used.
+# top's rules are read, so two make runs are used, and the view names are
+# given, since the first run exports its own.
 CI_QUAD_VIEWS := build/ci/quad_views
 CI_TOP_BUILD := build/ci/vdsp_top
 
@@ -76,7 +77,9 @@ ci-top-flow: ci-quad-flow
 	set -e; for corner in slow fast typical; do \
 	  QUAD_CORNER=$$corner QUAD_VIEWS_OUT=$(CI_QUAD_VIEWS) openroad -no_init -exit -threads $(THREADS) flow/vdsp_quad/views_placed.tcl; \
 	done >> build/ci/quad-place.log 2>&1
-	$(MAKE) --no-print-directory -j1 top-ci QUAD_VIEWS=$(CI_QUAD_VIEWS) TOP_BUILD=$(CI_TOP_BUILD) $(call CI_LOG,top-flow)
+	$(MAKE) --no-print-directory -j1 top-ci QUAD_VIEWS=$(CI_QUAD_VIEWS) TOP_BUILD=$(CI_TOP_BUILD) \
+	  QUAD_SLOW_LIB=$(CI_QUAD_VIEWS)/vdsp_quad_ss_100C_1v60.lib QUAD_FAST_LIB=$(CI_QUAD_VIEWS)/vdsp_quad_ff_n40C_1v95.lib \
+	  QUAD_TYPICAL_LIB=$(CI_QUAD_VIEWS)/vdsp_quad_tt_025C_1v80.lib $(call CI_LOG,top-flow)
 
 ci-top-early: ci-top-flow
 	signoff run signoff/vdsp_top.toml --early $(CI_TOP_BUILD)/placed.odb --out build/signoff/ci_top_early -j $(THREADS) $(call CI_LOG,top-early)
