@@ -84,4 +84,18 @@ ci-top-flow: ci-quad-flow
 ci-top-early: ci-top-flow
 	signoff run signoff/vdsp_top.toml --early $(CI_TOP_BUILD)/placed.odb --out build/signoff/ci_top_early -j $(THREADS) $(call CI_LOG,top-early)
 
-.PHONY: help test $(addprefix ci-,$(CI_CHECKS))
+# SIGN-OFF
+# Every level from a clean checkout, then the sign-off command and the
+# project's own checks. It takes hours and runs outside CI. Each step runs in
+# its own make, so a level's views exist before the top's rules are read.
+signoff:
+	$(MAKE) --no-print-directory quad-final quad-views
+	signoff run signoff/vdsp_quad.toml --out build/signoff/quad_full -j $(THREADS)
+	$(MAKE) --no-print-directory quad-scan
+	$(MAKE) --no-print-directory -j1 top-final
+	signoff run signoff/vdsp_top.toml --out build/signoff/top_full -j $(THREADS)
+	tests/scan_shift_top.sh
+	tests/four_state.sh
+	$(MAKE) --no-print-directory flat-timing
+
+.PHONY: help test signoff $(addprefix ci-,$(CI_CHECKS))

@@ -20,3 +20,9 @@ quad_eco_2,vdsp_quad,ECO round (extracted),0.07,0.00,0.11,,0,163408,6 cells resi
 quad_signoff_2,vdsp_quad,sign-off,0.068,0.000,0.107,,0,163408,FAIL record only; flow and sign-off 0.06 ns apart: the SDC's QUAD_VIEWS switch caught the top's export
 top_route,vdsp_top,detailed route (two passes),-1.67,-9.58,-0.06,244,1477,,global route estimate before detailed route; no repair after the tree; 1158 antenna nets; partition views of 03:50
 top_final_extracted,vdsp_top,routed and extracted (no ECO round),-2.03,-19.73,-0.03,244,1477,,calibre max/min RC extraction; 80 slew or capacitance misses; broadcast_data[12] into u_quad1 and u_quad2
+quad_place_drivers,vdsp_quad,detailed placement,0.21,0.00,0.05,,,154965,rebuilt with input drivers in the SDC; global placement read -0.26 ns; 17840 cells; ideal clock
+quad_cts_final,vdsp_quad,clock tree and repair,0.21,0.00,0.11,,,161133,placement parasitics; no lone flops; input drivers restored
+quad_grt_final,vdsp_quad,global route with repair and diodes,0.06,0.00,0.13,0,,163587,577 diodes; one antenna net left to the router
+quad_route_final,vdsp_quad,detailed route (extracted),0.158,0.000,0.117,,0,163644,23 diodes in two router rounds; 5 pins over the slew limit
+quad_eco_final,vdsp_quad,ECO round (extracted),0.158,0.000,0.117,,0,163646,2 cells resized; 9 nets routed again
+quad_signoff_final,vdsp_quad,sign-off,0.161,0.000,0.115,,0,163646,OPEN on record only; skew 0.302 ns at ss; 17.08 mW; LVS clean

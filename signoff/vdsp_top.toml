@@ -222,3 +222,8 @@ sources.VSS = [
   ["met5", 2710.90, 1841.44], ["met5", 2710.90, 1868.64], ["met5", 2710.90, 1895.84], ["met5", 2710.90, 1923.04],
   ["met5", 2710.90, 1950.24], ["met5", 2710.90, 1977.44], ["met5", 2710.90, 2004.64],
 ]
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tlast"]
+reason = "configuration words stand alone and samples need no packet boundary, so the specification leaves TLAST on the input stream unused"

@@ -34,7 +34,7 @@ Fix
 
 - The tree builder chooses its own cluster size and diameter.
 - Every flop that still hangs on a trunk net gets a ``clkbuf_4`` of its own
-  (one flop, ``store_data[9]``, in the final build).
+  (``store_data[9]`` in the first routed build, none in the final one).
 - A ``clkbuf_16`` next to the pin drives the wire to the root.
 - The root nets keep the default rule (``-apply_ndr none``), since global
   route stopped on ``clknet_0_clk`` with GRT-0183 otherwise.
@@ -42,27 +42,36 @@ Fix
 Results
 -------
 
-Placement estimates after the tree stage, at the slow corner, except where
-noted:
+Placement estimates after the tree stage of the first build, and the
+extracted final layout as sign-off reads it:
 
-======================== ============ =========== ================
-figure                   first build  fixed       signed off (RC
-                                                  extracted)
-======================== ============ =========== ================
-mean latency, ss         2.42 ns      2.11 ns     2.257 ns
-skew over all flops, ss  0.46 ns      0.21 ns     0.216 ns
-skew over all flops, ff  0.18 ns      0.08 ns     0.077 ns
+======================== ============ =========== ==============
+figure                   first tree   fixed tree  final, signed
+                                                  off
+======================== ============ =========== ==============
+mean latency, ss         2.42 ns      2.11 ns     2.219 ns
+skew over all flops, ss  0.46 ns      0.21 ns     0.302 ns
+skew over all flops, ff  0.18 ns      0.08 ns     0.093 ns
 lone flops on trunks     8            0           0
-clock pin slew           0.66 ns      0.07 ns
+clock pin slew, ss       0.66 ns      0.07 ns
 setup WNS after repair   +0.12 ns     +0.15 ns
 hold WNS after repair    +0.06 ns     +0.10 ns
-======================== ============ =========== ================
+======================== ============ =========== ==============
 
-At sign-off the latency is 2.257 ns at ss, 1.270 ns at tt and 0.844 ns at
-ff; the port registers lie within 0.094 ns of the mean (limit 0.3 ns) and
-the worst clock-pin slew at tt is 87 ps (limit 150 ps). The top's tree must
-deliver ``clk`` to each partition pin that much ahead of its own flops to
-stay inside the 0.8 ns skew target over both levels.
+The mean latency at sign-off is 2.219 ns at ss, 1.249 ns at tt and 0.834 ns
+at ff. The port registers lie within 0.134 ns of the mean (limit 0.3 ns),
+and the worst clock-pin slew at tt is 86 ps (limit 150 ps).
 
-Not checked: the dummy loads (90 in the final tree) were left in place, and
-the tree was not rebuilt with other buffer lists.
+The skew of the final build is 0.09 ns wider than that of the first routed
+one (0.216 ns). After the placement was rebuilt with input drivers, the
+register-file flops behind the gates arrive last (2.22 to 2.35 ns at ss,
+against 2.05 to 2.33 ns for the free flops), where before they sat in the
+middle: the tree builder balances gated branches against free ones only
+coarsely. The partition's own 0.30 ns leaves 0.5 ns of the 0.8 ns target
+over both levels to the top, whose tree has to deliver ``clk`` to each
+partition pin about 2.2 ns (ss) ahead of its own flops; the views carry
+that latency in their arcs.
+
+Not checked: the dummy loads (96 in the final tree) were left in place, and
+the tree was not rebuilt with other buffer lists or a delay on the gated
+branches.

@@ -64,7 +64,13 @@ Chosen order
 Diodes at a 30% margin, repair (slew and capacitance at a 20% margin, setup
 at 0.1 ns, hold at 0.05 ns), diodes again, and a last setup repair at
 0.05 ns. What the extracted layout still misses goes to the ECO round
-(see the routing record).
+(see the routing record). In the final build the stage ends at +0.06 ns of
+setup and +0.13 ns of hold on routed estimates, with 577 diodes and one
+antenna net left to the detailed router.
+
+Runs 2 to 4 were made through make with an SDC that had lost its input
+drivers there (see the sign-off record), so their slacks are optimistic on
+the input paths.
 
 ============ ========== ========== ========= ======== ==============
 run          setup WNS  setup TNS  hold WNS  diodes   note
@@ -73,4 +79,5 @@ run          setup WNS  setup TNS  hold WNS  diodes   note
 2            -0.64 ns   -5.52 ns   +0.08 ns  533      49 slew misses
 3            -0.30 ns   -1.45 ns   +0.09 ns  679      3 slew misses
 4            --         --         --        738      GRT-0232
+final        +0.06 ns   0          +0.13 ns  577      1 antenna net
 ============ ========== ========== ========= ======== ==============

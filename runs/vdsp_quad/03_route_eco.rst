@@ -39,36 +39,45 @@ The round resized seven cells for slew (the input buffer became a
 ``clkbuf_8``) and two for setup, and routed 22 nets again. The ECO's
 detailed route took 4 minutes.
 
-Final build
------------
+Later builds
+------------
 
-The build from the committed scripts, which repairs setup once more after
-the second diode pass, came out of routing closer:
+The second build repaired setup once more after the second diode pass at
+global route. It came out of routing at -0.023 ns, and the round left
++0.127 ns, but sign-off read +0.068 ns on the same layout. Both numbers were
+right for their constraints: under make the SDC had lost its input drivers
+(see the sign-off record). The final build, with the drivers back in every
+stage, needed no setup repair at all:
 
 .. code-block:: text
 
-   before the round: setup -0.023 ns, hold 0.100 ns, 4 slew, capacitance or fanout misses, 0 antenna nets
-   [INFO RSZ-0039] Resized 4 instances.
-   [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
-   nets routed again: 17
-   [INFO DRT-0199]   Number of violations = 0.
+   [INFO GRT-0015] Inserted 22 diodes.
+   [INFO GRT-0015] Inserted 1 diodes.
+   router violations: 0
+   before the round: setup 0.158 ns, hold 0.117 ns, 5 slew, capacitance or fanout misses, 0 antenna nets
+   [INFO RSZ-0039] Resized 2 instances.
+   [INFO RSZ-0098] No setup violations found
+   nets routed again: 9
 
-============================ ============ ============ ============ ============
-figure                       first build, first build, final build, final build,
-                             routed       after ECO    routed       after ECO
-============================ ============ ============ ============ ============
-setup WNS, ss (extracted)    -0.512 ns    +0.061 ns    -0.023 ns    +0.127 ns
-setup TNS, ss                -1.992 ns    0            -0.023 ns    0
-hold WNS, ff                 +0.101 ns    +0.100 ns    +0.100 ns    +0.100 ns
-slew and capacitance misses  4            0            4            0
-router violations            0            0            0            0
-antenna nets                 0            0            0            0
-============================ ============ ============ ============ ============
+=============================== ========== ========== ========== ========== ========== ==========
+figure                          first,     first,     second,    second,    final,     final,
+                                routed     after ECO  routed     after ECO  routed     after ECO
+=============================== ========== ========== ========== ========== ========== ==========
+setup WNS, ss (flow)            -0.512 ns  +0.061 ns  -0.023 ns  +0.127 ns  +0.158 ns  +0.158 ns
+setup WNS, ss (sign-off)                   +0.061 ns             +0.068 ns             +0.161 ns
+hold WNS, ff (flow)             +0.101 ns  +0.100 ns  +0.100 ns  +0.100 ns  +0.117 ns  +0.117 ns
+pins over slew or cap limit     4          0          4          0          5          0
+router violations               0          0          0          0          0          0
+antenna nets                    0          0          0          0          0          0
+=============================== ========== ========== ========== ========== ========== ==========
 
-The ECO's repairs use global-route estimates for the nets that they touch
-(OpenROAD prints EST-0027), so each round is judged again on extracted
-parasitics by the final report and by sign-off, which agreed with the flow
-to the picosecond on the first build.
+The round's repairs use global-route estimates for the nets that they touch
+(OpenROAD prints EST-0027), so every result is judged again on extracted
+parasitics by the final report and by sign-off. With the same constraints
+the two agreed within 3 ps.
 
-Not done: the round was not exercised with a planted hold miss, and we did
-not try a second round, since one was enough in both builds.
+Detailed routing took 23 minutes in the final build, three passes of the
+router with two diode rounds between them; the ECO round took 3.5 minutes.
+
+Not done: the round was not exercised with a planted hold miss, and no
+build needed a second round.

@@ -9,11 +9,13 @@ filtered samples and status words leave on another. The top level `vdsp_top`
 holds four copies of the hardened partition `vdsp_quad` (four slices each) and
 eight 512 x 32 1RW+1R SRAM macros.
 
-![Placed top level](runs/vdsp_top/placed.png)
+![Routed top level](runs/vdsp_top/routed.png)
 
-The design is **not signed off**. Both levels are placed at full size; the
-partition and the top are being taken through routing, and the open items are
-listed in `signoff/pending` and below.
+The design is **not signed off**. The partition is routed and its whole
+sign-off run is OPEN on one item only (the recorded figures, below). The top is
+routed with known violations and no ECO round yet; its misses stand in
+`signoff/pending`. Figures are from commit `HEAD` of this README's landing and
+the runs named in runs/runs.csv.
 
 ## Targets and results
 
@@ -21,20 +23,26 @@ listed in `signoff/pending` and below.
 |---|---|---|---|
 | FIR throughput, 32 taps | 16 outputs in at most 34 cycles | 34 cycles | bench run `fir` (`bench_fir_block_cycles`) |
 | load latency, issue to register file | at most 6 cycles | 5 cycles | bench run `load` (`bench_load_latency_cycles`) |
-| clock | 12.658 ns at ss, 1.60 V, 100 C | partition placed: setup WNS +0.23 ns; top placed: +2.36 ns (placement estimate, ideal clock) | `quad_place_r4`, `top_place_first` in runs/runs.csv |
-| partition size | about 18,000 cells | 18,119 synthesised, 17,823 placed (`REGISTER_COUNT` 4) | `quad_place_r4` |
-| top's own logic | about 13,000 cells | 17,401 placed (15,386 synthesised) | `top_place_first` |
-| partition outline | rectangle, at most 2:1, 50% start | 398 x 745 um core (1.87:1), 50.4% | `quad_place_r4` |
+| partition setup at ss, 12.658 ns | no violation | +0.161 ns (func), +25.39 ns (shift) | `quad_signoff_final` |
+| partition hold at ss and ff | no violation | +0.475 ns at ss, +0.115 ns at ff | `quad_signoff_final` |
+| top setup at ss | no violation | **-2.03 ns**, TNS -19.73 ns (broadcast into u_quad1 and u_quad2) | `top_final_extracted` |
+| top hold at ff | no violation | **-0.03 ns** | `top_final_extracted` |
+| flat timing, both levels | no violation | not yet run on the routed top | open |
+| skew, all flops of both levels | at most 0.8 ns | partition alone 0.302 ns at ss; **top alone 1.13 ns**; flat not yet measured | `quad_signoff_final`, `top_final_extracted` |
+| static IR drop | 1% partition, 2% top | partition 0.010% (fed at its met4 pins); top 0.35% (6.3 mV) at 183 mW, fed at the strap ends on the die edges with 6 mW per SRAM | `quad_signoff_final`, `top_final_extracted` |
+| partition DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna nets | `quad_signoff_final` |
+| top DRC, LVS and routing | clean | **833 DRC markers, 245 LVS shorts, 1,377 router markers, 1,158 antenna nets**; no open net | `top_final_extracted` |
+| partition size | about 18,000 cells | 18,119 synthesised at `REGISTER_COUNT` 4; 18,902 placed cells with taps and buffers | `quad_signoff_final` |
+| top's own logic | about 13,000 cells | 15,386 synthesised, 17,401 placed | `top_place_first` |
+| partition outline | rectangle, at most 2:1, 50% start | 408.1 x 756.4 um die (1.85:1), 50.4% at the floorplan | `quad_place_r4` |
 | top outline | square | 2711.7 um side | `top_place_first` |
-| keep-out | NE quarter plus 20 um, nothing inside | 697.93 um square, clean | `top_place_first`, flow/check_floorplan.py |
+| keep-out | NE quarter plus 20 um, nothing inside | 697.93 um square, clean | flow/check_floorplan.py |
 | plain channels | at most 25 um | 23.83 and 24.06 um | `top_place_first` |
-| uncertainty, derates | 380 ps setup, 50 ps hold, 5% OCV | in both levels' SDC; early sign-off passes | CI |
-| hold at ff | no violation | not yet measured after the clock tree | open |
-| skew | at most 0.8 ns, both levels | not yet measured | open |
-| static IR drop | 3% per rail (2% top, 1% partition) | not yet measured | open |
-| function | bench against the model | 11 of 11 runs pass at `REGISTER_COUNT` 4, 8 and 16 | CI |
-| coverage | 90% lines and branches | 99.8% lines, 99.6% branches (top) | CI |
-| mutants | 26 of 30, 14 of 20 control | top 30/30 and 19/20; partition 30/30 and 18/20 | CI |
+| partition power | | 17.08 mW at tt on the FIR workload | `quad_signoff_final` |
+| function | bench against the model | 11 of 11 runs pass, at `REGISTER_COUNT` 4, 8 and 16, and on both netlists of each level (gatesim) | CI, sign-off runs |
+| coverage | 90% lines and branches | 100% and 100% (partition), 99.8% and 99.6% (top) | CI |
+| mutants | 26 of 30, 14 of 20 control | partition 30/30 and 18/20, top 30/30 and 19/20 | CI |
+| scan | full scan, 12 chains at the top | partition 2 chains (665, 664), top chains 8 to 11 of 1,164; shift simulations pass | tests/scan_shift.sh, tests/scan_shift_top.sh |
 
 ## Building and testing
 
@@ -44,8 +52,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with its built-in
 sky130A kit under `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
 
     make test          # the CI checks, with a summary line
-    make quad-place    # partition through detailed placement
-    make top-place     # top through detailed placement (builds the partition views first)
+    make quad-final    # partition to routed GDS; quad-views writes its views
+    make top-place     # top through detailed placement; top-final to GDS
+    make flat-timing   # flat timing and skew from both levels' sign-off runs
     make help
 
 `make test` runs, in parallel: the case files against their generator, the
@@ -72,10 +81,17 @@ check at both levels.
 
 ## Open items
 
-- Routing, GDS, full sign-off and flat timing at both levels are in progress.
+- The top was routed on an earlier version of the partition's views and
+  needs a rerun from its floorplan, an ECO round after routing, diodes that
+  legalise beside the macro pins, and more detailed-route passes. Then its whole
+  sign-off and the flat timing and skew check (`make flat-timing`) can be run.
+- The broadcast path is the top's critical path: from a move register in one
+  partition through the network in the top band and back into all four in one
+  cycle. It misses by 2.03 ns on the routed top.
 - The top's own logic is 17,401 placed cells against the estimate of 13,000.
   The program store alone is 32 x 70 flip-flops.
-- `signoff/vdsp_quad.limits.toml` and `signoff/vdsp_top.limits.toml` plan
-  36,000 and 26,000 cells, twice the specification's estimates of 18,000 and
-  13,000 for the size check; the figures above are held against the
-  specification's estimates.
+- The locked limits plan 36,000 and 26,000 cells, twice the specification's
+  estimates of 18,000 and 13,000; the table above compares with the
+  specification's figures (row `cells_estimate` in signoff/pending).
+- The hold of instructions that take credit while status words wait has no
+  bench case, because its output order depends on timing.
