@@ -504,8 +504,10 @@ item                      first estimate                            first synthe
 SRAM                      683.1 x 416.5 um                          683.1 x 416.54 um
 partition                 18,000 cells, 0.43 mm2 at 50% utilization 18,119 cells at ``REGISTER_COUNT`` 4 (19,163 at
                                                                     8), 0.14 mm2 of cells, core 398 x 745 um at 50%
-SRAM column               about 703 x 1990 um                       see the top floorplan
-die side S                about 2750 um                             see the top floorplan
+SRAM column               about 703 x 1990 um                       705.18 x 2006.16 um
+gap between column and    about 150 um                              155 um needed, 230.6 um given by the die
+cluster
+die side S                about 2750 um                             2711.70 um
 ========================= ========================================= ===============================================
 
 ``REGISTER_COUNT`` is 4 because that size comes nearest the estimate of
@@ -545,6 +547,18 @@ scan ports                       22.0 ns    The top's own 20 ns at the south edg
 The column is four macros and five channels of about 66 um on the 6.9 um grid
 plus the outer strip, about 1990 um. Its top must stay below the keep-out at
 0.75 S - 20 um, so S must be at least 2680 um.
+
+At the first top floorplan the column is a 22.08 um outer strip and the
+683.1 um macro wide, with four macros on a 483.0 um pitch (70 cells of 6.9 um),
+so the channels are 66.46 um and the column top is at 2006.16 um. Keeping the
+column one 6.9 um cell below the keep-out gives S = (2006.16 + 6.9 + 20) / 0.75,
+rounded up to the grid: 2711.70 um, with the keep-out a 697.93 um square whose
+lower edge is 7.6 um above the column top. Each gap carries 321 nets (121 from
+the partitions: move data, operation, broadcast and reset; 200 from the memory
+ports of one column, including the 128 capture bits to the network's sample
+select). At 2.06 usable vertical tracks per um (met2 at 55%, met4 at 85% less
+the straps) that needs 155 um; the die side leaves 230.6 um. The cluster's
+plain channels are 23.83 um and 24.06 um after snapping to the tracks.
 
 Unit connections
 ----------------
