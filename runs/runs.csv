@@ -27,3 +27,4 @@ quad_route_final,vdsp_quad,detailed route (extracted),0.158,0.000,0.117,,0,16364
 quad_eco_final,vdsp_quad,ECO round (extracted),0.158,0.000,0.117,,0,163646,2 cells resized; 9 nets routed again
 quad_signoff_final,vdsp_quad,sign-off,0.161,0.000,0.115,,0,163646,OPEN on record only; skew 0.302 ns at ss; 17.08 mW; LVS clean
 top_signoff_1,vdsp_top,sign-off,-2.030,-19.73,-0.035,,833,243340,FAIL: structure (s_axis_tlast, now listed), macros (stale pending row), drc, lvs, clocks, record; open: routing, antenna, slack, electrical, levels; IR 0.35%; 183 mW
+quad_signoff_pass,vdsp_quad,sign-off,0.161,0.000,0.115,,0,158811,SIGNOFF PASS: 28 passed in func and shift at ss tt ff; figures recorded in runs/signoff.csv

@@ -81,3 +81,9 @@ Not judged here: metal density (the run leaves it out), glitch power, and
 the scan chains, which sign-off does not trace. The chains are shifted in
 ``tests/scan_shift.sh``: both pass at 665 and 664 flops, and a copy with the
 middle scan input of chain 0 tied low fails with 663 bits out of place.
+
+The figures were then recorded (``signoff run signoff/vdsp_quad.toml --record``)
+into runs/signoff.csv, and the next whole run on the same build gave::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS vdsp_quad: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults

@@ -11,8 +11,9 @@ eight 512 x 32 1RW+1R SRAM macros.
 
 ![Routed top level](runs/vdsp_top/routed.png)
 
-The design is **not signed off**. The partition is routed and its whole
-sign-off run is OPEN on one item only (the recorded figures, below). The top is
+The design is **not signed off**. The partition `vdsp_quad` is routed and its
+whole sign-off run gives SIGNOFF PASS (run `quad_signoff_pass`, both modes, every
+corner). The top is
 routed with known violations and no ECO round yet; its misses stand in
 `signoff/pending`. Figures are from commit `HEAD` of this README's landing and
 the runs named in runs/runs.csv.
@@ -23,22 +24,22 @@ the runs named in runs/runs.csv.
 |---|---|---|---|
 | FIR throughput, 32 taps | 16 outputs in at most 34 cycles | 34 cycles | bench run `fir` (`bench_fir_block_cycles`) |
 | load latency, issue to register file | at most 6 cycles | 5 cycles | bench run `load` (`bench_load_latency_cycles`) |
-| partition setup at ss, 12.658 ns | no violation | +0.161 ns (func), +25.39 ns (shift) | `quad_signoff_final` |
-| partition hold at ss and ff | no violation | +0.475 ns at ss, +0.115 ns at ff | `quad_signoff_final` |
+| partition setup at ss, 12.658 ns | no violation | +0.161 ns (func), +25.39 ns (shift) | `quad_signoff_pass` |
+| partition hold at ss and ff | no violation | +0.475 ns at ss, +0.115 ns at ff | `quad_signoff_pass` |
 | top setup at ss | no violation | **-2.03 ns**, TNS -19.73 ns (broadcast into u_quad1 and u_quad2) | `top_final_extracted` |
 | top hold at ff | no violation | **-0.03 ns** | `top_final_extracted` |
 | flat timing, both levels | no violation | not yet run on the routed top | open |
-| skew, all flops of both levels | at most 0.8 ns | partition alone 0.302 ns at ss; **top alone 1.13 ns**; flat not yet measured | `quad_signoff_final`, `top_final_extracted` |
-| static IR drop | 1% partition, 2% top | partition 0.010% (fed at its met4 pins); top 0.35% (6.3 mV) at 183 mW, fed at the strap ends on the die edges with 6 mW per SRAM | `quad_signoff_final`, `top_final_extracted` |
-| partition DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna nets | `quad_signoff_final` |
+| skew, all flops of both levels | at most 0.8 ns | partition alone 0.302 ns at ss; **top alone 1.13 ns**; flat not yet measured | `quad_signoff_pass`, `top_final_extracted` |
+| static IR drop | 1% partition, 2% top | partition 0.010% (fed at its met4 pins); top 0.35% (6.3 mV) at 183 mW, fed at the strap ends on the die edges with 6 mW per SRAM | `quad_signoff_pass`, `top_final_extracted` |
+| partition DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna nets | `quad_signoff_pass` |
 | top DRC, LVS and routing | clean | **833 DRC markers, 245 LVS shorts, 1,377 router markers, 1,158 antenna nets**; no open net | `top_final_extracted` |
-| partition size | about 18,000 cells | 18,119 synthesised at `REGISTER_COUNT` 4; 18,902 placed cells with taps and buffers | `quad_signoff_final` |
+| partition size | about 18,000 cells | 18,119 synthesised at `REGISTER_COUNT` 4; 18,902 placed cells with taps and buffers | `quad_signoff_pass` |
 | top's own logic | about 13,000 cells | 15,386 synthesised, 17,401 placed | `top_place_first` |
 | partition outline | rectangle, at most 2:1, 50% start | 408.1 x 756.4 um die (1.85:1), 50.4% at the floorplan | `quad_place_r4` |
 | top outline | square | 2711.7 um side | `top_place_first` |
 | keep-out | NE quarter plus 20 um, nothing inside | 697.93 um square, clean | flow/check_floorplan.py |
 | plain channels | at most 25 um | 23.83 and 24.06 um | `top_place_first` |
-| partition power | | 17.08 mW at tt on the FIR workload | `quad_signoff_final` |
+| partition power | | 17.08 mW at tt on the FIR workload | `quad_signoff_pass` |
 | function | bench against the model | 11 of 11 runs pass, at `REGISTER_COUNT` 4, 8 and 16, and on both netlists of each level (gatesim) | CI, sign-off runs |
 | coverage | 90% lines and branches | 100% and 100% (partition), 99.8% and 99.6% (top) | CI |
 | mutants | 26 of 30, 14 of 20 control | partition 30/30 and 18/20, top 30/30 and 19/20 | CI |
