@@ -33,3 +33,9 @@ The worst setup paths in both runs go from the move-select register
 (``low_slice_m``) to ``move_data``, 3.03 ns of the 3.28 ns that the port budget
 leaves inside the partition. The clock was ideal and the wires were the
 placement estimate, so these figures do not include the tree or routing.
+
+Both figures above were later found to be taken without input drivers: the
+partition SDC skipped ``set_driving_cell`` whenever the environment held
+``QUAD_VIEWS``, which the top's make rules export. With the drivers restored
+the same placement reads +0.21 ns (run ``quad_place_drivers``); the record of
+the partition's routing run gives the details.
