@@ -1,5 +1,5 @@
 source flow/vdsp_top/setup.tcl
-load_stage global_route
+load_stage placed
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 
@@ -115,16 +115,35 @@ foreach iterm $quad_pins {
 foreach supply {VPWR VPB} { [$cluster_buffer findITerm $supply] connect [$block findNet VDD] }
 foreach supply {VGND VNB} { [$cluster_buffer findITerm $supply] connect [$block findNet VSS] }
 
+# The crossing has room for the cluster buffer alone. A trunk buffer beside
+# the root buffer at the pin drives the vertical channel, and the
+# partitions' delay cells go in front of it. Placed at the crossing, the
+# legaliser moved them hundreds of um away, and placed at the pin with
+# nothing behind them, one delay cell took 3.4 ns to drive the channel.
+set pin_box [[[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst] getBBox]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins clkbuf_cluster/A] \
+  -location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}] [expr {[$pin_box yMax] / 1000.0 + 20.0}]] \
+  -buffer_name clkbuf_trunk -net_name clknet_trunk
+foreach iterm [[[$cluster_buffer findITerm A] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set trunk_buffer $iterm
+  }
+}
+
+# LONG CLOCK WIRES
+# The tree builder put the reset pin register beside the south pins into a
+# cluster 1.25 mm away, and the root buffer at the pin drives 1.3 mm of wire
+# to the tree's root. Their clock pins saw up to 440 ps of slew. At 300 um
+# the repair put 123 buffers into 61 nets and spread the flops' arrivals
+# over 2 ns, so only wires over 800 um get one.
+repair_clock_nets -max_wire_length 800
+
 # BALANCE
-# The tree builder takes the 48 clock gates as macros and builds their
-# branches apart from the free tree. Without -balance_levels and the root
-# buffer at the pin the gated flops came out up to 3 ns ahead of the free
-# ones; with both, the branches' mean arrivals lie within 0.5 ns of the
-# free flops'. Each gate and the cluster buffer still get a chain of clock
-# delay cells at their input, as many whole cells (about 0.9 ns each) as
-# fit into the gap between the mean arrival behind them and that of the
-# free flops. For the partitions that arrival includes their own tree's
-# latency from the slow Liberty view.
+# Whole clock delay cells (about 0.85 ns at ss) left the branches up to
+# 0.45 ns apart and the top's own skew at 1.13 ns. Every group of sinks is
+# now delayed to the latest group's mean arrival, with as many whole delay
+# cells as fit and then small clock buffers (about 0.2 ns) for the rest. Each
+# cell's step is measured where it is first used.
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -132,13 +151,13 @@ proc mean_arrival {pins} {
   }
   return [expr {$total / max(1, [llength $pins])}]
 }
-proc delay_chain {load_pin count name} {
+proc delay_chain {load_pin count cell name} {
   set block [ord::get_db_block]
   set slash [string last / $load_pin]
   set iterm [[$block findInst [string range $load_pin 0 [expr {$slash - 1}]]] findITerm [string range $load_pin [expr {$slash + 1}] end]]
   lassign [centre [[$iterm getInst] getBBox]] x y
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 -load_pins [get_pins $load_pin] \
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pin] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name ${name}_$index -net_name ${name}_net_$index
     foreach driver [[$iterm getNet] getITerms] {
@@ -150,10 +169,54 @@ proc delay_chain {load_pin count name} {
   }
   return $load_pin
 }
+proc group_arrival {group} {
+  lassign $group head pins extra
+  return [expr {[mean_arrival $pins] + $extra}]
+}
+
+set steps [dict create sky130_fd_sc_hd__clkdlybuf4s50_1 0.85 sky130_fd_sc_hd__clkbuf_2 0.2]
+set measured {}
+set cells 0
+proc balance {groups target} {
+  global steps measured cells
+  set lates [lmap group $groups {expr {$target - [group_arrival $group]}}]
+  puts [format "%d groups, %.3f to %.3f ns early against %.3f ns" [llength $groups] \
+    [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] $target]
+  foreach {cell rounding} {sky130_fd_sc_hd__clkdlybuf4s50_1 0.1 sky130_fd_sc_hd__clkbuf_2 0.5} {
+    set index -1
+    foreach group $groups {
+      incr index
+      set head [lindex $group 0]
+      set late [lindex $lates $index]
+      set step [dict get $steps $cell]
+      if {int(($late + $rounding * $step) / $step) == 0} continue
+      if {$cell ni $measured} {
+        estimate_parasitics -placement
+        set before [group_arrival $group]
+        delay_chain $head 1 $cell clkdly_$cells
+        incr cells
+        estimate_parasitics -placement
+        set step [expr {[group_arrival $group] - $before}]
+        dict set steps $cell $step
+        lappend measured $cell
+        puts [format "%s: %.3f ns a cell" $cell $step]
+        set late [expr {$late - $step}]
+      }
+      set count [expr {int(($late + $rounding * $step) / $step)}]
+      if {$count > 0} {
+        delay_chain $head $count $cell clkdly_$cells
+        incr cells $count
+      }
+      lset lates $index [expr {$late - $count * $step}]
+    }
+  }
+}
 
 set view [open $::env(QUAD_SLOW_LIB)]
 regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} [read $view] -> quad_latency
 close $view
+set quad_clock_pins [lmap iterm $quad_pins {string cat [[$iterm getInst] getName] /clk}]
+set cluster_group [list [[$trunk_buffer getInst] getName]/A $quad_clock_pins $quad_latency]
 
 set ::clock_tree_built 1
 read_sdc constraints/vdsp_top.sdc
@@ -161,41 +224,81 @@ set_parasitics
 estimate_parasitics -placement
 report_worst_slack -max
 
-set target [mean_arrival [flop_pins $free_nets]]
-set branches {}
-foreach inst [$block getInsts] {
-  if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
-  set pins [flop_pins [buffered_nets [[$inst findITerm GCLK] getNet]]]
-  lappend branches [list [$inst getName]/CLK [expr {$target - [mean_arrival $pins]}] $pins]
-}
-lappend branches [list clkbuf_cluster/A [expr {$target - [mean_arrival [get_full_name [get_pins u_quad0/clk]]] - $quad_latency}] {}]
+# Every leaf net is a group. A leaf that also drives other clock cells, such
+# as the tree's upper levels with a lone flop, has each of its sinks delayed
+# on its own. Balancing the branches first stacked their delay cells at the
+# clock gates in the crowded top band, and the legaliser's moves then spread
+# the gated leaves over 2 ns.
 
-# One cell's delay is measured on the first gate, which gets one cell.
-lassign [lindex $branches 0] load_pin late pins
-set measured_pin [delay_chain $load_pin 1 clkdly_measure]
-estimate_parasitics -placement
-report_worst_slack -max
-set step [expr {$late - ($target - [mean_arrival $pins])}]
-puts [format "free flops at %.3f ns, one delay cell %.3f ns" $target $step]
-
-set cells 1
-set index 0
-foreach branch $branches {
-  lassign $branch load_pin late pins
-  set count [expr {max(0, int($late / $step) - ($index == 0))}]
-  if {$index == 0} {
-    set load_pin $measured_pin
+set leaves {}
+foreach net [$block getNets] {
+  set sinks {}
+  set mixed 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {([string match *__sdfxtp_* $master] && $pin eq "CLK") || ($master eq $sram_master && [string match clk* $pin])} {
+      lappend sinks [$inst getName]/$pin
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+          set mixed 1
+        }
+      }
+    }
   }
-  delay_chain $load_pin $count clkdly_${index}
-  incr cells $count
-  puts [format "%s %.3f ns early: %d delay cells" [lindex $branch 0] $late [expr {$count + ($index == 0)}]]
-  incr index
+  if {![llength $sinks]} continue
+  set head NULL
+  if {!$mixed && $driver ne "NULL"} {
+    foreach input {A CLK} {
+      if {[$driver findITerm $input] ne "NULL"} {
+        set head [$driver getName]/$input
+        break
+      }
+    }
+  }
+  if {$head ne "NULL"} {
+    lappend leaves [list $head $sinks 0.0]
+  } else {
+    foreach sink $sinks {
+      lappend leaves [list $sink [list $sink] 0.0]
+    }
+  }
+}
+# Leaves are delayed to the arrival below which 99% of the top's sinks lie,
+# and the partitions with them. With the latest leaf as the target, one leaf
+# at 6.8 ns took every other one there, with 4,049 delay cells and 2,029
+# hold buffers. Every pass decides from one timing snapshot, since arrivals
+# read between insertions lack the new nets' parasitics. The legaliser's
+# moves make delay cells slower than measured, and a cell once in can't be
+# taken back, so the first pass aims 0.2 ns short and two more passes trim
+# to the target.
+set ranked [lsort -real -index 0 [lmap group $leaves {list [group_arrival $group] [llength [lindex $group 1]]}]]
+set sinks [tcl::mathop::+ {*}[lmap entry $ranked {lindex $entry 1}]]
+set counted 0
+foreach entry $ranked {
+  lassign $entry leaf_target count
+  incr counted $count
+  if {$counted >= 0.99 * $sinks} break
+}
+puts [format "leaf target %.3f ns; latest leaf %.3f ns" $leaf_target [lindex $ranked end 0]]
+set leaf_groups [concat $leaves [list $cluster_group]]
+balance $leaf_groups [expr {$leaf_target - 0.2}]
+foreach pass {1 2} {
+  detailed_placement -max_displacement {1000 300}
+  estimate_parasitics -placement
+  balance $leaf_groups $leaf_target
 }
 detailed_placement -max_displacement {1000 300}
 estimate_parasitics -placement
 report_worst_slack -max
-puts [format "%d delay cells: free flops at %.3f ns, partition flops at %.3f ns" $cells \
-  [mean_arrival [flop_pins $free_nets]] [expr {[mean_arrival [get_full_name [get_pins u_quad0/clk]]] + $quad_latency}]]
+set arrivals [lmap group $leaves {group_arrival $group}]
+puts [format "%d delay cells: %d leaves from %.3f to %.3f ns, partition flops at %.3f ns" $cells [llength $leaves] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [group_arrival $cluster_group]]
 
 utl::teeFileBegin $build/reports/cts_tree.rpt
 report_clock_latency

@@ -66,7 +66,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  repair_timing -hold -hold_margin 0.03 -setup_margin 0.03
+  repair_timing -hold -hold_margin 0.08 -setup_margin 0.03
 
   # Cells that were there keep their places: only new and resized ones move.
   foreach inst $old_cells {

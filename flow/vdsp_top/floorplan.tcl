@@ -176,6 +176,9 @@ clear_rows $keepout_edge $keepout_edge $side $side
 
 # The cluster's channels carry the clock and the ring and hold no logic. Only
 # the crossing keeps rows, for the buffer that drives the four clock pins.
+# With rows under soft blockages, the legaliser filled the vertical channel
+# with 858 repair buffers whose nets then crossed the partitions, and global
+# route overflowed over them.
 set boxes {}
 foreach entry [instances_of vdsp_quad] {
   set box [[lindex $entry 1] getBBox]

@@ -1,7 +1,11 @@
 source flow/vdsp_top/setup.tcl
 load_stage floorplan
 
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+# At a density of 0.6 the sequencer packed into one block of the top band,
+# and the first detailed route left most of its 1,477 markers there (met1
+# shorts and spacing). The band has room to spare, so the target density is
+# lower and the placer spreads cells where its routing estimate is crowded.
+global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1
 
 # The network's cells were locked in the top band for global placement only.
 foreach inst [[ord::get_db_block] getInsts] {

@@ -1,40 +1,73 @@
 source flow/vdsp_top/setup.tcl
-load_stage placed
+set ::clock_tree_built 1
+load_stage cts
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
 
 # GLOBAL ROUTE
-# The clock net is routed too, though it has no tree yet. Skipped, it
-# crashed the router's callback (GRT addDirtyNet) once repair resized a
-# flop on it, inside an incremental route or not.
+# The tree is built, so every net is routed here and detailed routing
+# follows these routes. Repair works inside incremental routes: a full
+# reroute after repair moved the broadcast nets and lost 3.9 ns of what the
+# repair had won.
 set_global_routing_adjustment
-global_route -congestion_report_file $build/reports/global_route_congestion.rpt -allow_congestion
+pin_access
+global_route -congestion_report_file $build/reports/global_route_congestion.rpt -allow_congestion \
+  -congestion_iterations 30 -verbose
 estimate_parasitics -global_routing
 
 file mkdir $build/reports
 utl::teeFileBegin $build/reports/global_route_before.rpt
 report_worst_slack -max
 report_tns -max
+report_worst_slack -min
+report_tns -min
 report_checks -path_delay max -scenes slow -group_path_count 12 -endpoint_path_count 1 -format end
 report_broadcast
 utl::teeFileEnd
 
-# REPAIR
-# Routed wires are longer than the placement estimate, mostly up the gaps
-# and across the top band. One round of repair mends them ahead of the tree.
-# The nets are routed again in full afterwards.
-repair_design -slew_margin 20 -cap_margin 20
+# REPAIR ON ROUTED ESTIMATES
+# A slew margin of 30% leaves room for the diodes' load. The partition's
+# fast view read hold 20 ps better than flat timing of both netlists did,
+# so hold gets 0.1 ns of margin here.
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.05
+global_route -start_incremental
 detailed_placement -max_displacement {1000 300}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build/reports/global_route_repair_congestion.rpt
+
+# ANTENNAS
+# Global route has already hopped long nets up a layer. Diodes go where
+# that was not enough, and setup is repaired again for their load.
+# In the first routed run, legalising the diodes stopped the run (DPL-0036)
+# on twelve diodes beside macro pins without rows nearby. Such a stop is
+# reported, and the legaliser then gets a wider reach for every cell.
+if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
+  puts "antenna repair stopped: $message"
+  detailed_placement -max_displacement {2000 600}
+}
+estimate_parasitics -global_routing
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+global_route -start_incremental
+detailed_placement -max_displacement {1000 300}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build/reports/global_route_final_congestion.rpt
 check_placement -verbose
-global_route -congestion_report_file $build/reports/global_route_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 
+# REPORTS
 utl::teeFileBegin $build/reports/global_route.rpt
 report_design_area
+check_antennas
 report_worst_slack -max
 report_tns -max
+report_worst_slack -min
+report_tns -min
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay max -scenes slow -group_path_count 12 -endpoint_path_count 1 -format end
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3
 report_broadcast
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd

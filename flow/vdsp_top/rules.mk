@@ -80,14 +80,14 @@ $(TOP_BUILD)/repair.odb: $(TOP_BUILD)/global_place.odb $(call stamp,top-repair,$
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/repair.odb $(call stamp,top-detail-place,$(TOP_COMMON) $(TOP_FLOW)/detail_place.tcl)
 	$(TOP_OPENROAD) $(TOP_FLOW)/detail_place.tcl $(call TOP_LOG,detail_place)
 
-# ROUTING
-$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/placed.odb $(call stamp,top-global-route,$(TOP_COMMON) $(TOP_FLOW)/global_route.tcl)
-	$(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl $(call TOP_LOG,global_route)
-
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/global_route.odb $(call stamp,top-cts,$(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(QUAD_SLOW_LIB))
+# CLOCK TREE AND ROUTING
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(call stamp,top-cts,$(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(QUAD_SLOW_LIB))
 	$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl $(call TOP_LOG,cts)
 
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(call stamp,top-route,$(TOP_COMMON) $(TOP_FLOW)/route.tcl)
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/cts.odb $(call stamp,top-global-route,$(TOP_COMMON) $(TOP_FLOW)/global_route.tcl)
+	$(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl $(call TOP_LOG,global_route)
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb $(call stamp,top-route,$(TOP_COMMON) $(TOP_FLOW)/route.tcl)
 	$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl $(call TOP_LOG,route)
 
 # EXTRACTION AND ECO

@@ -45,6 +45,16 @@ the runs named in runs/runs.csv.
 | mutants | 26 of 30, 14 of 20 control | partition 30/30 and 18/20, top 30/30 and 19/20 | CI |
 | scan | full scan, 12 chains at the top | partition 2 chains (665, 664), top chains 8 to 11 of 1,164; shift simulations pass | tests/scan_shift.sh, tests/scan_shift_top.sh |
 
+## RTL freeze
+
+The RTL is frozen at commit `c219f44`, the last change under rtl/. The
+outline is fixed with it: the partition die is 408.1 x 756.4 um, from its
+first synthesis at 50% starting utilization, and the top die is a
+2711.70 um square (7.353 mm2), set by the SRAM column under the keep-out
+(doc/plan.rst, section Floorplan and clocking). From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit, and CI runs coverage at both levels.
+
 ## Building and testing
 
 The project needs, on the PATH: the `signoff` command (the project's sign-off),
