@@ -28,3 +28,12 @@ quad_eco_final,vdsp_quad,ECO round (extracted),0.158,0.000,0.117,,0,163646,2 cel
 quad_signoff_final,vdsp_quad,sign-off,0.161,0.000,0.115,,0,163646,OPEN on record only; skew 0.302 ns at ss; 17.08 mW; LVS clean
 top_signoff_1,vdsp_top,sign-off,-2.030,-19.73,-0.035,,833,243340,FAIL: structure (s_axis_tlast, now listed), macros (stale pending row), drc, lvs, clocks, record; open: routing, antenna, slack, electrical, levels; IR 0.35%; 183 mW
 quad_signoff_pass,vdsp_quad,sign-off,0.161,0.000,0.115,,0,158811,SIGNOFF PASS: 28 passed in func and shift at ss tt ff; figures recorded in runs/signoff.csv
+flat_top_first,flat,flat timing (sign-off extractions),-2.220,-377.66,-0.054,,,,top_signoff_1 with quad_signoff_pass; skew 1.431 ns at ss; partitions 0.76 ns ahead of the top's mean; 36 of 88 boundary rows over budget
+top_cts_channels_soft,vdsp_top,global route,-2.89,-29.17,-1.12,24220,,,rows in the cluster channels under soft blockages: 858 repair buffers there; taken out
+top_cts_leaves,vdsp_top,clock tree and repair,1.09,0.00,0.04,,,,leaf balance at the 99th percentile; 566 leaves 4.53 to 5.81 ns (4515 of 4672 sinks 4.5 to 4.9 ns); partitions 4.82 ns; 900 delay cells; 162 hold buffers
+top_grt_second,vdsp_top,global route with repair and diodes,-0.21,-0.49,0.01,130,,,before repair -2.22 ns; 1435 jumpers; antenna repair stopped on 8 repair buffers (DPL-0036); 152 antenna nets left to the router
+top_route_second,vdsp_top,detailed route,,,,,0,,clean after 6 passes in about 15 minutes; three diode rounds: 275 then 34 then 2 antenna nets
+top_eco_first,vdsp_top,ECO round (extracted),-0.713,,0.023,,0,,before the round; 20 cells resized; 3 hold buffers; 128 nets routed again; router clean
+top_signoff_2,vdsp_top,sign-off,0.060,0.000,0.050,,0,271454,FAIL only on pending rows now met; open: antenna 3 nets; 19 slew pins at ss; port-register skew 0.84 ns; 184.1 mW
+flat_round1,flat,flat timing (sign-off extractions),-0.441,-28.14,0.034,,,,top_signoff_2 with quad_signoff_pass; skew 1.387 ns at ss and 0.498 at ff; broadcast from u_quad3 into its own register file
+top_eco_second_stopped,vdsp_top,second ECO round (stopped),,,,,,,15 ring repeaters removed; 192 partition pin buffers; 220 diodes; detailed route stopped with DRT-0206 (one pin not visited on 9 nets); not in the flow

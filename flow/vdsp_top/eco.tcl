@@ -77,7 +77,11 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
   foreach inst $old_cells {
     $inst setPlacementStatus PLACED
   }
-  check_placement -verbose
+  if {[catch {check_placement -verbose} message]} {
+    puts "legalising again: $message"
+    detailed_placement -max_displacement {1000 300}
+    check_placement -verbose
+  }
 
   set after [net_signatures $block]
   set rerouted 0

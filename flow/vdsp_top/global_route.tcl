@@ -25,6 +25,49 @@ report_checks -path_delay max -scenes slow -group_path_count 12 -endpoint_path_c
 report_broadcast
 utl::teeFileEnd
 
+# LEGALISATION
+# The legaliser left a buffer that repair had sized up over the tap beside
+# it (DPL-0005), reported no failure, and left it there when run again.
+# Cells over a tap are therefore moved one cell width aside before a second
+# legalisation.
+proc cells_over_taps {} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} continue
+    set box [$inst getBBox]
+    if {![dict exists $taps [$box yMin]]} continue
+    foreach tap [dict get $taps [$box yMin]] {
+      if {[lindex $tap 0] < [$box xMax] && [lindex $tap 1] > [$box xMin]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+proc legalise {} {
+  detailed_placement -max_displacement {1000 300}
+  if {[catch {check_placement -verbose} message]} {
+    foreach inst [cells_over_taps] {
+      lassign [$inst getLocation] x y
+      puts "moving [$inst getName] off a tap"
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
+    }
+    detailed_placement -max_displacement {2000 600}
+    check_placement -verbose
+  }
+}
+
 # REPAIR ON ROUTED ESTIMATES
 # A slew margin of 30% leaves room for the diodes' load. The partition's
 # fast view read hold 20 ps better than flat timing of both netlists did,
@@ -33,7 +76,7 @@ repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.05
 global_route -start_incremental
-detailed_placement -max_displacement {1000 300}
+legalise
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/reports/global_route_repair_congestion.rpt
 
@@ -51,10 +94,9 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 global_route -start_incremental
-detailed_placement -max_displacement {1000 300}
+legalise
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/reports/global_route_final_congestion.rpt
-check_placement -verbose
 estimate_parasitics -global_routing
 
 # REPORTS
