@@ -60,3 +60,7 @@ max = 34
 [[goal]]
 figure = "bench_load_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 7353400
