@@ -31,10 +31,25 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # The partition views are written without drivers, because write_timing_model
 # would add the clock driver's delay to every arc. Only the view sessions set
 # this Tcl variable; an environment switch caught the top's exported QUAD_VIEWS.
+# Each group's transition and load is the worst of the four placements, from
+# the top's extracted wiring at the slow corner.
 if {![info exists ::quad_timing_view]} {
-  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports clk]
+  set_input_transition 0.4 [get_ports {broadcast_data[*]}]
+  set_input_transition 0.3 [get_ports {ring_in[*]}]
+  set_input_transition 0.8 [get_ports {operation[*]}]
+  set_input_transition 1.0 [get_ports {load_data[*]}]
+  set_input_transition 0.6 [get_ports {reset_n scan_en}]
+  set_input_transition 0.4 [get_ports {scan_in[*]}]
+  set_input_transition 0.1 [get_ports {quad_index[*]}]
 }
-set_load 0.015 [all_outputs]
+set_load 0.060 [get_ports {move_data[0] move_data[1] move_data[2] move_data[3] move_data[4] move_data[5] move_data[6] move_data[7]}]
+set_load 0.060 [get_ports {move_data[8] move_data[9] move_data[10] move_data[11] move_data[12] move_data[13] move_data[14] move_data[15]}]
+set_load 0.220 [get_ports {move_data[16] move_data[17] move_data[18] move_data[19] move_data[20] move_data[21] move_data[22] move_data[23]}]
+set_load 0.220 [get_ports {move_data[24] move_data[25] move_data[26] move_data[27] move_data[28] move_data[29] move_data[30] move_data[31]}]
+set_load 0.030 [get_ports {ring_out[*]}]
+set_load 0.040 [get_ports {store_data[*]}]
+set_load 0.220 [get_ports {scan_out[*]}]
 
 # PORT BUDGETS
 # Each budget is the worst of the four placements. They are times, not
@@ -42,33 +57,45 @@ set_load 0.015 [all_outputs]
 # Every group sets its own minimum, so that a port left out is unconstrained.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set broadcast_pins {move_data[0] move_data[1] move_data[2] move_data[3] move_data[4] move_data[5] move_data[6] move_data[7]
+  move_data[8] move_data[9] move_data[10] move_data[11] move_data[12] move_data[13] move_data[14] move_data[15]}
+set send_pins {move_data[16] move_data[17] move_data[18] move_data[19] move_data[20] move_data[21] move_data[22] move_data[23]
+  move_data[24] move_data[25] move_data[26] move_data[27] move_data[28] move_data[29] move_data[30] move_data[31]}
 
-# top network: one cycle from a move register through the network select
-# to an operand register, with 3.3 ns kept inside each partition
-set_input_delay {*}$outside -max 9.0 [get_ports {broadcast_data[*]}]
+# broadcast: move register to the network at the cluster's centre and back
+# to an operand register, with 2.5 ns for the network and its wires
+set_input_delay {*}$outside -max 7.4 [get_ports {broadcast_data[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {broadcast_data[*]}]
-set_output_delay {*}$outside -max 9.0 [get_ports {move_data[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {move_data[*]}]
+set_output_delay {*}$outside -max 7.4 [get_ports $broadcast_pins]
+set_output_delay {*}$outside -min 0.0 [get_ports $broadcast_pins]
 
-# ring: a hop of under 100 um between neighbours, cycle split in half
+# send half of move_data, to the output buffer in the top band
+set_output_delay {*}$outside -max 8.0 [get_ports $send_pins]
+set_output_delay {*}$outside -min 0.0 [get_ports $send_pins]
+
+# ring: a hop of about 60 um across the network region, cycle split in half
 set_input_delay {*}$outside -max 6.4 [get_ports {ring_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {ring_in[*]}]
 set_output_delay {*}$outside -max 6.4 [get_ports {ring_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {ring_out[*]}]
 
-# sequencer and reset registers in the top band
-set_input_delay {*}$outside -max 3.0 [get_ports {operation[*] reset_n quad_index[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {operation[*] reset_n quad_index[*]}]
+# sequencer in the top band, about 1 mm from the west pins
+set_input_delay {*}$outside -max 7.5 [get_ports {operation[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {operation[*]}]
+
+# reset and strap registers
+set_input_delay {*}$outside -max 3.0 [get_ports {reset_n quad_index[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {reset_n quad_index[*]}]
 
 # memory ports beside the SRAM columns
-set_input_delay {*}$outside -max 2.0 [get_ports {load_data[*]}]
+set_input_delay {*}$outside -max 3.5 [get_ports {load_data[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {load_data[*]}]
-set_output_delay {*}$outside -max 2.0 [get_ports {store_data[*]}]
+set_output_delay {*}$outside -max 3.5 [get_ports {store_data[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {store_data[*]}]
 
-# test pins, routed from the die's south edge behind the top's own budget
-# of 20 ns in shift. In func they are static.
-set test_budget 3.0
+# test pins: the top's own port budget (6 ns in func, 20 ns in shift) and
+# 2 ns of top wire from the south pins to the west edge
+set test_budget 8.0
 if {$mode eq "shift"} {
   set test_budget 22.0
 }

@@ -480,9 +480,12 @@ the partition's synthesis.
     | SRAM0 |     |     BL      |     BR      |     | SRAM2      |
     +-------+-----+-------------+-------------+-----+------------+
 
-- The four partitions form a 2 x 2 cluster with 25 um channels, placed R0, MY,
-  R180 and MX, so every partition's north and east edges face the cluster's
-  centre lines. ``ring_in``, ``ring_out`` and ``clk`` sit at each partition's own
+- The four partitions form a 2 x 2 cluster, placed R0, MY, R180 and MX, so
+  every partition's north and east edges face the cluster's centre lines. The
+  vertical channel between them is a plain channel of 24 um. The horizontal
+  channel is the network strip, 48.96 um (18 rows) high, which holds logic
+  (see `Network region`_). ``clk``, ``ring_in``, ``ring_out``,
+  ``broadcast_data`` and ``move_data[15:0]`` sit at each partition's own
   north-east corner; the other pins sit on its own west edge.
 - The SRAM columns are west and east of the cluster, four macros each, with
   alternating orientations so that the channels alternate between load
@@ -490,13 +493,8 @@ the partition's synthesis.
   outer strip of about 20 um for the port-0 control drivers.
 - The north-east keep-out (0.25 S + 20 um square) has a hard placement blockage
   and routing blockages on met1 to met5, and no power strap enters it.
-- One clock enters on the south edge below the cluster's vertical channel; one
-  buffer at the cluster centre drives the four partition clock pins.
-- Skew is limited to 0.8 ns across every flip-flop of both levels. The
-  partition's own tree adds about 2.3 ns at ss behind its clock pin (the
-  maximum clock tree path of its Liberty view), so the top's tree delays its
-  own flip-flops and the SRAM clock pins by the same amount, and flat timing
-  (flow/flat) checks the result.
+- One clock enters on the south edge below the cluster's vertical channel
+  (see `Clock structure`_).
 
 ========================= ========================================= ===============================================
 item                      first estimate                            first synthesis and placement
@@ -516,6 +514,75 @@ synthesis with ABC's delay script). The FIR needs four registers, so it runs
 unchanged; the IIR cascade keeps its coefficients in memory and loads them
 each step.
 
+Network region
+~~~~~~~~~~~~~~
+
+The first full pass placed ``vdsp_network`` in the top band, about 0.8 mm
+north of the partitions' network pins at mid-cluster, and flat timing missed
+setup by 0.441 ns on the broadcast (run flat_round1). The broadcast is one
+cycle from a move register through the network select into an operand
+register, so its top-level part must be short. We therefore move the network
+and its pins together at the cluster's centre.
+
+- Every partition has ``broadcast_data[15:0]`` and ``move_data[15:0]`` on its
+  own north edge beside ``clk`` and ``ring_in``, 1.38 um apart. In all four
+  placements the own north edge faces the strip and the own north-east corner
+  is the cluster's centre, so the sixteen pin groups meet within about 100 um.
+- The strip between the upper and lower partitions keeps its rows. The
+  network's select registers, immediate and sample registers and every gate
+  between ``move_data`` and ``broadcast_data`` are placed over a 160 um wide box
+  at its centre. A partial blockage of 20% keeps other logic out of the strip
+  during global placement, and repair may put repeaters there.
+- ``move_data[31:16]`` serves only the send, so it stays on the west edge, where
+  its path to the output buffer in the top band runs up the gap.
+- The sample stage (the 8-to-1 select of the load capture registers) stays in
+  the top band above the cluster's vertical channel, where the capture bits
+  already arrive through the gaps. Only its 16-bit register reaches the
+  centre, so no RTL change is needed to keep the 256 capture bits out of the
+  strip.
+- Each ring hop is a direct crossing at the centre, from ``ring_out`` on one
+  partition's own east edge to ``ring_in`` on its neighbour's own north edge,
+  about 60 um. The vertical channel carries only the ring, the clock trunk and
+  the nets that cross into the strip.
+
+The broadcast budget follows from this arrangement. The top part is the wire
+from a partition pin to the network box (at most about 100 um), the AND-OR of
+six sources (about 0.6 ns at ss), and the wire and fanout back to the four
+partitions (about 100 um and 16 loads). We estimate 1.1 ns and give the top
+2.5 ns. The partitions keep (12.28 - 2.5) / 2 = 4.89 ns on each side, against
+3.03 ns (move side) and 2.9 ns (broadcast side) that the first placement
+needed. The target at the top's placement is flat setup of at least +0.3 ns at
+ss on the broadcast.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The first pass used a stock tree rooted near the die's centre, hung the SRAM
+clock pins on nearby leaves and then added about 900 delay cells. The top's
+own flip-flops spread from 4.86 to 6.10 ns at ss and the partitions' from
+4.71 to 5.01 ns, so flat skew was 1.387 ns (run flat_round1). We now build the
+tree from its structure.
+
+- A root buffer (clkbuf_16) stands at the south pin. Its net feeds four stage
+  buffers: one at the cluster's centre in the strip, one at the foot of each
+  gap, and one for the area south of the cluster. The centre stage also feeds
+  a band stage just north of the cluster, through the upper half of the
+  vertical channel. No trunk wire is longer than about 800 um.
+- Each region has one tap buffer at the centroid of its sinks: the centre
+  (the network's flip-flops), the top band, the west column with its gap, the
+  east column with its gap (with the output registers beside the ``m_axis``
+  pins), and the south area. The partitions' four clock pins meet at the
+  centre and get a tap of their own, ``clkbuf_cluster``, fed by the centre
+  stage.
+- The tree builder builds a local tree below every tap and below every clock
+  gate, and nothing above them. SRAM clock pins hang on the nearest leaf of
+  their column's tree.
+- The latency target is the latest region's mean arrival, where the
+  partitions' arrival is the arrival at their pins plus the partition's own
+  insertion delay from its Liberty view (2.27 ns at ss in the first pass). The
+  other regions get delay cells ahead of their taps to reach it, and a final
+  pass delays early leaves to the 99th-percentile arrival.
+
 Partition port budgets
 ----------------------
 
@@ -523,26 +590,55 @@ One constraint set serves all four placements, so every budget is taken from
 the worst copy. Times are the part of the cycle left outside the partition, as
 input or output delays against the 12.658 ns period less 0.38 ns of setup
 uncertainty. The wire estimate is about 0.5 ns/mm for buffered wire at the slow
-corner.
+corner. The first full pass showed the top using more than its share on 56 of
+88 boundary rows (run flat_round1), so every group is derived again below from
+the new floorplan and from what flat timing measured outside the partition.
 
 ================================ ========== ===================================================
 ports                            budget     derivation
 ================================ ========== ===================================================
-``broadcast_data`` in,           9.0 ns     The top keeps 9.0 + 9.0 - 12.28 = 5.72 ns for about
-``move_data`` out                each       4.8 mm of wire (2.4 ns), the network select and the
-                                            fanout to four partitions. Each partition keeps
-                                            3.28 ns; placement needs 3.03 ns (move side) and
-                                            about 2.9 ns (broadcast side).
-``ring_in``, ``ring_out``        6.4 ns     The hop is under 100 um at the cluster centre, so the
-                                 each       top keeps 0.52 ns and the rest is split evenly.
-``operation``, ``reset_n``,      3.0 ns     The farthest copy is about 2.1 mm from the top band:
-``quad_index``                              0.6 ns clock to output, 1.1 ns of wire, 0.3 ns of
-                                            fanout, and margin. A register sits at the pins.
-``load_data`` in,                2.0 ns     At most about 1 mm to the memory port, with the
-``store_data`` out                          write-data mux and setup on the top side.
-scan ports                       22.0 ns    The top's own 20 ns at the south edge plus about
-                                 (shift)    2 mm; in ``func`` they are held by case analysis.
+``broadcast_data`` in,           7.4 ns     The top keeps 7.4 + 7.4 - 12.28 = 2.52 ns for the
+``move_data[15:0]`` out          each       network at the centre (see `Network region`_), and
+                                            each partition keeps 4.88 ns.
+``move_data[31:16]`` out         8.0 ns     The send to the output buffer in the top band, about
+                                            1.5 mm up the gap. The partition keeps 4.28 ns.
+``ring_in``, ``ring_out``        6.4 ns     The hop is about 60 um at the centre, so the top
+                                 each       keeps 0.52 ns and the rest is split evenly.
+``operation``                    7.5 ns     Flat timing measured up to 6.92 ns outside, for
+                                            about 1.5 mm from the sequencer to the farthest copy
+                                            with repeaters. The partition needs 2.55 ns.
+``reset_n``, ``quad_index``      3.0 ns     Flat timing measured up to 1.88 ns outside; a region
+                                            register sits near each copy.
+``load_data`` in,                3.5 ns     Flat timing measured up to 2.61 ns outside over about
+``store_data`` out                          1 mm to the memory port. The partition needed
+                                            2.75 ns.
+scan ports                       8.0 ns     The top's own port budget at the south pins (6.0 ns
+                                 (func),    in ``func``, 20.0 ns in ``shift``) plus 2.0 ns of
+                                 22.0 ns    wire to the partition's west edge. Flat timing
+                                 (shift)    measured 7.55 ns outside in ``func``.
 ================================ ========== ===================================================
+
+Each group also carries the load and the input transition that the top gives
+it, taken from the top's extracted wiring at ss in the first pass (run
+top_signoff_2), or estimated for the pins that moved to the centre.
+
+================================ ============ ====================================================
+ports                            load or      source
+                                 transition
+================================ ============ ====================================================
+``move_data[15:0]``              60 fF        estimate: about 100 um to the network box and to
+                                              the first repeater of the send
+``move_data[31:16]``             220 fF       measured up to 213 fF on the west edge
+``ring_out``                     30 fF        estimate: a 60 um hop
+``store_data``                   40 fF        measured up to 39 fF
+``scan_out``                     220 fF       measured up to 220 fF
+``broadcast_data``               0.4 ns       estimate: a buffer at the centre over about 100 um
+``ring_in``                      0.3 ns       measured up to 0.36 ns on the longer hops
+``operation``                    0.8 ns       measured 0.65 ns at the 90th percentile
+``load_data``                    1.0 ns       measured up to 0.98 ns
+``reset_n``, ``scan_en``         0.6 ns       measured up to 0.55 ns
+``scan_in``                      0.4 ns       measured up to 0.40 ns
+================================ ============ ====================================================
 
 The column is four macros and five channels of about 66 um on the 6.9 um grid
 plus the outer strip, about 1990 um. Its top must stay below the keep-out at

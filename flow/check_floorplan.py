@@ -197,7 +197,7 @@ def check_orientations(block):
     return quads, srams
 
 
-def check_cluster(quads):
+def check_cluster(block, quads):
     if sorted(quads) != [0, 1, 2, 3]:
         report(False, "plain channels", f"partitions found: {sorted(quads)}")
         return
@@ -205,9 +205,16 @@ def check_cluster(quads):
     vertical = min(b[1][0], b[2][0]) - max(b[0][2], b[3][2])
     horizontal = min(b[2][1], b[3][1]) - max(b[0][3], b[1][3])
     placed = b[0][0] < b[1][0] and b[0][1] < b[3][1] and b[1][1] < b[2][1] and b[3][0] < b[2][0]
-    ok = placed and 0 <= um(vertical) <= PLAIN_CHANNEL and 0 <= um(horizontal) <= PLAIN_CHANNEL
-    report(ok, "plain channels", f"{um(vertical):.2f} um across, {um(horizontal):.2f} um along, at most {PLAIN_CHANNEL}"
+    ok = placed and 0 <= um(vertical) <= PLAIN_CHANNEL
+    report(ok, "plain channels", f"{um(vertical):.2f} um across, at most {PLAIN_CHANNEL}"
            + ("" if placed else "; partitions not in the 2 x 2 order"))
+
+    # The strip between the upper and lower partitions holds the network, so
+    # it is a logic region and must have rows.
+    strip = (max(b[0][0], b[3][0]), max(b[0][3], b[1][3]), min(b[1][2], b[2][2]), min(b[2][1], b[3][1]))
+    rows = [row for row in block.getRows() if overlaps(box(row.getBBox()), strip)]
+    report(horizontal > 0 and len(rows) > 0, "network strip",
+           f"{um(horizontal):.2f} um between the upper and lower partitions, {len(rows)} rows")
 
 
 def check_columns(srams, keepout):
@@ -281,10 +288,12 @@ def check_quad_pins(block):
     reach_y = QUAD_CORNER_SHARE * (die[3] - die[1])
     north = lambda sides, shape: "north" in sides and shape[0] >= die[2] - reach_x
     east = lambda sides, shape: "east" in sides and shape[1] >= die[3] - reach_y
-    pin_rule(block, [(r"ring_in\[\d+\]", north), (r"ring_out\[\d+\]", east),
+    centre = r"ring_in\[\d+\]|broadcast_data\[\d+\]|move_data\[(\d|1[0-5])\]"
+    pin_rule(block, [(centre, north), (r"ring_out\[\d+\]", east),
                      (r"clk", lambda sides, shape: north(sides, shape) or east(sides, shape))],
-             f"clock and ring pins at the north-east corner (within {QUAD_CORNER_SHARE:.0%} of an edge)")
-    pin_rule(block, [(r"(?!clk$|ring_in\[|ring_out\[).*", lambda sides, shape: "west" in sides)],
+             f"clock, ring, broadcast and move_data[15:0] pins at the north-east corner (within {QUAD_CORNER_SHARE:.0%} of an edge)")
+    pin_rule(block, [(r"(?!clk$|ring_in\[|ring_out\[|broadcast_data\[|move_data\[(\d|1[0-5])\]$).*",
+                      lambda sides, shape: "west" in sides)],
              "other partition pins on the west edge")
 
 
@@ -417,7 +426,7 @@ def main():
         check_top_outline(block)
         keepout = check_keepout(block)
         quads, srams = check_orientations(block)
-        check_cluster(quads)
+        check_cluster(block, quads)
         check_columns(srams, keepout)
         check_top_pins(block, srams, quads)
         check_layers(block, TOP_LAYERS, routing_setting(sorted((ROOT / "flow/vdsp_top").glob("*.tcl"))))

@@ -3,48 +3,163 @@ load_stage placed
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 
-# MACRO CLOCK PINS
-# The tree builder puts SRAMs and partitions on a macro tree of their own,
-# which clocks them far from the flops. Their clock pins are taken off the
-# net here and joined again once the register tree stands.
-set sram_pins {}
-foreach entry [instances_of $sram_master] {
-  foreach pin {clk0 clk1} {
-    set iterm [[lindex $entry 1] findITerm $pin]
-    $iterm disconnect
-    lappend sram_pins $iterm
-  }
-}
-set quad_pins {}
-foreach entry [instances_of vdsp_quad] {
-  set iterm [[lindex $entry 1] findITerm clk]
-  $iterm disconnect
-  lappend quad_pins $iterm
-}
-
-# CLOCK TREE
-# The root nets get no double spacing: global route stopped on them with
-# GRT-0183 in the partition.
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
-
-# The tree's root stands near the die's centre, 1.3 mm from the pin, and
-# the port's driver took 1.6 ns over that wire. A root buffer at the pin
-# takes it over.
-set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets clk] \
-  -location [list [expr {[$clock_pin xMin] / 1000.0}] 10.0] \
-  -buffer_name clkbuf_pin -net_name clknet_pin
-set clock_net [[[[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst] findITerm X] getNet]
-
-# SRAM CLOCKS
-# Each SRAM clock pin hangs on the nearest leaf net of the free tree, so
-# the macro is clocked with the flops around it. Nets behind a clock gate
-# are left out.
+# REGIONS
+# The clock enters at the south pin. A trunk of placed buffers takes it to
+# one tap in each region, with two stages ahead of every tap: the cluster's
+# centre (the four partition pins and the network), the top band, the west
+# and east SRAM columns with their gaps, and the area south of the cluster.
+# The tree builder then builds a local tree below each tap only.
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+proc um {value} { return [expr {round($value * 1000)}] }
+
+set quad_boxes [lmap entry [instances_of vdsp_quad] {[lindex $entry 1] getBBox}]
+set left [[lindex $quad_boxes 0] xMin]
+set bottom [[lindex $quad_boxes 0] yMin]
+set strip_bottom [[lindex $quad_boxes 0] yMax]
+set strip_top [[lindex $quad_boxes 3] yMin]
+set right [[lindex $quad_boxes 2] xMax]
+set top [[lindex $quad_boxes 2] yMax]
+set centre_x [expr {([[lindex $quad_boxes 0] xMax] + [[lindex $quad_boxes 1] xMin]) / 2}]
+set centre_y [expr {($strip_bottom + $strip_top) / 2}]
+set column_top 0
+set column_inner_west 0
+set column_inner_east [[$block getDieArea] xMax]
+foreach entry [instances_of $sram_master] {
+  set box [[lindex $entry 1] getBBox]
+  set column_top [expr {max($column_top, [$box yMax])}]
+  if {[$box xMax] < $left} {
+    set column_inner_west [expr {max($column_inner_west, [$box xMax])}]
+  } else {
+    set column_inner_east [expr {min($column_inner_east, [$box xMin])}]
+  }
+}
+
+proc region_of {x y} {
+  global left right bottom top strip_bottom strip_top column_top column_inner_west column_inner_east centre_x
+  if {$y > $column_top || ($y > $top && $x > $left && $x < $right)} {
+    return band
+  }
+  if {$y >= $strip_bottom && $y <= $strip_top && $x > $left && $x < $right} {
+    return centre
+  }
+  if {$y < $bottom && $x > $column_inner_west && $x < $column_inner_east} {
+    return south
+  }
+  if {$x < $centre_x} {
+    return west
+  }
+  return east
+}
+
+# Every sink leaves the clock net. SRAM clock pins are joined to the nearest
+# leaf of their region's tree later: the tree builder would put them on a
+# macro tree of their own, clocked far from the flops.
+set clock_net [[$block findBTerm clk] getNet]
+set sinks [dict create centre {} band {} west {} east {} south {}]
+set sram_pins {}
+set quad_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  $iterm disconnect
+  if {$master eq "vdsp_quad"} {
+    lappend quad_pins $iterm
+  } elseif {$master eq $sram_master} {
+    lappend sram_pins $iterm
+  } else {
+    lassign [centre [$inst getBBox]] x y
+    dict lappend sinks [region_of $x $y] $iterm
+  }
+}
+dict for {region pins} $sinks {
+  puts [format "region %s: %d sinks" $region [llength $pins]]
+}
+
+proc clock_buffer {name master x y input} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y - $height / 2)}]
+  $inst setPlacementStatus PLACED
+  foreach supply {VPWR VPB} { [$inst findITerm $supply] connect [$block findNet VDD] }
+  foreach supply {VGND VNB} { [$inst findITerm $supply] connect [$block findNet VSS] }
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $output
+}
+proc centroid {pins} {
+  set total_x 0.0
+  set total_y 0.0
+  foreach iterm $pins {
+    lassign [centre [[$iterm getInst] getBBox]] x y
+    set total_x [expr {$total_x + $x}]
+    set total_y [expr {$total_y + $y}]
+  }
+  set count [expr {max(1, [llength $pins])}]
+  return [list [expr {$total_x / $count}] [expr {$total_y / $count}]]
+}
+
+# TRUNK
+# Stage positions: the root at the pin, the centre stage in the network
+# strip, the band stage just north of the cluster, and the column stages at
+# the foot of each gap. No trunk wire is longer than about 800 um.
+set big sky130_fd_sc_hd__clkbuf_16
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_net [clock_buffer clkbuf_root $big $pin_x [um 12.0] $clock_net]
+set gap_west [expr {($column_inner_west + $left) / 2}]
+set gap_east [expr {($column_inner_east + $right) / 2}]
+set foot_y [expr {$bottom / 2}]
+
+set centre_net [clock_buffer clkbuf_stage_centre $big $centre_x $centre_y $root_net]
+set west_net [clock_buffer clkbuf_stage_west $big $gap_west $foot_y $root_net]
+set east_net [clock_buffer clkbuf_stage_east $big $gap_east $foot_y $root_net]
+set band_net [clock_buffer clkbuf_stage_band $big $centre_x [expr {$top + [um 25.0]}] $centre_net]
+set south_net [clock_buffer clkbuf_stage_south $big $pin_x [expr {$foot_y + [um 40.0]}] $root_net]
+
+# TAPS
+# Each tap stands at its region's centroid. The partitions' tap drives
+# their four clock pins, which meet at the centre.
+set taps {}
+foreach {region feed} [list centre $centre_net band $band_net west $west_net east $east_net south $south_net] {
+  set pins [dict get $sinks $region]
+  if {![llength $pins]} continue
+  lassign [centroid $pins] x y
+  set tap_net [clock_buffer clkbuf_tap_$region $big $x $y $feed]
+  foreach iterm $pins {
+    $iterm connect $tap_net
+  }
+  dict set taps $region $tap_net
+  puts [format "tap %s at (%.1f %.1f) for %d sinks" $region [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $pins]]
+}
+set cluster_net [clock_buffer clkbuf_cluster $big $centre_x [expr {$centre_y + [um 5.44]}] $centre_net]
+foreach iterm $quad_pins {
+  $iterm connect $cluster_net
+}
+detailed_placement -max_displacement {1000 300}
+
+# LOCAL TREES
+# Nets behind a clock gate get a tree only when named.
+set tree_nets [dict values $taps]
+foreach inst [$block getInsts] {
+  if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets $gated
+    }
+  }
+}
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_enable -balance_levels -apply_ndr none
+
+# SRAM CLOCKS
+# Each SRAM clock pin hangs on the nearest leaf net of its region's tree.
 proc buffered_nets {net} {
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -70,73 +185,29 @@ proc flop_pins {nets} {
   }
   return $pins
 }
-set free_nets [buffered_nets [[$block findBTerm clk] getNet]]
-set leaves {}
-foreach net $free_nets {
-  if {![llength [flop_pins [list $net]]]} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend leaves [list {*}[centre [[$iterm getInst] getBBox]] $net]
-    }
-  }
-}
 foreach iterm $sram_pins {
   lassign [centre [$iterm getBBox]] x y
+  set region [region_of $x $y]
   set best_distance inf
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y net
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $net
+  foreach net [buffered_nets [dict get $taps $region]] {
+    if {![llength [flop_pins [list $net]]]} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [centre [[$driver getInst] getBBox]] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
     }
   }
   $iterm connect $best
   puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
-# PARTITION CLOCKS
-# One buffer at the cluster's centre drives the four partition clock pins,
-# from the root buffer at the pin.
-set boxes [lmap iterm $quad_pins {[$iterm getInst] getBBox}]
-set cluster_x [expr {([[lindex $boxes 0] xMax] + [[lindex $boxes 1] xMin]) / 2}]
-set cluster_y [expr {([[lindex $boxes 0] yMax] + [[lindex $boxes 3] yMin]) / 2}]
-set cluster_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clkbuf_cluster]
-set cluster_master [$cluster_buffer getMaster]
-$cluster_buffer setLocation [expr {$cluster_x - [$cluster_master getWidth] / 2}] [expr {$cluster_y - [$cluster_master getHeight] / 2}]
-$cluster_buffer setPlacementStatus PLACED
-set cluster_net [odb::dbNet_create $block clknet_cluster]
-$cluster_net setSigType CLOCK
-[$cluster_buffer findITerm X] connect $cluster_net
-foreach iterm $quad_pins {
-  $iterm connect $cluster_net
-}
-[$cluster_buffer findITerm A] connect $clock_net
-foreach supply {VPWR VPB} { [$cluster_buffer findITerm $supply] connect [$block findNet VDD] }
-foreach supply {VGND VNB} { [$cluster_buffer findITerm $supply] connect [$block findNet VSS] }
-
-# The crossing has room for the cluster buffer alone. A trunk buffer beside
-# the root buffer at the pin drives the vertical channel, and the
-# partitions' delay cells go in front of it. Placed at the crossing, the
-# legaliser moved them hundreds of um away, and placed at the pin with
-# nothing behind them, one delay cell took 3.4 ns to drive the channel.
-set pin_box [[[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst] getBBox]
-insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins clkbuf_cluster/A] \
-  -location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}] [expr {[$pin_box yMax] / 1000.0 + 20.0}]] \
-  -buffer_name clkbuf_trunk -net_name clknet_trunk
-foreach iterm [[[$cluster_buffer findITerm A] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set trunk_buffer $iterm
-  }
-}
-
 # LONG CLOCK WIRES
-# The tree builder put the reset pin register beside the south pins into a
-# cluster 1.25 mm away, and the root buffer at the pin drives 1.3 mm of wire
-# to the tree's root. Their clock pins saw up to 440 ps of slew. At 300 um
-# the repair put 123 buffers into 61 nets and spread the flops' arrivals
-# over 2 ns, so only wires over 800 um get one.
-repair_clock_nets -max_wire_length 800
+# Only local wires over 1000 um get a buffer, so the trunk stays as placed.
+repair_clock_nets -max_wire_length 1000
 
 # BALANCE
 # Whole clock delay cells (about 0.85 ns at ss) left the branches up to
@@ -216,13 +287,33 @@ set view [open $::env(QUAD_SLOW_LIB)]
 regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} [read $view] -> quad_latency
 close $view
 set quad_clock_pins [lmap iterm $quad_pins {string cat [[$iterm getInst] getName] /clk}]
-set cluster_group [list [[$trunk_buffer getInst] getName]/A $quad_clock_pins $quad_latency]
+set cluster_group [list clkbuf_cluster/A $quad_clock_pins $quad_latency]
 
 set ::clock_tree_built 1
 read_sdc constraints/vdsp_top.sdc
 set_parasitics
 estimate_parasitics -placement
 report_worst_slack -max
+
+# REGION BALANCE
+# Each region's mean arrival, and the partitions' with their own insertion
+# delay from the view, is brought to the latest one with delay cells ahead
+# of its tap. The leaf balance below then trims what is left inside each
+# region.
+set region_groups [list $cluster_group]
+dict for {region net} $taps {
+  lappend region_groups [list clkbuf_tap_$region/A [flop_pins [buffered_nets $net]] 0.0]
+}
+set region_arrivals [lmap group $region_groups {group_arrival $group}]
+foreach group $region_groups arrival $region_arrivals {
+  puts [format "%s: %d sinks at %.3f ns" [lindex $group 0] [llength [lindex $group 1]] $arrival]
+}
+balance $region_groups [tcl::mathfunc::max {*}$region_arrivals]
+detailed_placement -max_displacement {1000 300}
+estimate_parasitics -placement
+foreach group $region_groups {
+  puts [format "%s: %.3f ns after the region balance" [lindex $group 0] [group_arrival $group]]
+}
 
 # Every leaf net is a group. A leaf that also drives other clock cells, such
 # as the tree's upper levels with a lone flop, has each of its sinks delayed

@@ -45,6 +45,7 @@ set row 2.72
 set core_margin 5.52 ;# 12 sites, and two rows at the bottom
 set edge_strip 22.08 ;# die edge to SRAM column, holds the port-0 drivers
 set cluster_channel 24.0 ;# 25 at most once snapped to the tracks
+set network_strip 48.96 ;# 18 rows between the upper and lower partitions
 set gap_min 160.0 ;# 321 nets up each gap on 2.06 vertical tracks per um
 
 set sram_master_db [[ord::get_db] findMaster $sram_master]
@@ -76,7 +77,7 @@ if {$column_top > $keepout_edge} {
 
 set middle [expr {$first_top + $sram_pitch + $channel / 2}]
 set cluster_x [expr {$edge_strip + $sram_w + $gap}]
-set cluster_y [expr {$middle - $quad_h - $cluster_channel / 2}]
+set cluster_y [expr {$row * round(($middle - $quad_h - $network_strip / 2) / $row)}]
 set cluster_centre_x [expr {$cluster_x + $quad_w + $cluster_channel / 2}]
 puts [format "die %.2f, keep-out %.2f from %.2f, gap %.2f, column top %.2f, cluster at (%.2f %.2f)" \
   $side $keepout $keepout_edge $gap $column_top $cluster_x $cluster_y]
@@ -102,7 +103,7 @@ foreach entry [instances_of vdsp_quad] {
   lassign $entry index inst
   lassign [dict get $quad_slots $index] column level orientation
   set x [expr {$cluster_x + $column * ($quad_w + $cluster_channel)}]
-  set y [expr {$cluster_y + $level * ($quad_h + $cluster_channel)}]
+  set y [expr {$cluster_y + $level * ($quad_h + $network_strip)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
@@ -174,11 +175,12 @@ proc clear_rows {x0 y0 x1 y1} {
 }
 clear_rows $keepout_edge $keepout_edge $side $side
 
-# The cluster's channels carry the clock and the ring and hold no logic. Only
-# the crossing keeps rows, for the buffer that drives the four clock pins.
-# With rows under soft blockages, the legaliser filled the vertical channel
-# with 858 repair buffers whose nets then crossed the partitions, and global
-# route overflowed over them.
+# The vertical channel is a plain channel and carries the clock trunk and
+# the ring. With rows under soft blockages, the legaliser filled it with 858
+# repair buffers whose nets then crossed the partitions, so its rows go. The
+# horizontal strip between the upper and lower partitions keeps its rows: it
+# holds the network, the centre clock buffers and the repeaters of nets that
+# leave the centre.
 set boxes {}
 foreach entry [instances_of vdsp_quad] {
   set box [[lindex $entry 1] getBBox]
@@ -191,8 +193,6 @@ lassign [lmap value [list $left $bottom $inner_x $inner_y $outer_x $outer_y $rig
 }] left bottom inner_x inner_y outer_x outer_y right top
 clear_rows $inner_x $bottom $outer_x $inner_y
 clear_rows $inner_x $outer_y $outer_x $top
-clear_rows $left $inner_y $inner_x $outer_y
-clear_rows $outer_x $inner_y $right $outer_y
 
 # MOUTH BLOCKAGES
 # The channels between SRAMs hold the memory ports' capture and write
@@ -237,41 +237,63 @@ set gap_density 30
 create_blockage -region [list [expr {$edge_strip + $sram_w}] $core_margin $left $column_top] -max_density $gap_density
 create_blockage -region [list $right $core_margin [expr {$side - $edge_strip - $sram_w}] $column_top] -max_density $gap_density
 
+# The strip takes the network and repeaters only. Placed freely, it would
+# draw the gaps' logic between the partitions.
+set strip_density 20
+create_blockage -region [list $left $inner_y $right $outer_y] -max_density $strip_density
+
 # TAPS
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x 1.38 -halo_width_y 2.72 -row_min_width 14.0
 
 # NETWORK
-# The broadcast select sits in the top band above the cluster's vertical
-# channel, as far from the west gap as from the east one. Left free, the
-# placer pulled it into the east gap, and the broadcast into u_quad0 missed
-# setup by 1.10 ns at global route. The network's registers and every gate
-# between move_data and broadcast_data are spread over a box there and
-# locked through global placement, which frees them again. A fence region
-# made the placer diverge (GPL-0304), and cells placed ahead of the taps
-# pushed two taps off the site grid.
+# The broadcast select sits in the strip at the cluster's centre, where the
+# four partitions' move_data and broadcast_data pins meet. The select
+# registers and every gate between move_data and broadcast_data are spread
+# over a box there and locked through global placement, which frees them
+# again. The sample stage stays out of the box, so that the 256 load capture
+# bits end at a register near the columns and only 16 bits reach the centre.
+# A fence region made the placer diverge (GPL-0304), and cells placed ahead
+# of the taps pushed two taps off the site grid.
 set network_cells [lmap cell [get_fanin -to [get_pins {u_quad*/broadcast_data[*]}] -only_cells -flat] {
   sta::sta_to_db_inst $cell
 }]
 foreach inst [$block getInsts] {
-  if {[string match u_network.* [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match u_network.* $name] && ![string match u_network.sample_stage* $name]} {
     lappend network_cells $inst
   }
 }
 set network_cells [lsort -unique $network_cells]
-set network_x [expr {$cluster_centre_x - 100.0}]
-set network_y [expr {$row * ceil(($column_top + 8.0) / $row)}]
-set columns 16
+set network_width 160.0
+set network_x [expr {$cluster_centre_x - $network_width / 2}]
+set network_y [expr {$row * ceil(($inner_y + 3 * $row) / $row)}]
+set network_rows [expr {int(($outer_y - $inner_y - 6 * $row) / (2 * $row))}]
+set columns [expr {int(ceil([llength $network_cells] / double($network_rows)))}]
 set index 0
 foreach inst $network_cells {
   if {[[$inst getMaster] isBlock]} continue
-  set x [expr {$network_x + ($index % $columns) * 200.0 / $columns}]
-  set y [expr {$network_y + ($index / $columns) * 3 * $row}]
+  set x [expr {$network_x + ($index % $columns) * $network_width / $columns}]
+  set y [expr {$network_y + ($index / $columns) * 2 * $row}]
   $inst setLocation [um $x] [um $y]
   $inst setPlacementStatus LOCKED
   incr index
 }
-puts [format "network: %d cells from (%.2f %.2f)" [llength $network_cells] $network_x $network_y]
+puts [format "network: %d cells from (%.2f %.2f) in %d rows" $index $network_x $network_y $network_rows]
+
+# The sample stage selects one of the eight capture registers, whose bits
+# reach the top band through the gaps, so it stays in the band above the
+# vertical channel and only its 16-bit register goes to the centre.
+set sample_x [expr {$cluster_centre_x - 40.0}]
+set sample_y [expr {$row * ceil(($column_top + 8.0) / $row)}]
+set index 0
+foreach inst [$block getInsts] {
+  if {![string match u_network.sample_stage* [$inst getName]]} continue
+  $inst setLocation [um [expr {$sample_x + ($index % 8) * 10.0}]] [um [expr {$sample_y + ($index / 8) * 3 * $row}]]
+  $inst setPlacementStatus LOCKED
+  incr index
+}
+puts [format "sample stage: %d cells from (%.2f %.2f)" $index $sample_x $sample_y]
 
 # PINS
 proc place_pins_along {ports edge start step layer} {

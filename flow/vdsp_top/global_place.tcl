@@ -7,7 +7,8 @@ load_stage floorplan
 # lower and the placer spreads cells where its routing estimate is crowded.
 global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1
 
-# The network's cells were locked in the top band for global placement only.
+# The network's cells were locked in the strip and the top band for global
+# placement only.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
     $inst setPlacementStatus PLACED
