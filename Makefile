@@ -17,10 +17,12 @@ help:
 	@echo "make top-place   top level through placement"
 	@echo "make flat-timing flat timing and skew of both levels from their sign-off runs"
 	@echo "make signoff     every level from a clean checkout, then sign-off"
+	@echo "make handoff     GDS, LEF, Liberty, SPEF, SDC and netlists of both levels, and the pin tables"
 
 -include flow/vdsp_quad/rules.mk
 -include flow/vdsp_top/rules.mk
 -include flow/flat/rules.mk
+-include flow/handoff/rules.mk
 
 # CONTINUOUS INTEGRATION
 # Every check writes build/ci/NAME.log and, when it passes, build/ci/NAME.ok.
@@ -95,6 +97,7 @@ signoff:
 	$(MAKE) --no-print-directory -j1 top-final
 	signoff run signoff/vdsp_top.toml --out build/signoff/top_full -j $(THREADS)
 	tests/scan_shift_top.sh
+	tests/scan_shift_top.sh --fault
 	tests/four_state.sh
 	$(MAKE) --no-print-directory flat-timing
 

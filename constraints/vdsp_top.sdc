@@ -22,6 +22,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   # Scan enable only changes in shift, at a 50 ns period, so the flow gives
   # its setup paths three func cycles and keeps their hold check at zero.
+  # The scan_enable_timing check in tests/scan_shift_tb.sv fails any change
+  # that the shift benches make too close to the next rising edge.
   set_multicycle_path -setup 3 -from [get_ports scan_en]
   set_multicycle_path -hold 2 -from [get_ports scan_en]
 }

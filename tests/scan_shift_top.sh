@@ -2,18 +2,19 @@
 # Shifts a random pattern through every scan chain of the final vdsp_top netlist in Icarus.
 # Chains 8 to 11 run through the top's own flops. Chains 0 to 7 run through
 # the partitions, which are replaced by two shift registers each of the
-# partition's chain length. With --fault, one scan connection of chain 8 is
-# cut in a copy of the netlist first, and the check must then fail.
+# partition's chain length. With --fault, a copy with one scan connection of
+# chain 8 cut and a run that changes scan_en too close to the next clock edge
+# must both fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=${TOP_NETLIST:-build/vdsp_top/final/vdsp_top.v}
 quad_netlist=${QUAD_NETLIST:-build/vdsp_quad/final/vdsp_quad.v}
-out=build/scan_shift_top
+out=${SCAN_SHIFT_TOP_OUT:-build/scan_shift_top}
 fault=0
 if [ "${1:-}" = "--fault" ]; then
   fault=1
-  out=build/scan_shift_top_fault
+  out=${out}_fault
 fi
 mkdir -p "$out"
 test -f "$netlist" || { echo "SCAN FAIL: no netlist at $netlist"; exit 1; }
@@ -33,11 +34,7 @@ fi
 # TOP CHAINS
 # Lengths come from the netlist as written, before any fault is planted.
 # Every scan flop of the top must sit on one of chains 8 to 11.
-simulated=$netlist
-if [ $fault = 1 ]; then
-  simulated=$out/vdsp_top_cut.v
-fi
-python3 - "$netlist" "$fault" "$simulated" > "$out/chains.txt" <<'EOF'
+python3 - "$netlist" "$fault" "$out/vdsp_top_cut.v" > "$out/chains.txt" <<'EOF'
 import re
 import sys
 
@@ -163,13 +160,14 @@ module scan_shift_top_tb;
   localparam int MAX_BITS = 8192;
 
   logic clk = 1'b0;
+  logic scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
   vdsp_top dut (
     .clk           (clk),
     .rst_n         (1'b1),
-    .scan_en       (1'b1),
+    .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out),
     .s_axis_tdata  ('0),
@@ -184,6 +182,8 @@ module scan_shift_top_tb;
     .m_axis_tready (1'b1)
   );
 
+  scan_enable_timing timing (.clk(clk), .scan_en(scan_en));
+
   always #25 clk = ~clk;
 
   int length [CHAINS];
@@ -193,6 +193,7 @@ module scan_shift_top_tb;
   int bits = 0;
   int errors = 0;
   int seed = 1;
+  int scan_enable_delay = 10;  // ns after the rising edge
 
   initial begin
     if (!$value$plusargs("quad_length=%d", quad_length)) begin
@@ -220,6 +221,7 @@ module scan_shift_top_tb;
         bits = 3 * length[chain];
     end
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("scan_enable_delay=%d", scan_enable_delay));
     if (bits > MAX_BITS) begin
       $display("SCAN FAIL: %0d bits is more than the bench holds", bits);
       $finish;
@@ -227,6 +229,10 @@ module scan_shift_top_tb;
     for (int chain = 0; chain < CHAINS; chain++)
       for (int bit_index = 0; bit_index < bits; bit_index++)
         pattern[chain][bit_index] = $random(seed);
+
+    // ENTER SHIFT
+    repeat (2) @(posedge clk);
+    #(scan_enable_delay) scan_en = 1'b1;
 
     // The bit applied at falling edge k must leave a chain of L flops at
     // falling edge k + L, and not before.
@@ -243,11 +249,18 @@ module scan_shift_top_tb;
       end
     end
 
-    if (errors == 0)
-      $display("SCAN PASS: chains 8 to 11 of %0d, %0d, %0d and %0d flops, chains 0 to 7 of %0d, %0d bits shifted",
-               length[8], length[9], length[10], length[11], quad_length, bits);
+    // LEAVE SHIFT
+    @(posedge clk);
+    #(scan_enable_delay) scan_en = 1'b0;
+    repeat (2) @(posedge clk);
+
+    if (errors == 0 && timing.passed())
+      $display("SCAN PASS: chains 8 to 11 of %0d, %0d, %0d and %0d flops, chains 0 to 7 of %0d, %0d bits shifted; %s",
+               length[8], length[9], length[10], length[11], quad_length, bits, timing.summary());
+    else if (errors == 0)
+      $display("SCAN FAIL: %s", timing.summary());
     else
-      $display("SCAN FAIL: %0d bits out of place", errors);
+      $display("SCAN FAIL: %0d bits out of place; %s", errors, timing.summary());
     $finish;
   end
 
@@ -256,16 +269,41 @@ EOF
 
 # SIMULATION
 # Flops switch one step after the edge, so a clock tree of zero-delay
-# buffers can't race the data.
+# buffers can't race the data. The scan_en check comes from the partition's
+# bench file.
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -o "$out/sim" -s scan_shift_top_tb -DQUAD_LENGTH="$quad_length" \
-  "$out/scan_shift_top_tb.sv" "$out/stand_ins.v" "$simulated" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" 2> "$out/iverilog.log"
-vvp -n "$out/sim" +quad_length="$quad_length" "${lengths[@]}" "${inversions[@]}" > "$out/sim.log" || true
-tail -6 "$out/sim.log"
+simulate() {
+  local name=$1 simulated=$2
+  shift 2
+  iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -o "$out/$name" -s scan_shift_top_tb -DQUAD_LENGTH="$quad_length" \
+    "$out/scan_shift_top_tb.sv" tests/scan_shift_tb.sv "$out/stand_ins.v" "$simulated" \
+    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" 2> "$out/$name.iverilog.log"
+  vvp -n "$out/$name" +quad_length="$quad_length" "${lengths[@]}" "${inversions[@]}" "$@" > "$out/$name.log" || true
+  tail -6 "$out/$name.log"
+}
 
-if [ $fault = 1 ]; then
-  grep -q "^SCAN FAIL" "$out/sim.log" && ! grep -q "^SCAN PASS" "$out/sim.log"
+if [ $fault = 0 ]; then
+  simulate sim "$netlist"
+  grep -q "^SCAN PASS" "$out/sim.log"
+  exit
+fi
+
+# FAULTS
+# The scan_en fault drives it 20 ns after the edge, as the shift budget
+# allows for scan_in, which leaves 30 ns to the next edge.
+simulate sim "$out/vdsp_top_cut.v"
+if grep -q "^SCAN FAIL: [0-9]* bits out of place" "$out/sim.log" && ! grep -q "^SCAN PASS" "$out/sim.log"; then
   echo "scan shift check caught the cut chain"
 else
-  grep -q "^SCAN PASS" "$out/sim.log"
+  echo "SCAN FAIL: the cut chain went unnoticed"
+  exit 1
+fi
+
+simulate late_scan_enable "$netlist" +scan_enable_delay=20
+if grep -q "^scan_en changed at .* before the next rising edge" "$out/late_scan_enable.log" \
+    && grep -q "^SCAN FAIL: scan_en changed" "$out/late_scan_enable.log"; then
+  echo "scan enable check caught the change 30 ns before the edge"
+else
+  echo "SCAN FAIL: the late scan_en change went unnoticed"
+  exit 1
 fi
