@@ -147,6 +147,36 @@ Findings
      - medium
      - The decoder holds the word while four wait, and instructions that take
        credit yield to waiting status words.
-     - cases hazard_send_status, config_prog_running; the hold of instructions
-       that take credit has no case yet, because its output order depends on
-       timing
+     - cases hazard_send_status, config_prog_running, hazard_credit_hold (the
+       order between the two kinds is free, so that case checks the set of
+       words and the order within each kind)
+
+Surviving mutants
+-----------------
+
+The partition's mutant check leaves two survivors. Both hold the move
+register's load enable at 1 (``move_load`` of ``vdsp_quad``, the condition of
+``move_value <= move_source`` in ``vdsp_slice``), one in slice 0 and one in
+slice 2. The move register then reloads from register ``mv_src`` at every
+edge instead of only at edge 5 of a move. The partition's ``move_data`` and
+``ring_out`` pins change in cycles after an instruction without a move, so the
+proof at the partition's pins finds a difference.
+
+No program can show that difference at the top's ports, because the top reads
+those pins only at edge 6 of a move, one edge after the same move has loaded
+every move register of every partition:
+
+- ``vdsp_stream_out`` captures the words of a SENDP or SEND1 at edge 6. A word
+  enters the output buffer only with a send.
+- A broadcast from a slice (BCAST or ENTRY with bsrc 0) reaches operand B or
+  the register files at edge 6. The network's slice select is set at edge 5
+  only for such a move, and ``broadcast_data`` is zero or another source
+  otherwise.
+- GROUP, RING and ENTRY write the local move registers, and ``ring_in`` from
+  the partition before, at edge 6. The operation bus is shared, so the
+  partition before has loaded its move registers at the same edge 5.
+
+At edge 6 the mutant's register holds the word that it loaded at edge 5, as
+the enabled register does. No bench case can catch either mutant, and both
+stay counted as survivors. This is an argument from the RTL and has no proof
+behind it.

@@ -63,6 +63,32 @@ scan_in              in    2     west
 scan_out             out   2     west       tied low in the RTL
 ==================== ===== ===== ========== =============================================
 
+Scan shift
+----------
+
+In ``shift``, ``scan_en`` is held at 1, which also enables every clock gate.
+Each rising edge moves every chain by one flop, so a bit applied at
+``scan_in[n]`` leaves at ``scan_out[n]`` after as many rising edges as chain n
+has flops. Chains 0 to 7 run through the partitions (partition p takes
+``scan_in[2p+1:2p]``), and chains 8 to 11 through the top's own flops.
+
+``scan_en`` changes only while the clock runs at the shift period, and every
+change must come at least 31.974 ns before the next rising edge of ``clk``.
+Sign-off holds ``scan_en`` by case analysis and does not time its paths, so
+this figure comes from the implementation flow. The flow gives those paths a
+setup multicycle of three func periods (37.974 ns) from the edge before the
+change, and the 6.0 ns input delay of the south-edge test pins is spent
+before the change. At 50 ns a change can therefore come up to 18.026 ns after a rising
+edge. Note that this is tighter than the 20 ns shift budget of the other test
+inputs, so ``scan_en`` can't be driven on their timing.
+
+The same exception checks hold at the edge before the change with no input
+delay, so a change must also wait until that edge has reached the flops.
+
+The scan shift testbenches check the 31.974 ns at every change of ``scan_en``.
+They can't check the hold side, because their netlist has unit cell delays
+and no real clock latency.
+
 Architectural registers
 -----------------------
 
@@ -113,14 +139,22 @@ sample word with the window full            Running: waits. Halted: accepted, dr
                                             counted.
 send and status word in one instruction     The send words enter the buffer first, then the
                                             status word.
-instruction status and configuration        The instruction's words come first; the
+instruction status and configuration        The instruction's words come first. The
 status in one cycle                         configuration status word reserves in a later
-                                            cycle with no instruction taking credit.
+                                            cycle in which no instruction takes credit.
 send or status without credit               Held at issue; no word is ever lost.
 CTRL 2 or PROG word while four              The decoder holds the word, so
-configuration status words wait             ``s_axis_tready`` falls until one has credit;
-                                            instructions that take credit are held
-                                            meanwhile, so the waiting words get it.
+configuration status words wait             ``s_axis_tready`` falls until one has credit.
+                                            Instructions that take credit are held
+                                            meanwhile, so the waiting words get it first.
+configuration status words and              The order between the two kinds is free,
+instructions that take credit, both         because it depends on when credit returns
+waiting for credit                          (``m_axis_tready``) and when the configuration
+                                            words arrive. Every word leaves once, the
+                                            instructions' words (sends and program status
+                                            words) in issue order and the configuration
+                                            status words (kinds 2 and 3) in the order of
+                                            their configuration words.
 loads of the same words in every cycle      The stream write waits at most one cycle: after
 against a waiting stream write              a delayed write, loads are held for one cycle.
 move write and ALU result on one register   The later instruction is held at issue.

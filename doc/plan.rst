@@ -541,15 +541,17 @@ and its pins together at the cluster's centre.
   centre, so no RTL change is needed to keep the 256 capture bits out of the
   strip.
 - Each ring hop is a direct crossing at the centre, from ``ring_out`` on one
-  partition's own east edge to ``ring_in`` on its neighbour's own north edge,
-  about 60 um. The vertical channel carries only the ring, the clock trunk and
+  partition's own east edge to ``ring_in`` on its neighbour's own north edge.
+  A hop along the strip's edge is about 60 um, and a hop across the strip
+  about 120 um. The vertical channel carries only the ring, the clock trunk and
   the nets that cross into the strip.
 
 The broadcast budget follows from this arrangement. The top part is the wire
 from a partition pin to the network box (at most about 100 um), the AND-OR of
 six sources (about 0.6 ns at ss), and the wire and fanout back to the four
-partitions (about 100 um and 16 loads). We estimate 1.1 ns and give the top
-2.5 ns. The partitions keep (12.28 - 2.5) / 2 = 4.89 ns on each side, against
+partitions (about 100 um and four partition pins a bit). We estimate 1.1 ns
+and give the top 2.52 ns. The partitions keep (12.28 - 2.52) / 2 = 4.88 ns on
+each side, against
 3.03 ns (move side) and 2.9 ns (broadcast side) that the first placement
 needed. The target at the top's placement is flat setup of at least +0.3 ns at
 ss on the broadcast.
@@ -589,7 +591,12 @@ Partition port budgets
 One constraint set serves all four placements, so every budget is taken from
 the worst copy. Times are the part of the cycle left outside the partition, as
 input or output delays against the 12.658 ns period less 0.38 ns of setup
-uncertainty. The wire estimate is about 0.5 ns/mm for buffered wire at the slow
+uncertainty. Every delay counts from the mean clock arrival at the
+partition's own registers (the reference register that ``at_mean_arrival``
+picks), so the partition's insertion delay is not part of any budget, and
+flat timing measures the outside share from the same reference. Every group
+also has a minimum delay of 0 ns, which checks hold at the ports against
+data that changes right at the mean clock arrival. The wire estimate is about 0.5 ns/mm for buffered wire at the slow
 corner. The first full pass showed the top using more than its share on 56 of
 88 boundary rows (run flat_round1), so every group is derived again below from
 the new floorplan and from what flat timing measured outside the partition.
@@ -649,12 +656,15 @@ At the first top floorplan the column is a 22.08 um outer strip and the
 so the channels are 66.46 um and the column top is at 2006.16 um. Keeping the
 column one 6.9 um cell below the keep-out gives S = (2006.16 + 6.9 + 20) / 0.75,
 rounded up to the grid: 2711.70 um, with the keep-out a 697.93 um square whose
-lower edge is 7.6 um above the column top. Each gap carries 321 nets (121 from
-the partitions: move data, operation, broadcast and reset; 200 from the memory
+lower edge is 7.6 um above the column top. In the first pass each gap carried 321 nets (121 from the partitions'
+west edges: move data, operation, broadcast and reset; 200 from the memory
 ports of one column, including the 128 capture bits to the network's sample
 select). At 2.06 usable vertical tracks per um (met2 at 55%, met4 at 85% less
-the straps) that needs 155 um; the die side leaves 230.6 um. The cluster's
-plain channels are 23.83 um and 24.06 um after snapping to the tracks.
+the straps) that needs 155 um; the die side leaves 230.6 um. With the network
+at the centre, the west edges carry 73 of those nets, and the low half of
+each send word (32 nets a gap) reaches the gaps along the strip, so a gap
+carries about 305 nets. The plain vertical channel is 24.06 um after snapping
+to the tracks.
 
 Unit connections
 ----------------

@@ -30,6 +30,7 @@ class Case:
         self.register_count = register_count
         self.records = []
         self.checks = []
+        self.free_status_order = False  # configuration status words may pass instruction words
 
     def config(self, *words):
         for word in words:
@@ -635,6 +636,73 @@ def case_hazard_move_result(R):
     for program in (loads + sum(steps[:5], []), sum(steps[5:], [])):
         program[-1] |= I(ctl="HALT")
         run_program(case, program)
+    case.end()
+    return case
+
+
+def case_hazard_load_outside(R):
+    case = Case("hazard_load_outside", "hazards", R)
+    rng = random.Random(307)
+    # Loads of addresses 8 and 511 in every cycle read no word of a window of
+    # 8, so the window writes behind them never wait. The bench fails the case
+    # if an offered input word waits.
+    case.config(table(8, random_values(rng)), table(511, random_values(rng)))
+    spin = [
+        I(ld_op="IMM", ld_dst=0, imm=8, ctl="LOOP1", target=0),
+        I(ld_op="IMM", ld_dst=1, imm=511, ctl="LOOP2", target=0),
+        I(mv_op="SENDP", mv_src=1, mv_sel=1),
+        last_send(0, 6),
+    ]
+    case.config(asm.prog_words(spin))
+    case.config(asm.reg_word(asm.REG_WINDOW_LENGTH, 3), asm.loop_words(63, 3))
+    case.config(asm.start(0))
+    case.idle(16)
+    case.samples(noise(rng, 8, 32767))
+    case.wait_all()
+
+    readback = [
+        I(ld_op="AG0", ld_dst=0),
+        *send_both(0, ctl="LOOP1", target=0),
+        last_send(0),
+    ]
+    run_program(case, readback, [asm.ag_words(0, base=0, stride=1, length_log2=3), asm.loop_words(7)])
+    case.end()
+    return case
+
+
+def case_hazard_credit_hold(R):
+    case = Case("hazard_credit_hold", "hazards", R)
+    rng = random.Random(308)
+    # The bench holds TREADY low from the start, so the program runs out of
+    # credit while status requests and refused PROG words queue behind it.
+    # Which of them gets the next credit depends on when it returns, so the
+    # bench checks the words of each kind in order and not the merged order.
+    case.free_status_order = True
+    case.config(table(100, distinct_values(rng)), table(101, distinct_values(rng)))
+    program = [
+        I(ld_op="IMM", ld_dst=0, imm=100),
+        I(ld_op="IMM", ld_dst=1, imm=101),
+        I(mv_op="SENDP", mv_src=0, mv_sel=0),
+        I(mv_op="SEND1", mv_src=1, mv_sel=9, mv_dst=1, stat=1),
+        I(stat=1),
+        I(mv_op="SENDP", mv_src=1, mv_sel=1, stat=1, ctl="LOOP1", target=2),
+        # holds until eight samples are in, so the program still runs when
+        # every configuration status word takes its credit
+        I(ld_op="AG0", ld_dst=2),
+        I(mv_op="SENDP", mv_src=2, mv_sel=0, stat=1),
+        last_send(2, 4),
+    ]
+    case.config(asm.prog_words(program))
+    case.config(echo_registers(3), asm.loop_words(5))
+    case.config(asm.start(0))
+    refusal = asm.prog_word(20, 3, 0x1234)
+    case.config([asm.status_request()] * 3, [refusal] * 2, asm.status_request(), [refusal] * 3,
+                [asm.status_request()] * 4, refusal)
+    case.wait_all()
+    case.samples(noise(rng, 8, 32767))
+    case.wait_all()
+    case.config(asm.status_request())
+    case.wait_all()
     case.end()
     return case
 
@@ -1622,6 +1690,8 @@ CASES = [
     case_hazard_fir_credit,
     case_hazard_move_result,
     case_hazard_send_status,
+    case_hazard_load_outside,
+    case_hazard_credit_hold,
     case_config_prog_running,
     case_config_prog_discard,
     case_config_truncated,
@@ -1669,6 +1739,19 @@ def check_package():
             raise CaseError(f"{key} is {value}, package says {codes.get(key)}")
 
 
+def configuration_status(word):
+    data, user, _ = word
+    return bool(user) and (data >> 29) & 7 in (asm.STATUS_REQUESTED, asm.STATUS_REFUSED)
+
+
+def streams(case, words):
+    """The word sequences whose order the bench checks."""
+    words = [compared(w) for w in words]
+    if not case.free_status_order:
+        return [words]
+    return [[w for w in words if not configuration_status(w)], [w for w in words if configuration_status(w)]]
+
+
 def verify(case):
     """Same words for other initial contents and for other interleavings."""
     R = case.register_count
@@ -1677,15 +1760,15 @@ def verify(case):
     variants = [(Eager(), 2), (Lazy(), 3)] + [(Shuffled(k), 10 + k) for k in range(6)]
     for policy, seed in variants:
         other = play(case.records, R, seed=seed, policy=policy)
-        for number, (expected, got) in enumerate(zip(reference, other)):
-            expected = [compared(w) for w in expected]
-            got = [compared(w) for w in got]
+        for number, (expected_words, got_words) in enumerate(zip(reference, other)):
             last = number == len(reference) - 1
             exact = last or type(policy) is Eager
-            if (exact and got != expected) or (not exact and got != expected[:len(got)]):
-                where = next((k for k, (a, b) in enumerate(zip(expected, got)) if a != b), min(len(got), len(expected)))
-                raise CaseError(f"{type(policy).__name__} with contents {seed} differs in stretch {number} "
-                                f"at word {where}")
+            for expected, got in zip(streams(case, expected_words), streams(case, got_words)):
+                if (exact and got != expected) or (not exact and got != expected[:len(got)]):
+                    where = next((k for k, (a, b) in enumerate(zip(expected, got)) if a != b),
+                                 min(len(got), len(expected)))
+                    raise CaseError(f"{type(policy).__name__} with contents {seed} differs in stretch {number} "
+                                    f"at word {where}")
     notes = [check(reference[-1]) for check in case.checks]
     return reference, notes, stats["issued"]
 

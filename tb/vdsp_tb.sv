@@ -92,6 +92,8 @@ module vdsp_tb;
   int output_stall_max     = 0;
   int stall_after_words    = -1; // scripted stretch: output words of the case before TREADY falls
   int stall_cycles         = 0;
+  bit free_status_order    = 1'b0; // configuration status words may pass instruction words
+  bit input_never_waits    = 1'b0; // every offered input word must be taken at once
 
   // CASE STATE
   logic [35:0] input_records  [RECORD_LIMIT];
@@ -101,6 +103,7 @@ module vdsp_tb;
   bit     case_active          = 1'b0;
   bit     checks_on            = 1'b0;
   int     expected_position    = 0;  // next record of the .out file
+  int     status_position      = 0;  // next configuration status record, in free status order
   int     expected_index       = 0;  // words of the .out file compared so far
   int     case_received        = 0;
   int     received_since_reset = 0;
@@ -158,6 +161,13 @@ module vdsp_tb;
         else stream_error("s_axis word dropped or changed before it was taken");
     end
 
+    // s_axis_tready stays low for two edges after rst_n rises, so the check
+    // waits until rst_n has been high at the last three edges.
+    if (input_never_waits && case_active && s_axis_tvalid && (&reset_history)) begin
+      input_taken: assert (s_axis_tready)
+        else stream_error("s_axis_tready low while a word was offered, in a case where no request meets it");
+    end
+
     output_waiting = m_axis_tvalid && !m_axis_tready;
     output_word    = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
     input_waiting  = s_axis_tvalid && !s_axis_tready;
@@ -172,8 +182,36 @@ module vdsp_tb;
     fail($sformatf("output word %0d differs from the model", expected_index));
   endtask
 
+  // FREE STATUS ORDER
+  // Configuration status words (kinds 2 and 3) and instruction words share
+  // credit, so a case may let them interleave in any order. Each kind is then
+  // matched against its own records in file order.
+  function automatic bit configuration_status(input logic [35:0] record);
+    return record[35:34] == OUT_STATUS && record[32] && (record[31:29] == 3'd2 || record[31:29] == 3'd3);
+  endfunction
+
+  function automatic int next_of_kind(input int position, input bit status);
+    while ((output_records[position][35:34] == OUT_WORD || output_records[position][35:34] == OUT_STATUS)
+           && configuration_status(output_records[position]) != status) begin
+      position++;
+    end
+    return position;
+  endfunction
+
+  // first record that no received word has matched yet
+  function automatic int pending_position();
+    int instruction_next;
+    int status_next;
+
+    if (!free_status_order) return expected_position;
+    instruction_next = next_of_kind(expected_position, 1'b0);
+    status_next      = next_of_kind(status_position, 1'b1);
+    return instruction_next < status_next ? instruction_next : status_next;
+  endfunction
+
   task automatic check_output(input logic [33:0] word);
     logic [35:0] record;
+    int          position;
 
     if (!case_active) begin
       fail($sformatf("output word %09h arrived outside a case", word));
@@ -187,7 +225,20 @@ module vdsp_tb;
       data_values.push_back(word[31:0]);
     end
 
-    record = output_records[expected_position];
+    position = expected_position;
+    if (free_status_order) begin
+      if (configuration_status({OUT_STATUS, word})) begin
+        position        = next_of_kind(status_position, 1'b1);
+        status_position = position + 1;
+      end else begin
+        position          = next_of_kind(expected_position, 1'b0);
+        expected_position = position + 1;
+      end
+    end else begin
+      expected_position++;
+    end
+
+    record = output_records[position];
     case (record[35:34])
       OUT_WORD: begin
         if (word != record[33:0]) show_mismatch(record, word, '1);
@@ -206,7 +257,6 @@ module vdsp_tb;
       end
     endcase
 
-    expected_position++;
     expected_index++;
   endtask
 
@@ -242,6 +292,7 @@ module vdsp_tb;
   // Words received before a reset must start the model's words ahead of the
   // matching boundary, so the comparison moves on to the record after it.
   task automatic skip_to_boundary();
+    expected_position = pending_position();
     while (output_records[expected_position][35:34] == OUT_WORD || output_records[expected_position][35:34] == OUT_STATUS) begin
       expected_position++;
       expected_index++;
@@ -250,6 +301,7 @@ module vdsp_tb;
       fail($sformatf("reset %0d has no boundary record in %s.out.hex", resets_seen + 1, case_name));
     end
     expected_position++;
+    status_position = expected_position;
   endtask
 
   task automatic apply_reset(input int cycles);
@@ -363,6 +415,7 @@ module vdsp_tb;
     apply_reset(CASE_RESET_CYCLES);
     checks_on            = 1'b1;
     expected_position    = 0;
+    status_position      = 0;
     expected_index       = 0;
     case_received        = 0;
     received_since_reset = 0;
@@ -375,13 +428,13 @@ module vdsp_tb;
 
     play_input();
 
-    while (output_records[expected_position][35:34] != OUT_END) begin
+    while (output_records[pending_position()][35:34] != OUT_END) begin
       @(negedge clk);
-      if (output_records[expected_position][35:34] == OUT_BOUNDARY) begin
+      if (output_records[pending_position()][35:34] == OUT_BOUNDARY) begin
         fail($sformatf("input ended with reset boundary %0d of the model still ahead", resets_seen + 1));
       end
       if (cycle - last_output_cycle > WAIT_LIMIT) begin
-        $display("waiting for output word %0d, expected %09h", expected_index, output_records[expected_position]);
+        $display("waiting for output word %0d, expected %09h", expected_index, output_records[pending_position()]);
         fail($sformatf("no output for %0d cycles, %0d words received", WAIT_LIMIT, case_received));
       end
     end
@@ -436,7 +489,8 @@ module vdsp_tb;
       "fir_stress": return '{"fir_slow_input", "fir_output_stall", "fir_impulse", "fir_step"};
       "iir":        return '{"iir_identity", "iir_biquad"};
       "hazards":    return '{"hazard_store_load", "hazard_load_window", "hazard_store_stream",
-                             "hazard_fir_credit", "hazard_move_result", "hazard_send_status"};
+                             "hazard_fir_credit", "hazard_move_result", "hazard_send_status",
+                             "hazard_load_outside", "hazard_credit_hold"};
       "config":     return '{"config_prog_running", "config_prog_discard", "config_truncated",
                              "config_status", "config_window_reset", "config_window_full"};
       "reset":      return '{"reset_packet", "reset_mid_traffic", "reset_first_access", "reset_minimum"};
@@ -490,7 +544,7 @@ module vdsp_tb;
         stall_after_words = 8 * 3 + 2;  // inside the first send of block 3
         stall_cycles      = 600;
       end
-      "hazard_fir_credit", "hazard_send_status": begin
+      "hazard_fir_credit", "hazard_send_status", "hazard_credit_hold": begin
         stall_after_words = 0;
         stall_cycles      = 300;
       end
@@ -500,6 +554,11 @@ module vdsp_tb;
       end
       default: ;
     endcase
+  endtask
+
+  task automatic select_checks(input string name);
+    free_status_order = (name == "hazard_credit_hold");
+    input_never_waits = (name == "hazard_load_outside");
   endtask
 
   // MAIN
@@ -515,6 +574,7 @@ module vdsp_tb;
 
     foreach (case_names[i]) begin
       select_stall(case_names[i]);
+      select_checks(case_names[i]);
       play_case(case_names[i]);
 
       // Both figures need TREADY high and no input gaps.
