@@ -31,17 +31,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # The partition views are written without drivers, because write_timing_model
 # would add the clock driver's delay to every arc. Only the view sessions set
 # this Tcl variable; an environment switch caught the top's exported QUAD_VIEWS.
-# Each group's transition and load is the worst of the four placements, from
-# the top's extracted wiring at the slow corner.
+# Each output group gets the top's wire and pins as its load, the worst of
+# the four placements. A driving cell sees only the partition's own load, so
+# the top's slower input edges are left to flat timing.
 if {![info exists ::quad_timing_view]} {
-  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports clk]
-  set_input_transition 0.4 [get_ports {broadcast_data[*]}]
-  set_input_transition 0.3 [get_ports {ring_in[*]}]
-  set_input_transition 0.8 [get_ports {operation[*]}]
-  set_input_transition 1.0 [get_ports {load_data[*]}]
-  set_input_transition 0.6 [get_ports {reset_n scan_en}]
-  set_input_transition 0.4 [get_ports {scan_in[*]}]
-  set_input_transition 0.1 [get_ports {quad_index[*]}]
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports {ring_in[*]}]
 }
 set_load 0.060 [get_ports {move_data[0] move_data[1] move_data[2] move_data[3] move_data[4] move_data[5] move_data[6] move_data[7]}]
 set_load 0.060 [get_ports {move_data[8] move_data[9] move_data[10] move_data[11] move_data[12] move_data[13] move_data[14] move_data[15]}]
@@ -73,7 +68,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports $broadcast_pins]
 set_output_delay {*}$outside -max 8.0 [get_ports $send_pins]
 set_output_delay {*}$outside -min 0.0 [get_ports $send_pins]
 
-# ring: a hop of about 60 um across the network region, cycle split in half
+# ring: a hop of 60 to 120 um at the cluster's centre, cycle split in half
 set_input_delay {*}$outside -max 6.4 [get_ports {ring_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {ring_in[*]}]
 set_output_delay {*}$outside -max 6.4 [get_ports {ring_out[*]}]

@@ -485,8 +485,8 @@ the partition's synthesis.
   vertical channel between them is a plain channel of 24 um. The horizontal
   channel is the network strip, 48.96 um (18 rows) high, which holds logic
   (see `Network region`_). ``clk``, ``ring_in``, ``ring_out``,
-  ``broadcast_data`` and ``move_data[15:0]`` sit at each partition's own
-  north-east corner; the other pins sit on its own west edge.
+  ``broadcast_data`` and ``move_data[15:0]`` sit on each partition's own north
+  edge at its north-east corner; the other pins sit on its own west edge.
 - The SRAM columns are west and east of the cluster, four macros each, with
   alternating orientations so that the channels alternate between load
   channels (two dout1 edges facing) and store channels. Each column has an
@@ -525,7 +525,7 @@ register, so its top-level part must be short. We therefore move the network
 and its pins together at the cluster's centre.
 
 - Every partition has ``broadcast_data[15:0]`` and ``move_data[15:0]`` on its
-  own north edge beside ``clk`` and ``ring_in``, 1.38 um apart. In all four
+  own north edge beside ``clk`` and the ring pins, 1.38 um apart on met2. In all four
   placements the own north edge faces the strip and the own north-east corner
   is the cluster's centre, so the sixteen pin groups meet within about 100 um.
 - The strip between the upper and lower partitions keeps its rows. The
@@ -540,10 +540,11 @@ and its pins together at the cluster's centre.
   already arrive through the gaps. Only its 16-bit register reaches the
   centre, so no RTL change is needed to keep the 256 capture bits out of the
   strip.
-- Each ring hop is a direct crossing at the centre, from ``ring_out`` on one
-  partition's own east edge to ``ring_in`` on its neighbour's own north edge.
-  A hop along the strip's edge is about 60 um, and a hop across the strip
-  about 120 um. The vertical channel carries only the ring, the clock trunk and
+- Each ring hop is a direct crossing at the centre, from ``ring_out`` to
+  ``ring_in``, both on the partitions' own north edges beside ``clk``. A hop
+  along the strip's edge is about 60 um, and a hop across the strip about
+  120 um. With ``ring_out`` on the own east edge, the upper partitions' 32 ring
+  nets would have crowded the foot of the vertical channel. The vertical channel carries only the ring, the clock trunk and
   the nets that cross into the strip.
 
 The broadcast budget follows from this arrangement. The top part is the wire
@@ -625,27 +626,25 @@ scan ports                       8.0 ns     The top's own port budget at the sou
                                  (shift)    measured 7.55 ns outside in ``func``.
 ================================ ========== ===================================================
 
-Each group also carries the load and the input transition that the top gives
-it, taken from the top's extracted wiring at ss in the first pass (run
-top_signoff_2), or estimated for the pins that moved to the centre.
+Each output group also carries the load that the top gives it, taken from
+the top's extracted wiring at ss in the first pass (run top_signoff_2), or
+estimated for the pins that moved to the centre. Every input is driven by a
+buf_4 (``ring_in`` by a buf_2, the ring driver's size). A driving cell sees only
+the partition's own pin load, so the slower edges that the top's wires give
+(up to 0.98 ns at ``load_data`` and 0.65 ns at the 90th percentile of
+``operation`` in the first pass) are seen in flat timing only, and the input
+budgets keep margin for them.
 
-================================ ============ ====================================================
-ports                            load or      source
-                                 transition
-================================ ============ ====================================================
-``move_data[15:0]``              60 fF        estimate: about 100 um to the network box and to
-                                              the first repeater of the send
-``move_data[31:16]``             220 fF       measured up to 213 fF on the west edge
-``ring_out``                     30 fF        estimate: a 60 um hop
-``store_data``                   40 fF        measured up to 39 fF
-``scan_out``                     220 fF       measured up to 220 fF
-``broadcast_data``               0.4 ns       estimate: a buffer at the centre over about 100 um
-``ring_in``                      0.3 ns       measured up to 0.36 ns on the longer hops
-``operation``                    0.8 ns       measured 0.65 ns at the 90th percentile
-``load_data``                    1.0 ns       measured up to 0.98 ns
-``reset_n``, ``scan_en``         0.6 ns       measured up to 0.55 ns
-``scan_in``                      0.4 ns       measured up to 0.40 ns
-================================ ============ ====================================================
+================================ ========== ====================================================
+ports                            load       source
+================================ ========== ====================================================
+``move_data[15:0]``              60 fF      estimate: about 100 um to the network box and to
+                                            the first repeater of the send
+``move_data[31:16]``             220 fF     measured up to 213 fF on the west edge
+``ring_out``                     30 fF      estimate: a hop of 60 to 120 um
+``store_data``                   40 fF      measured up to 39 fF
+``scan_out``                     220 fF     measured up to 220 fF
+================================ ========== ====================================================
 
 The column is four macros and five channels of about 66 um on the 6.9 um grid
 plus the outer strip, about 1990 um. Its top must stay below the keep-out at

@@ -36,13 +36,13 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 # budgets of the partition). Times count outside the partition.
 [[timing.port]]
 name = "broadcast_data*"
-input_ns = [0.0, 9.0]
+input_ns = [0.0, 7.4]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
 
 [[timing.port]]
-name = "move_data*"
-output_ns = [0.0, 9.0]
+name = "move_data*"  # the send half, move_data[31:16], has 8.0 ns in the constraints
+output_ns = [0.0, 7.4]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
 
@@ -55,7 +55,7 @@ load_ff = 15
 
 [[timing.port]]
 name = "operation*"
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 7.5]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
 
@@ -74,8 +74,8 @@ load_ff = 15
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
 
@@ -89,7 +89,7 @@ load_ff = 15
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15

@@ -28,17 +28,22 @@ flat-timing:
 # level. The partition takes its flow's extraction where there is one and a
 # placement estimate otherwise. The placed top gets a quick clock tree of its
 # own and a placement estimate. These figures are estimates.
-FLAT_TRIAL := build/flat/trial
+FLAT_TRIAL ?= build/flat/trial
 FLAT_TRIAL_QUAD_DB ?= build/vdsp_quad/5_route.odb
 FLAT_TRIAL_QUAD_SPEF ?= build/vdsp_quad/spef/5_route_%.spef
 FLAT_TRIAL_TOP_DB ?= build/vdsp_top/placed.odb
+# A top database that has its flow's clock tree (cts.odb or later) takes
+# FLAT_TRIAL_TREE=0 and keeps that tree.
+FLAT_TRIAL_TREE ?= 1
 FLAT_QUAD_VIEWS ?= build/vdsp_quad/views
 FLAT_OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
 flat-trial-views:
 	mkdir -p $(FLAT_TRIAL)/logs $(FLAT_TRIAL)/quad/layout $(FLAT_TRIAL)/quad/parasitics $(FLAT_TRIAL)/top/layout $(FLAT_TRIAL)/top/parasitics
-	FLAT_DB=$(FLAT_TRIAL_TOP_DB) FLAT_QUAD_VIEWS=$(FLAT_QUAD_VIEWS) FLAT_TREE_DB=$(FLAT_TRIAL)/top_tree.odb \
-	  $(FLAT_OPENROAD) flow/flat/trial_tree.tcl > $(FLAT_TRIAL)/logs/top_tree.log 2>&1
+	if [ "$(FLAT_TRIAL_TREE)" = 1 ]; then \
+	  FLAT_DB=$(FLAT_TRIAL_TOP_DB) FLAT_QUAD_VIEWS=$(FLAT_QUAD_VIEWS) FLAT_TREE_DB=$(FLAT_TRIAL)/top_tree.odb \
+	    $(FLAT_OPENROAD) flow/flat/trial_tree.tcl > $(FLAT_TRIAL)/logs/top_tree.log 2>&1; \
+	else cp $(FLAT_TRIAL_TOP_DB) $(FLAT_TRIAL)/top_tree.odb; fi
 	set -e; for corner in slow fast; do \
 	  FLAT_LEVEL=quad FLAT_CORNER=$$corner FLAT_DB=$(FLAT_TRIAL_QUAD_DB) FLAT_VERILOG=$(FLAT_TRIAL)/quad/layout/final.v \
 	    FLAT_SPEF=$(FLAT_TRIAL)/quad/parasitics/$$corner.spef $(FLAT_OPENROAD) flow/flat/trial.tcl > $(FLAT_TRIAL)/logs/quad_$$corner.log 2>&1; \

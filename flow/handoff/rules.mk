@@ -89,13 +89,13 @@ $(HANDOFF)/vdsp_top/vdsp_top_%.sdc: $(HANDOFF_TOP_INPUTS) flow/handoff/constrain
 # them at either level.
 $(HANDOFF)/vdsp_quad/vdsp_quad.lef: $(HANDOFF_QUAD_DB) flow/handoff/abstract.tcl flow/vdsp_quad/lef_antenna.py
 	mkdir -p $(@D) $(HANDOFF)/logs
-	HANDOFF_DB=$< HANDOFF_LEF=$@.partial $(HANDOFF_OPENROAD) flow/handoff/abstract.tcl $(call HANDOFF_LOG,vdsp_quad_abstract)
+	HANDOFF_DB=$< HANDOFF_LEF=$@.partial HANDOFF_BLOAT=1 $(HANDOFF_OPENROAD) flow/handoff/abstract.tcl $(call HANDOFF_LOG,vdsp_quad_abstract)
 	openroad -python -exit flow/vdsp_quad/lef_antenna.py $< $@.partial $(call HANDOFF_LOG,vdsp_quad_antenna)
 	mv $@.partial $@
 
 $(HANDOFF)/vdsp_top/vdsp_top.lef: $(HANDOFF_TOP_DB) flow/handoff/abstract.tcl flow/vdsp_quad/lef_antenna.py
 	mkdir -p $(@D) $(HANDOFF)/logs
-	HANDOFF_DB=$< HANDOFF_LEF=$@.partial $(HANDOFF_OPENROAD) flow/handoff/abstract.tcl $(call HANDOFF_LOG,vdsp_top_abstract)
+	HANDOFF_DB=$< HANDOFF_LEF=$@.partial HANDOFF_BLOAT=0 $(HANDOFF_OPENROAD) flow/handoff/abstract.tcl $(call HANDOFF_LOG,vdsp_top_abstract)
 	openroad -python -exit flow/vdsp_quad/lef_antenna.py $< $@.partial $(call HANDOFF_LOG,vdsp_top_antenna)
 	mv $@.partial $@
 

@@ -45,8 +45,10 @@ puts [format "core %.2f x %.2f um, die %.2f x %.2f um" \
   [expr {[$core dx] / 1000.0}] [expr {[$core dy] / 1000.0}] $width $height]
 
 # PINS
-# clk, the ring and the broadcast pins sit at the north-east corner, which is
-# the cluster's centre in all four placements, beside the network region.
+# clk, the ring and the broadcast pins sit on the north edge at the north-east
+# corner, which is the cluster's centre in all four placements, beside the
+# network strip. With ring_out on the east edge, the upper partitions' ring
+# nets would crowd the foot of the vertical channel.
 # The rest is on the west edge: store_data[63:32] at the north end towards
 # the upper SRAM's store channel, then the operation bus, the send half of
 # move_data, reset, strap and test pins, load_data at mid-height and
@@ -79,9 +81,8 @@ proc pin_row {names edge from direction} {
 }
 
 pin_row clk top [expr {$width - 3}] -1
-set x [pin_row [pin_names ring_in*] top [expr {$width - 6}] -1]
+set x [pin_row [concat [pin_names ring_in*] [pin_names ring_out*]] top [expr {$width - 6}] -1]
 pin_row [concat [pin_names broadcast_data*] [pin_names move_data* 0 15]] top [expr {$x - 3}] -1
-pin_row [pin_names ring_out*] right [expr {$height - 6}] -1
 
 set y [pin_row [pin_names store_data* 32 63] left [expr {$height - 6}] -1]
 set y [pin_row [concat [pin_names operation*] [pin_names move_data* 16 31]] left [expr {$y - 6}] -1]
