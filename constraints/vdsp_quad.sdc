@@ -38,10 +38,8 @@ if {![info exists ::quad_timing_view]} {
   set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
   set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports {ring_in[*]}]
 }
-set_load 0.060 [get_ports {move_data[0] move_data[1] move_data[2] move_data[3] move_data[4] move_data[5] move_data[6] move_data[7]}]
-set_load 0.060 [get_ports {move_data[8] move_data[9] move_data[10] move_data[11] move_data[12] move_data[13] move_data[14] move_data[15]}]
-set_load 0.220 [get_ports {move_data[16] move_data[17] move_data[18] move_data[19] move_data[20] move_data[21] move_data[22] move_data[23]}]
-set_load 0.220 [get_ports {move_data[24] move_data[25] move_data[26] move_data[27] move_data[28] move_data[29] move_data[30] move_data[31]}]
+set_load 0.040 [get_ports {move_data[*]}]
+set_load 0.220 [get_ports {send_data[*]}]
 set_load 0.030 [get_ports {ring_out[*]}]
 set_load 0.040 [get_ports {store_data[*]}]
 set_load 0.220 [get_ports {scan_out[*]}]
@@ -52,21 +50,17 @@ set_load 0.220 [get_ports {scan_out[*]}]
 # Every group sets its own minimum, so that a port left out is unconstrained.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set broadcast_pins {move_data[0] move_data[1] move_data[2] move_data[3] move_data[4] move_data[5] move_data[6] move_data[7]
-  move_data[8] move_data[9] move_data[10] move_data[11] move_data[12] move_data[13] move_data[14] move_data[15]}
-set send_pins {move_data[16] move_data[17] move_data[18] move_data[19] move_data[20] move_data[21] move_data[22] move_data[23]
-  move_data[24] move_data[25] move_data[26] move_data[27] move_data[28] move_data[29] move_data[30] move_data[31]}
 
 # broadcast: move register to the network at the cluster's centre and back
 # to an operand register, with 2.5 ns for the network and its wires
 set_input_delay {*}$outside -max 7.4 [get_ports {broadcast_data[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {broadcast_data[*]}]
-set_output_delay {*}$outside -max 7.4 [get_ports $broadcast_pins]
-set_output_delay {*}$outside -min 0.0 [get_ports $broadcast_pins]
+set_output_delay {*}$outside -max 7.4 [get_ports {move_data[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {move_data[*]}]
 
-# send half of move_data, to the output buffer in the top band
-set_output_delay {*}$outside -max 8.0 [get_ports $send_pins]
-set_output_delay {*}$outside -min 0.0 [get_ports $send_pins]
+# send pair, from the west edge up the gap to the output buffer
+set_output_delay {*}$outside -max 8.0 [get_ports {send_data[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {send_data[*]}]
 
 # ring: a hop of 60 to 120 um at the cluster's centre, cycle split in half
 set_input_delay {*}$outside -max 6.4 [get_ports {ring_in[*]}]

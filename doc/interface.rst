@@ -51,10 +51,11 @@ reset_n              in    1     west       region reset, synchronous, active lo
 quad_index           in    2     west       tied at the top; partition p holds slices 4p to 4p+3
 operation            in    39    west       operation bus (plan, unit connections)
 broadcast_data       in    16    north, NE  broadcast word, no register at the top
-move_data            out   32    north, NE  move registers: bits 15:0 local slice
-                                            ``mv_sel[1:0]`` (SENDP: slice 2 ``mv_sel[0]``),
-                                            bits 31:16 slice 2 ``mv_sel[0]`` + 1; bits
-                                            15:0 at the NE corner, 31:16 on the west edge
+move_data            out   16    north, NE  move register of local slice ``mv_sel[1:0]``
+                                            (SENDP: slice 2 ``mv_sel[0]``), the broadcast
+                                            source
+send_data            out   32    west       send pair: bits 15:0 equal ``move_data``, bits
+                                            31:16 slice 2 ``mv_sel[0]`` + 1
 ring_in              in    16    north, NE  move register of slice 4p - 1
 ring_out             out   16    north, NE  move register of local slice 3
 load_data            in    64    west       load capture registers, local slice i in 16i+15:16i

@@ -404,7 +404,7 @@ Inter-slice network
 -------------------
 
 ``broadcast_data[15:0]`` is chosen in ``vdsp_network`` from the four
-partitions' ``move_data[15:0]``, the immediate, the network sample register, or
+partitions' ``move_data``, the immediate, the network sample register, or
 zero. It reaches all partitions without a register, so a broadcast goes from a
 move register to an operand or register file in one cycle. When no broadcast is
 issued it is zero.
@@ -485,7 +485,7 @@ the partition's synthesis.
   vertical channel between them is a plain channel of 24 um. The horizontal
   channel is the network strip, 48.96 um (18 rows) high, which holds logic
   (see `Network region`_). ``clk``, ``ring_in``, ``ring_out``,
-  ``broadcast_data`` and ``move_data[15:0]`` sit on each partition's own north
+  ``broadcast_data`` and ``move_data`` sit on each partition's own north
   edge at its north-east corner; the other pins sit on its own west edge.
 - The SRAM columns are west and east of the cluster, four macros each, with
   alternating orientations so that the channels alternate between load
@@ -533,8 +533,14 @@ and its pins together at the cluster's centre.
   between ``move_data`` and ``broadcast_data`` are placed over a 160 um wide box
   at its centre. A partial blockage of 20% keeps other logic out of the strip
   during global placement, and repair may put repeaters there.
-- ``move_data[31:16]`` serves only the send, so it stays on the west edge, where
-  its path to the output buffer in the top band runs up the gap.
+- The send leaves on a port of its own, ``send_data[31:0]`` on the west edge,
+  where its path to the output buffer runs up the gap. ``move_data[15:0]``
+  carries only the broadcast source. The send's low half is the same word as
+  ``move_data``, but with one port for both, the first global route of the
+  new floorplan (run top_grt_centre_send) had 64 send nets leaving the
+  centre for the output buffer; they filled the strip, crossed the
+  partitions and gave 13,525 overflows, against 130 in the first full pass.
+  This is the RTL change after the freeze, and that run is its reason.
 - The sample stage (the 8-to-1 select of the load capture registers) stays in
   the top band above the cluster's vertical channel, where the capture bits
   already arrive through the gaps. Only its 16-bit register reaches the
@@ -606,9 +612,9 @@ the new floorplan and from what flat timing measured outside the partition.
 ports                            budget     derivation
 ================================ ========== ===================================================
 ``broadcast_data`` in,           7.4 ns     The top keeps 7.4 + 7.4 - 12.28 = 2.52 ns for the
-``move_data[15:0]`` out          each       network at the centre (see `Network region`_), and
+``move_data`` out                each       network at the centre (see `Network region`_), and
                                             each partition keeps 4.88 ns.
-``move_data[31:16]`` out         8.0 ns     The send to the output buffer in the top band, about
+``send_data`` out                8.0 ns     The send to the output buffer in the top band, about
                                             1.5 mm up the gap. The partition keeps 4.28 ns.
 ``ring_in``, ``ring_out``        6.4 ns     The hop is about 60 um at the centre, so the top
                                  each       keeps 0.52 ns and the rest is split evenly.
@@ -638,9 +644,9 @@ budgets keep margin for them.
 ================================ ========== ====================================================
 ports                            load       source
 ================================ ========== ====================================================
-``move_data[15:0]``              60 fF      estimate: about 100 um to the network box and to
-                                            the first repeater of the send
-``move_data[31:16]``             220 fF     measured up to 213 fF on the west edge
+``move_data``                    40 fF      estimate: about 100 um to the network box
+``send_data``                    220 fF     measured up to 213 fF for ``move_data`` on the west
+                                            edge in the first pass
 ``ring_out``                     30 fF      estimate: a hop of 60 to 120 um
 ``store_data``                   40 fF      measured up to 39 fF
 ``scan_out``                     220 fF     measured up to 220 fF
@@ -712,7 +718,7 @@ broadcast_immediate
 ======================== ===== ===============================================
 
 Sequencer to output stream, valid in cycle 5 beside the partitions'
-``move_data``: send_pair, send_single, single_slice[3:0], single_half,
+``send_data``: send_pair, send_single, single_slice[3:0], single_half,
 status_valid and status_word[31:0]. ``vdsp_stream_out`` captures them at edge
 6 and writes the buffer at edge 7, and returns ``credit_return`` for each word
 that leaves the buffer.

@@ -288,11 +288,11 @@ def check_quad_pins(block):
     reach_y = QUAD_CORNER_SHARE * (die[3] - die[1])
     north = lambda sides, shape: "north" in sides and shape[0] >= die[2] - reach_x
     east = lambda sides, shape: "east" in sides and shape[1] >= die[3] - reach_y
-    centre = r"ring_in\[\d+\]|ring_out\[\d+\]|broadcast_data\[\d+\]|move_data\[(\d|1[0-5])\]"
+    centre = r"ring_in\[\d+\]|ring_out\[\d+\]|broadcast_data\[\d+\]|move_data\[\d+\]"
     pin_rule(block, [(centre, north),
                      (r"clk", lambda sides, shape: north(sides, shape) or east(sides, shape))],
-             f"clock, ring, broadcast and move_data[15:0] pins at the north-east corner (within {QUAD_CORNER_SHARE:.0%} of an edge)")
-    pin_rule(block, [(r"(?!clk$|ring_in\[|ring_out\[|broadcast_data\[|move_data\[(\d|1[0-5])\]$).*",
+             f"clock, ring, broadcast and move_data pins at the north-east corner (within {QUAD_CORNER_SHARE:.0%} of an edge)")
+    pin_rule(block, [(r"(?!clk$|ring_in\[|ring_out\[|broadcast_data\[|move_data\[).*",
                       lambda sides, shape: "west" in sides)],
              "other partition pins on the west edge")
 

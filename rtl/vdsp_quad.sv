@@ -7,7 +7,8 @@ module vdsp_quad (
   input  logic [vdsp_pkg::OPERATION_BITS-1:0] operation,  // mv_sel[3:2] serves the top network
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0] broadcast_data,
-  output logic [31:0] move_data,
+  output logic [15:0] move_data,  // broadcast source, at the cluster's centre
+  output logic [31:0] send_data,  // send pair, on the west edge
   input  logic [15:0] ring_in,
   output logic [15:0] ring_out,
   input  logic [63:0] load_data,
@@ -89,8 +90,8 @@ module vdsp_quad (
   logic       entry_broadcast_m;
   logic       group_m;
   logic [3:0] move_destination_m;
-  logic [1:0] low_slice_m;   // move_data[15:0]
-  logic       pair_m;        // move_data[31:16] is slice 2 pair_m + 1
+  logic [1:0] low_slice_m;   // move_data and send_data[15:0]
+  logic       pair_m;        // send_data[31:16] is slice 2 pair_m + 1
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -175,7 +176,11 @@ module vdsp_quad (
   logic [15:0] group_value;
 
   assign group_value = move_value[low_slice_m];
-  assign move_data = {move_value[{pair_m, 1'b1}], group_value};
+  // The broadcast leaves at the cluster's centre and the send on the west
+  // edge, towards the output buffer, so the send's 64 low bits do not cross
+  // the cluster.
+  assign move_data = group_value;
+  assign send_data = {move_value[{pair_m, 1'b1}], group_value};
   assign ring_out = move_value[3];
 
   assign neighbour_value[0] = group_m ? group_value : ring_in;

@@ -321,13 +321,9 @@ module vdsp_top (
   );
 
   // NETWORK
-  logic [3:0][31:0] move_data;
-  logic [3:0][15:0] move_low;
+  logic [3:0][15:0] move_data;
+  logic [3:0][31:0] send_data;
   logic [15:0]      broadcast_data;
-
-  for (genvar p = 0; p < 4; p++) begin : g_move_low
-    assign move_low[p] = move_data[p][15:0];
-  end
 
   vdsp_network u_network (
     .clk                 (clk),
@@ -339,7 +335,7 @@ module vdsp_top (
     .sample_load         (sample_load),
     .sample_select       (sample_select),
     .load_capture        (load_capture),
-    .move_data           (move_low),
+    .move_data           (move_data),
     .broadcast_data      (broadcast_data)
   );
 
@@ -349,7 +345,7 @@ module vdsp_top (
 
   vdsp_quad u_quad0 (
     .clk (clk), .reset_n (reset_quad_n[0]), .quad_index (2'd0), .operation (operation),
-    .broadcast_data (broadcast_data), .move_data (move_data[0]),
+    .broadcast_data (broadcast_data), .move_data (move_data[0]), .send_data (send_data[0]),
     .ring_in (ring[3]), .ring_out (ring[0]),
     .load_data ({load_capture[1], load_capture[0]}), .store_data (store_data[0]),
     .scan_en (scan_en), .scan_in (scan_in[1:0]), .scan_out (quad_scan_out[0])
@@ -357,7 +353,7 @@ module vdsp_top (
 
   vdsp_quad u_quad1 (
     .clk (clk), .reset_n (reset_quad_n[1]), .quad_index (2'd1), .operation (operation),
-    .broadcast_data (broadcast_data), .move_data (move_data[1]),
+    .broadcast_data (broadcast_data), .move_data (move_data[1]), .send_data (send_data[1]),
     .ring_in (ring[0]), .ring_out (ring[1]),
     .load_data ({load_capture[3], load_capture[2]}), .store_data (store_data[1]),
     .scan_en (scan_en), .scan_in (scan_in[3:2]), .scan_out (quad_scan_out[1])
@@ -365,7 +361,7 @@ module vdsp_top (
 
   vdsp_quad u_quad2 (
     .clk (clk), .reset_n (reset_quad_n[2]), .quad_index (2'd2), .operation (operation),
-    .broadcast_data (broadcast_data), .move_data (move_data[2]),
+    .broadcast_data (broadcast_data), .move_data (move_data[2]), .send_data (send_data[2]),
     .ring_in (ring[1]), .ring_out (ring[2]),
     .load_data ({load_capture[5], load_capture[4]}), .store_data (store_data[2]),
     .scan_en (scan_en), .scan_in (scan_in[5:4]), .scan_out (quad_scan_out[2])
@@ -373,7 +369,7 @@ module vdsp_top (
 
   vdsp_quad u_quad3 (
     .clk (clk), .reset_n (reset_quad_n[3]), .quad_index (2'd3), .operation (operation),
-    .broadcast_data (broadcast_data), .move_data (move_data[3]),
+    .broadcast_data (broadcast_data), .move_data (move_data[3]), .send_data (send_data[3]),
     .ring_in (ring[2]), .ring_out (ring[3]),
     .load_data ({load_capture[7], load_capture[6]}), .store_data (store_data[3]),
     .scan_en (scan_en), .scan_in (scan_in[7:6]), .scan_out (quad_scan_out[3])
@@ -386,7 +382,7 @@ module vdsp_top (
     .clk           (clk),
     .reset_n       (reset_top_n),
     .scan_en       (scan_en),
-    .move_data     (move_data),
+    .move_data     (send_data),
     .send_pair     (send_pair),
     .send_single   (send_single),
     .single_quad   (single_slice[3:2]),

@@ -37,3 +37,7 @@ top_eco_first,vdsp_top,ECO round (extracted),-0.713,,0.023,,0,,before the round;
 top_signoff_2,vdsp_top,sign-off,0.060,0.000,0.050,,0,271454,FAIL only on pending rows now met; open: antenna 3 nets; 19 slew pins at ss; port-register skew 0.84 ns; 184.1 mW
 flat_round1,flat,flat timing (sign-off extractions),-0.441,-28.14,0.034,,,,top_signoff_2 with quad_signoff_pass; skew 1.387 ns at ss and 0.498 at ff; broadcast from u_quad3 into its own register file
 top_eco_second_stopped,vdsp_top,second ECO round (stopped),,,,,,,15 ring repeaters removed; 192 partition pin buffers; 220 diodes; detailed route stopped with DRT-0206 (one pin not visited on 9 nets); not in the flow
+quad_centre_pins,vdsp_quad,ECO round (extracted),0.394,0.000,0.045,,0,158330,broadcast and move_data[15:0] pins at the north-east corner; budgets per group; sign-off failed sdc (port entries still at 9.0 ns) and record only
+top_place_centre_trial,vdsp_top,detailed placement,1.69,0.00,,,,,placed partition views; network in the strip; broadcast +4.52 ns at the partition pins
+flat_cts_trial,flat,flat timing (partition extracted; top at the clock tree),0.383,0.000,0.043,,,,skew 0.299 ns at ss and 0.138 ns at ff; broadcast +1.80 ns; 2029 delay cells in the top's tree
+top_grt_centre_send,vdsp_top,global route before repair (stopped),-8.43,-129.38,-0.30,13525,,,send's 64 low bits left the centre over the partitions; fixed by the send_data port

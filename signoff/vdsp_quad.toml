@@ -41,8 +41,14 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
 
 [[timing.port]]
-name = "move_data*"  # the send half, move_data[31:16], has 8.0 ns in the constraints
+name = "move_data*"
 output_ns = [0.0, 7.4]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "send_data*"
+output_ns = [0.0, 8.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
 

@@ -17,6 +17,7 @@ module scan_shift_tb;
     .operation      ('0),
     .broadcast_data (16'd0),
     .move_data      (),
+    .send_data      (),
     .ring_in        (16'd0),
     .ring_out       (),
     .load_data      (64'd0),

@@ -126,7 +126,7 @@ done
 cat > "$out/stand_ins.v" <<'EOF'
 module vdsp_quad #(parameter LENGTH = `QUAD_LENGTH) (
   input clk, input reset_n, input [1:0] quad_index, input [38:0] operation,
-  input [15:0] broadcast_data, output [31:0] move_data, input [15:0] ring_in,
+  input [15:0] broadcast_data, output [15:0] move_data, output [31:0] send_data, input [15:0] ring_in,
   output [15:0] ring_out, input [63:0] load_data, output [63:0] store_data,
   input scan_en, input [1:0] scan_in, output [1:0] scan_out
 );
@@ -138,6 +138,7 @@ module vdsp_quad #(parameter LENGTH = `QUAD_LENGTH) (
   end
   assign scan_out = {chain1[LENGTH-1], chain0[LENGTH-1]};
   assign move_data = 0;
+  assign send_data = 0;
   assign ring_out = 0;
   assign store_data = 0;
 endmodule

@@ -224,6 +224,7 @@ set groups {
   operation      in  {operation[*]}
   broadcast_data in  {broadcast_data[*]}
   move_data      out {move_data[*]}
+  send_data      out {send_data[*]}
   ring_in        in  {ring_in[*]}
   ring_out       out {ring_out[*]}
   load_data      in  {load_data[*]}

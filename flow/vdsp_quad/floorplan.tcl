@@ -50,8 +50,7 @@ puts [format "core %.2f x %.2f um, die %.2f x %.2f um" \
 # network strip. With ring_out on the east edge, the upper partitions' ring
 # nets would crowd the foot of the vertical channel.
 # The rest is on the west edge: store_data[63:32] at the north end towards
-# the upper SRAM's store channel, then the operation bus, the send half of
-# move_data, reset, strap and test pins, load_data at mid-height and
+# the upper SRAM's store channel, then the operation bus, send_data, reset, strap and test pins, load_data at mid-height and
 # store_data[31:0] at the south end. Pins go on met2 (north) and met3 (west,
 # east) tracks, three tracks apart.
 suppress_message PPL 70
@@ -82,10 +81,10 @@ proc pin_row {names edge from direction} {
 
 pin_row clk top [expr {$width - 3}] -1
 set x [pin_row [concat [pin_names ring_in*] [pin_names ring_out*]] top [expr {$width - 6}] -1]
-pin_row [concat [pin_names broadcast_data*] [pin_names move_data* 0 15]] top [expr {$x - 3}] -1
+pin_row [concat [pin_names broadcast_data*] [pin_names move_data*]] top [expr {$x - 3}] -1
 
 set y [pin_row [pin_names store_data* 32 63] left [expr {$height - 6}] -1]
-set y [pin_row [concat [pin_names operation*] [pin_names move_data* 16 31]] left [expr {$y - 6}] -1]
+set y [pin_row [concat [pin_names operation*] [pin_names send_data*]] left [expr {$y - 6}] -1]
 set y [pin_row [concat [pin_names reset_n] [pin_names quad_index*] [pin_names scan*]] left [expr {$y - 6}] -1]
 set load_data [pin_names load_data*]
 set load_top [pin_row $load_data left [expr {($height - [llength $load_data] * 2.04) / 2}] 1]

@@ -49,9 +49,9 @@ section "endpoints by slack, slow corner" {
 }
 
 # BROADCAST
-# A move register in u_quad0 or u_quad1 drives move_data, the network selects
-# it, and broadcast_data returns to every partition without a register.
-set sources [get_pins -quiet {u_quad0/move_data[*] u_quad1/move_data[*]}]
+# A move register in a partition drives move_data, the network selects it,
+# and broadcast_data returns to every partition without a register.
+set sources [get_pins -quiet {u_quad*/move_data[*]}]
 foreach quad {u_quad0 u_quad1 u_quad2 u_quad3} {
   section "broadcast into $quad" {
     report_checks -path_delay max -scenes slow -through $sources -to [get_pins $quad/broadcast_data[*]] -fields {slew cap fanout} -digits 3

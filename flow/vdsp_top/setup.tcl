@@ -89,11 +89,10 @@ proc set_global_routing_adjustment {} {
   set_global_routing_layer_adjustment met5 0.15
 }
 
-# A move register in u_quad0 or u_quad1 drives move_data, the network
-# selects it, and broadcast_data returns to every partition without a
-# register.
+# A move register in a partition drives move_data, the network selects it,
+# and broadcast_data returns to every partition without a register.
 proc report_broadcast {} {
-  set sources [get_pins -quiet {u_quad0/move_data[*] u_quad1/move_data[*]}]
+  set sources [get_pins -quiet {u_quad*/move_data[*]}]
   foreach quad {u_quad0 u_quad1 u_quad2 u_quad3} {
     puts "broadcast into $quad"
     report_checks -path_delay max -scenes slow -through $sources -to [get_pins $quad/broadcast_data[*]] -format end

@@ -1,0 +1,69 @@
+Top: network at the cluster's centre
+====================================
+
+The first full pass missed flat setup by 0.441 ns on the broadcast (run
+flat_round1). The network moved to a strip of 18 rows between the upper and
+lower partitions, the partition's broadcast pins moved to its north-east
+corner, and the top's clock became a placed trunk with one tap per region
+(doc/plan.rst, "Network region" and "Clock structure"). These runs judged the
+change before any detailed route.
+
+Trial placement on the placed partition's views
+-----------------------------------------------
+
+Run top_place_centre_trial placed the top in its own folder on views of the
+placed partition (ideal clock inside the partition). The broadcast read
++4.52 ns of slack at the partition pins at the placement estimate, against
+-1.10 ns at global route for the network in the top band. The tree on those
+views put the partitions' clock pins at 10.8 ns, because an unbuilt tree
+leaves every flop's clock pin on the partition's ``clk``; on the first pass's
+final views the region balance brought every region to 4.61 to 4.91 ns and
+the leaf balance to 5.14 to 5.34 ns.
+
+Flat trial at the clock tree
+----------------------------
+
+Run flat_cts_trial took the rebuilt partition (routed and extracted) and the
+top's clock tree stage with its placement estimate, in the flat script:
+
+======================================= =============== ===============
+figure                                  flat_round1     flat_cts_trial
+                                        (routed)        (placement)
+======================================= =============== ===============
+func setup WNS at ss                    -0.441 ns       +0.383 ns
+worst broadcast setup slack at ss       -0.441 ns       +1.80 ns
+func hold WNS at ff                     +0.034 ns       +0.043 ns
+skew over all flops at ss               1.387 ns        0.299 ns
+skew over all flops at ff               0.498 ns        0.138 ns
+top's own flops at ss                   4.86 to 6.10 ns 4.99 to 5.29 ns
+partitions' flops at ss                 4.71 to 5.01 ns 5.01 to 5.27 ns
+======================================= =============== ===============
+
+The tree used 2,029 delay cells, against about 900 in the first pass. The
+region balance needs few; most come from the leaf balance, which lifts every
+leaf to the 99th-percentile arrival.
+
+Global route with the send at the centre
+----------------------------------------
+
+Run top_grt_centre_send routed the same database globally and was stopped
+there::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            374019        131460           35.15%             6 /  1 / 3551
+    met2            471548        171824           36.44%             1 /  6 / 8544
+    Total          1773047        477256           26.92%            18 / 14 / 13525
+    worst slack max -8.43
+
+The congestion report shows gcells of zero capacity over the partitions,
+used by ``move_data`` nets, and full gcells in the strip east of the network
+(capacity 15, usage 16, with ``move_data[45]``, ``[69]``, ``[71]`` and ``[73]``).
+With one port for the broadcast source and the send, the send's 64 low bits
+left the centre for the output buffer in the east gap and the band, and
+the strip could not hold them. The worst paths were the sample stage and the
+output buffer's slots, whose nets went round the overflow.
+
+The fix is a port of its own for the send, ``send_data[31:0]`` on the west
+edge, with ``move_data[15:0]`` left as the broadcast source at the centre. It
+is an RTL change after the freeze (``vdsp_quad`` and ``vdsp_top``), and this
+run is its reason. Nothing was routed in detail on this floorplan.
