@@ -151,6 +151,89 @@ Findings
        order between the two kinds is free, so that case checks the set of
        words and the order within each kind)
 
+Review of the revised floorplan
+-------------------------------
+
+The move of the network to the cluster's centre, the partition's new pins,
+the new port budgets and the clock structure changed the architecture, so
+the revised plan was read again against the requirements alone, by reading
+and working cases by hand. The findings and what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R7
+     - The budgets named no clock reference. Counted from the partition's
+       clock pin, every input launched at the top would arrive 2.27 ns (the
+       partition's insertion delay) after its budget.
+     - high
+     - The plan now states the reference: every delay counts from the mean
+       clock arrival at the partition's registers, as the constraints set it
+       (``at_mean_arrival``), and flat timing splits each path at the same
+       reference. No budget changed.
+     - boundary table of run flat_round2
+   * - R8
+     - The broadcast's recovery was not shown: the first pass's top-level
+       share was far above its wire length, so shorter wire alone might not
+       reach the +0.3 ns target.
+     - high
+     - Judged at placement before any detailed route.
+     - run flat_cts_trial (+1.80 ns on the broadcast at ss); run flat_round2
+   * - R9
+     - With ``ring_out`` on the own east edge, the upper partitions' 32 ring
+       nets and the nets from the top band met at the foot of the vertical
+       channel, about 76 nets for about 49 tracks.
+     - high
+     - ``ring_out`` moved to the own north edge beside ``ring_in``, so every
+       hop stays in the strip.
+     - floorplan check (partition pins); global route of run top_grt_3
+   * - R10
+     - No route was given for the send's low half, the 64 ``move_data[15:0]``
+       bits that the output buffer also takes.
+     - medium
+     - The send has a port of its own, ``send_data[31:0]`` on the west edge
+       (an RTL change after the freeze). The first global route with one
+       port overflowed on those nets.
+     - runs top_grt_centre_send (the failing case) and top_grt_3
+   * - R11
+     - Outside the network box the strip holds only wires and repeaters, so
+       it could be read as a plain channel wider than 25 um.
+     - medium
+     - Not changed. The strip has rows, taps and supply along its whole
+       length and holds the network, the centre clock stages and repeaters;
+       a plain channel holds no logic. The vertical channel, which has no
+       rows, is 24.06 um.
+     - floorplan check (plain channels, network strip)
+   * - R12
+     - A partial blockage of 20% caps the strip's density but does not keep
+       other logic out.
+     - medium
+     - Not changed; the strip's contents were counted after global
+       placement: 277 cells and 2,571 um2 (6.2% of the strip), of which the
+       network has 37 registers and most of the rest are repeaters.
+     - global placement of run top_grt_centre_send
+   * - R13
+     - The plan gave no hold budgets, and nothing held ``ring_out``'s edge to
+       the transition assumed at ``ring_in``.
+     - low
+     - Every group has a minimum delay of 0 ns, now stated. ``ring_in`` is
+       driven by a buf_2, the size of the ring driver, and ``ring_out`` carries
+       the hop's load. The edge itself is seen in flat timing only.
+     - hold columns of the boundary table of run flat_round2
+   * - R14
+     - Stale figures: two plain channels, 121 gap nets from the partitions,
+       2.5 against 2.52 ns, 16 loads on ``broadcast_data``, a 60 um hop for
+       every hop.
+     - low
+     - Corrected in the plan.
+     - none needed
+
 Surviving mutants
 -----------------
 
