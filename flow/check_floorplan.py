@@ -101,7 +101,7 @@ def check_quad_outline(block):
     utilization = cell_area(block) / core_area
     low = QUAD_UTILIZATION - QUAD_UTILIZATION_BELOW
     high = QUAD_UTILIZATION + QUAD_UTILIZATION_ABOVE
-    configured = setting(quad_files(), r"^\s*(?:export\s+CORE_UTILIZATION\s*\??=\s*|initialize_floorplan\b.*-utilization\s+)([\d.]+)")
+    configured = setting(quad_files(), r"^\s*(?:export\s+CORE_UTILIZATION\s*\??=\s*|initialize_floorplan\b.*-utilization\s+|set\s+starting_utilization\s+)([\d.]+)")
     report(configured is not None and float(configured) == QUAD_UTILIZATION * 100,
            "starting utilization", f"{configured}% in the flow, target {QUAD_UTILIZATION * 100:.0f}%")
     report(low <= utilization <= high, "utilization",

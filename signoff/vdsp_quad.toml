@@ -56,7 +56,7 @@ load_ff = 15
 name = "ring_*"
 input_ns = [0.0, 6.4]
 output_ns = [0.0, 6.4]
-driver = "sky130_fd_sc_hd__buf_4"
+driver = "sky130_fd_sc_hd__buf_2"  # the ring driver's size
 load_ff = 15
 
 [[timing.port]]
