@@ -205,19 +205,21 @@ and working cases by hand. The findings and what was done:
      - Outside the network box the strip holds only wires and repeaters, so
        it could be read as a plain channel wider than 25 um.
      - medium
-     - Not changed. The strip has rows, taps and supply along its whole
-       length and holds the network, the centre clock stages and repeaters;
-       a plain channel holds no logic. The vertical channel, which has no
-       rows, is 24.06 um.
-     - floorplan check (plain channels, network strip)
+     - The strip is cut to 9 rows (24.48 um) and keeps rows only in a
+       280 um box at its centre, so outside the box it is a plain channel
+       within 25 um. The wide strip also failed in global route (next row).
+     - floorplan check (plain channels, network strip); run
+       top_grt_centre_rows (the failing case)
    * - R12
      - A partial blockage of 20% caps the strip's density but does not keep
        other logic out.
      - medium
-     - Not changed; the strip's contents were counted after global
-       placement: 277 cells and 2,571 um2 (6.2% of the strip), of which the
-       network has 37 registers and most of the rest are repeaters.
-     - global placement of run top_grt_centre_send
+     - After global placement the strip held 277 cells (2,571 um2, 6.2%),
+       but repair then put the operation bus's and the scan chains' buffers
+       there, and global route overflowed 13,093 times (run
+       top_grt_centre_rows). The partial blockage is gone; rows outside the
+       network box are removed.
+     - runs top_grt_centre_send, top_grt_centre_rows and top_grt_3
    * - R13
      - The plan gave no hold budgets, and nothing held ``ring_out``'s edge to
        the transition assumed at ``ring_in``.

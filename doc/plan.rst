@@ -73,11 +73,11 @@ A stream write is one of two kinds:
   address (s - o_j) mod W, where W is the window length and o_j the SRAM's
   window offset below. So address a of SRAM j holds sample a + o_j.
 
-== === === === === === === === ===
+=== === === === === === === === ===
 j   0   1   2   3   4   5   6   7
-== === === === === === === === ===
+=== === === === === === === === ===
 o_j 0   4   1   5   2   6   3   7
-== === === === === === === === ===
+=== === === === === === === === ===
 
 With these offsets, pair 0 of partition p (slices 4p and 4p+1, SRAM 2p) works on
 sample n + p and pair 1 (slices 4p+2 and 4p+3, SRAM 2p+1) on sample n + p + 4 when
@@ -483,8 +483,9 @@ the partition's synthesis.
 - The four partitions form a 2 x 2 cluster, placed R0, MY, R180 and MX, so
   every partition's north and east edges face the cluster's centre lines. The
   vertical channel between them is a plain channel of 24 um. The horizontal
-  channel is the network strip, 48.96 um (18 rows) high, which holds logic
-  (see `Network region`_). ``clk``, ``ring_in``, ``ring_out``,
+  channel is 24.48 um (9 rows) high and has rows only in a 280 um box at the
+  centre, which holds the network (see `Network region`_); the rest of it is
+  plain. ``clk``, ``ring_in``, ``ring_out``,
   ``broadcast_data`` and ``move_data`` sit on each partition's own north
   edge at its north-east corner; the other pins sit on its own west edge.
 - The SRAM columns are west and east of the cluster, four macros each, with
@@ -528,18 +529,23 @@ and its pins together at the cluster's centre.
   own north edge beside ``clk`` and the ring pins, 1.38 um apart on met2. In all four
   placements the own north edge faces the strip and the own north-east corner
   is the cluster's centre, so the sixteen pin groups meet within about 100 um.
-- The strip between the upper and lower partitions keeps its rows. The
-  network's select registers, immediate and sample registers and every gate
-  between ``move_data`` and ``broadcast_data`` are placed over a 160 um wide box
-  at its centre. A partial blockage of 20% keeps other logic out of the strip
-  during global placement, and repair may put repeaters there.
+- The horizontal channel (the strip) keeps rows only in a box of 280 um at
+  its centre, the network box. The network's select registers, immediate and
+  sample registers and every gate between ``move_data`` and ``broadcast_data``
+  are spread over the box for global placement, and the centre clock buffers
+  go there too. A first strip of 18 rows with rows along its whole length
+  (run top_grt_centre_rows) drew the operation bus's and the scan chains'
+  repair buffers between the partitions; their nets crossed the vertical
+  channel and the partitions, and global route overflowed 13,093 times. With
+  rows only in the box the strip is also a plain channel of at most 25 um
+  outside it.
 - The send leaves on a port of its own, ``send_data[31:0]`` on the west edge,
   where its path to the output buffer runs up the gap. ``move_data[15:0]``
   carries only the broadcast source. The send's low half is the same word as
   ``move_data``, but with one port for both, the first global route of the
   new floorplan (run top_grt_centre_send) had 64 send nets leaving the
-  centre for the output buffer; they filled the strip, crossed the
-  partitions and gave 13,525 overflows, against 130 in the first full pass.
+  centre for the output buffer, which filled the strip and crossed the
+  partitions (13,525 overflows, against 130 in the first full pass).
   This is the RTL change after the freeze, and that run is its reason.
 - The sample stage (the 8-to-1 select of the load capture registers) stays in
   the top band above the cluster's vertical channel, where the capture bits
@@ -550,8 +556,8 @@ and its pins together at the cluster's centre.
   ``ring_in``, both on the partitions' own north edges beside ``clk``. A hop
   along the strip's edge is about 60 um, and a hop across the strip about
   120 um. With ``ring_out`` on the own east edge, the upper partitions' 32 ring
-  nets would have crowded the foot of the vertical channel. The vertical channel carries only the ring, the clock trunk and
-  the nets that cross into the strip.
+  nets would have crowded the foot of the vertical channel. The vertical
+  channel carries the clock trunk and the network's inputs from the band.
 
 The broadcast budget follows from this arrangement. The top part is the wire
 from a partition pin to the network box (at most about 100 um), the AND-OR of
@@ -666,10 +672,9 @@ west edges: move data, operation, broadcast and reset; 200 from the memory
 ports of one column, including the 128 capture bits to the network's sample
 select). At 2.06 usable vertical tracks per um (met2 at 55%, met4 at 85% less
 the straps) that needs 155 um; the die side leaves 230.6 um. With the network
-at the centre, the west edges carry 73 of those nets, and the low half of
-each send word (32 nets a gap) reaches the gaps along the strip, so a gap
-carries about 305 nets. The plain vertical channel is 24.06 um after snapping
-to the tracks.
+at the centre, the west edges carry 105 of those nets (``send_data``,
+operation and reset), so a gap carries about 305 nets. The plain vertical
+channel is 24.06 um after snapping to the tracks.
 
 Unit connections
 ----------------

@@ -205,12 +205,12 @@ def check_cluster(block, quads):
     vertical = min(b[1][0], b[2][0]) - max(b[0][2], b[3][2])
     horizontal = min(b[2][1], b[3][1]) - max(b[0][3], b[1][3])
     placed = b[0][0] < b[1][0] and b[0][1] < b[3][1] and b[1][1] < b[2][1] and b[3][0] < b[2][0]
-    ok = placed and 0 <= um(vertical) <= PLAIN_CHANNEL
-    report(ok, "plain channels", f"{um(vertical):.2f} um across, at most {PLAIN_CHANNEL}"
+    ok = placed and 0 <= um(vertical) <= PLAIN_CHANNEL and 0 <= um(horizontal) <= PLAIN_CHANNEL
+    report(ok, "plain channels", f"{um(vertical):.2f} um across, {um(horizontal):.2f} um along, at most {PLAIN_CHANNEL}"
            + ("" if placed else "; partitions not in the 2 x 2 order"))
 
-    # The strip between the upper and lower partitions holds the network, so
-    # it is a logic region and must have rows.
+    # The horizontal channel holds the network at its centre, so it must
+    # have rows there.
     strip = (max(b[0][0], b[3][0]), max(b[0][3], b[1][3]), min(b[1][2], b[2][2]), min(b[2][1], b[3][1]))
     rows = [row for row in block.getRows() if overlaps(box(row.getBBox()), strip)]
     report(horizontal > 0 and len(rows) > 0, "network strip",

@@ -45,7 +45,8 @@ set row 2.72
 set core_margin 5.52 ;# 12 sites, and two rows at the bottom
 set edge_strip 22.08 ;# die edge to SRAM column, holds the port-0 drivers
 set cluster_channel 24.0 ;# 25 at most once snapped to the tracks
-set network_strip 48.96 ;# 18 rows between the upper and lower partitions
+set network_strip 24.48 ;# 9 rows between the upper and lower partitions
+set network_width 280.0 ;# rows kept at the strip's centre for the network
 set gap_min 160.0 ;# 321 nets up each gap on 2.06 vertical tracks per um
 
 set sram_master_db [[ord::get_db] findMaster $sram_master]
@@ -178,9 +179,11 @@ clear_rows $keepout_edge $keepout_edge $side $side
 # The vertical channel is a plain channel and carries the clock trunk and
 # the ring. With rows under soft blockages, the legaliser filled it with 858
 # repair buffers whose nets then crossed the partitions, so its rows go. The
-# horizontal strip between the upper and lower partitions keeps its rows: it
-# holds the network, the centre clock buffers and the repeaters of nets that
-# leave the centre.
+# horizontal channel keeps rows only in the network box at its centre, for
+# the network and the centre clock buffers. With rows along the whole strip,
+# repair buffers of the operation bus and the scan chains went there, their
+# nets crossed the vertical channel and the partitions, and global route
+# overflowed 13,093 times.
 set boxes {}
 foreach entry [instances_of vdsp_quad] {
   set box [[lindex $entry 1] getBBox]
@@ -193,6 +196,8 @@ lassign [lmap value [list $left $bottom $inner_x $inner_y $outer_x $outer_y $rig
 }] left bottom inner_x inner_y outer_x outer_y right top
 clear_rows $inner_x $bottom $outer_x $inner_y
 clear_rows $inner_x $outer_y $outer_x $top
+clear_rows $left $inner_y [expr {$cluster_centre_x - $network_width / 2}] $outer_y
+clear_rows [expr {$cluster_centre_x + $network_width / 2}] $inner_y $right $outer_y
 
 # MOUTH BLOCKAGES
 # The channels between SRAMs hold the memory ports' capture and write
@@ -237,11 +242,6 @@ set gap_density 30
 create_blockage -region [list [expr {$edge_strip + $sram_w}] $core_margin $left $column_top] -max_density $gap_density
 create_blockage -region [list $right $core_margin [expr {$side - $edge_strip - $sram_w}] $column_top] -max_density $gap_density
 
-# The strip takes the network and repeaters only. Placed freely, it would
-# draw the gaps' logic between the partitions.
-set strip_density 20
-create_blockage -region [list $left $inner_y $right $outer_y] -max_density $strip_density
-
 # TAPS
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x 1.38 -halo_width_y 2.72 -row_min_width 14.0
@@ -265,16 +265,15 @@ foreach inst [$block getInsts] {
   }
 }
 set network_cells [lsort -unique $network_cells]
-set network_width 160.0
-set network_x [expr {$cluster_centre_x - $network_width / 2}]
-set network_y [expr {$row * ceil(($inner_y + 3 * $row) / $row)}]
-set network_rows [expr {int(($outer_y - $inner_y - 6 * $row) / (2 * $row))}]
+set network_x [expr {$cluster_centre_x - $network_width / 2 + 10.0}]
+set network_y [expr {$row * ceil(($inner_y + $row) / $row)}]
+set network_rows [expr {int(($outer_y - $inner_y - 3 * $row) / $row)}]
 set columns [expr {int(ceil([llength $network_cells] / double($network_rows)))}]
 set index 0
 foreach inst $network_cells {
   if {[[$inst getMaster] isBlock]} continue
-  set x [expr {$network_x + ($index % $columns) * $network_width / $columns}]
-  set y [expr {$network_y + ($index / $columns) * 2 * $row}]
+  set x [expr {$network_x + ($index % $columns) * ($network_width - 20.0) / $columns}]
+  set y [expr {$network_y + ($index / $columns) * $row}]
   $inst setLocation [um $x] [um $y]
   $inst setPlacementStatus LOCKED
   incr index

@@ -67,3 +67,27 @@ The fix is a port of its own for the send, ``send_data[31:0]`` on the west
 edge, with ``move_data[15:0]`` left as the broadcast source at the centre. It
 is an RTL change after the freeze (``vdsp_quad`` and ``vdsp_top``), and this
 run is its reason. Nothing was routed in detail on this floorplan.
+
+Global route with rows along the strip
+--------------------------------------
+
+Run top_grt_centre_rows took the partition with ``send_data`` (run
+quad_send_port) and the same 18-row strip. Overflow stayed at 13,093::
+
+    met1            373906        125978           33.69%             8 /  1 / 3734
+    met2            472030        168434           35.68%             1 /  6 / 7819
+    Total          1773616        461035           25.99%            18 / 10 / 13093
+
+Nine tenths of the overflowing gcells have no capacity: they lie over the
+partitions. The nets there are repair buffers' nets between the strip and
+the area south of the cluster or the far side of it: for instance net7353
+from a buffer at (1385, 218) below ``u_quad1`` to one at (1390, 990) in the
+strip, and net8986 from a buffer in the strip to ``u_quad3``'s ``operation[34]``
+pin. The operation bus reaches pins on both sides of the cluster, so its
+Steiner trees branch at the centre, and with rows there the repair put its
+buffers in the strip. The first pass had no rows between the partitions and
+routed with 130 overflows.
+
+The strip is now 9 rows (24.48 um) with rows only in a 280 um box at its
+centre, which holds the network and the centre clock buffers. Outside the
+box it is a plain channel within 25 um.
