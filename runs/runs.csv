@@ -43,3 +43,4 @@ flat_cts_trial,flat,flat timing (partition extracted; top at the clock tree),0.3
 top_grt_centre_send,vdsp_top,global route before repair (stopped),-8.43,-129.38,-0.30,13525,,,send's 64 low bits left the centre over the partitions; fixed by the send_data port
 quad_send_port,vdsp_quad,ECO round (extracted),0.058,0.000,0.061,,0,,send_data on the west edge and move_data at the centre; ring_out on the own north edge; worst path low_slice_m to send_data[7]
 top_grt_centre_rows,vdsp_top,global route before repair (stopped),-7.21,-62.46,-2.42,13093,,,send_data on the west edge; rows along the whole 18-row strip drew operation-bus and scan repair buffers between the partitions; strip cut to 9 rows with rows only in the network box
+quad_signoff_3,vdsp_quad,sign-off,0.069,0.000,0.080,,0,161351,SIGNOFF PASS: 28 passed; outline at the frozen die; send_data on the west edge; network and ring pins at the north-east corner; figures recorded in runs/signoff.csv
