@@ -46,7 +46,7 @@ set core_margin 5.52 ;# 12 sites, and two rows at the bottom
 set edge_strip 22.08 ;# die edge to SRAM column, holds the port-0 drivers
 set cluster_channel 24.0 ;# 25 at most once snapped to the tracks
 set network_strip 24.48 ;# 9 rows between the upper and lower partitions
-set network_width 280.0 ;# rows kept at the strip's centre for the network
+set network_width 560.0 ;# rows kept at the strip's centre for the network
 set gap_min 160.0 ;# 321 nets up each gap on 2.06 vertical tracks per um
 
 set sram_master_db [[ord::get_db] findMaster $sram_master]
@@ -180,10 +180,12 @@ clear_rows $keepout_edge $keepout_edge $side $side
 # the ring. With rows under soft blockages, the legaliser filled it with 858
 # repair buffers whose nets then crossed the partitions, so its rows go. The
 # horizontal channel keeps rows only in the network box at its centre, for
-# the network and the centre clock buffers. With rows along the whole strip,
-# repair buffers of the operation bus and the scan chains went there, their
-# nets crossed the vertical channel and the partitions, and global route
-# overflowed 13,093 times.
+# the network and the centre clock buffers. With rows along the whole of an
+# 18-row strip, repair buffers of the operation bus and the scan chains went
+# there, their nets crossed the vertical channel and the partitions, and
+# global route overflowed 13,093 times. A box of 280 um filled to 83% at the
+# tree, the legaliser moved network gates 400 um out to the gap, and the
+# broadcast missed by 11.95 ns at global route.
 set boxes {}
 foreach entry [instances_of vdsp_quad] {
   set box [[lindex $entry 1] getBBox]
@@ -293,6 +295,21 @@ foreach inst [$block getInsts] {
   incr index
 }
 puts [format "sample stage: %d cells from (%.2f %.2f)" $index $sample_x $sample_y]
+
+# The output buffer's slots take the send words from both sides of the
+# cluster, so they sit in the band above it, where both gaps lead. Left
+# free, they went to the east gap, and the west partitions' send nets crossed
+# the cluster over the partitions.
+set slot_x [expr {$cluster_centre_x - 200.0}]
+set slot_y [expr {$row * ceil(($top + 20.0) / $row)}]
+set index 0
+foreach inst [$block getInsts] {
+  if {![string match u_stream_out.slot* [$inst getName]]} continue
+  $inst setLocation [um [expr {$slot_x + ($index % 24) * 400.0 / 24}]] [um [expr {$slot_y + ($index / 24) * 2 * $row}]]
+  $inst setPlacementStatus LOCKED
+  incr index
+}
+puts [format "output slots: %d cells from (%.2f %.2f)" $index $slot_x $slot_y]
 
 # PINS
 proc place_pins_along {ports edge start step layer} {

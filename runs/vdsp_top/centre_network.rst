@@ -91,3 +91,23 @@ routed with 130 overflows.
 The strip is now 9 rows (24.48 um) with rows only in a 280 um box at its
 centre, which holds the network and the centre clock buffers. Outside the
 box it is a plain channel within 25 um.
+
+Global route with a small network box
+-------------------------------------
+
+Run top_grt_centre_box cut the strip to 9 rows with rows only in a 280 um
+box. Overflow rose to 18,753 and the broadcast missed by 11.95 ns at global
+route::
+
+    u_quad3/broadcast_data[11] (vdsp_quad)   14.93   26.88  -11.95 (VIOLATED)
+
+The box held 294 cells (4,427 um2) at the tree, 83% of its rows, and the
+legaliser had moved network gates out of it: ``move_data[40]`` ended on a
+nand2 at (1777, 1020), at the strip's east end beside the gap. The same run
+showed the output buffer's slots placed along the east gap, so the send
+words of ``u_quad0`` and ``u_quad3`` from the west edge crossed the cluster
+over the partitions (194 overflowing gcells on ``send_data``).
+
+The next run keeps the 9-row strip, widens the box to 560 um (about 42% full
+with the network and the centre clock cells) and holds the output slots in
+the band above the cluster for global placement, where both gaps lead.

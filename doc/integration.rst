@@ -1,0 +1,695 @@
+Kieserite-VDSP integration notes
+================================
+
+Kieserite-VDSP is a 16-slice SIMD vector DSP array in sky130hd, clocked at
+79 MHz (12.658 ns). The top level ``vdsp_top`` is a 2711.70 um square. It
+holds four copies of the hardened partition ``vdsp_quad`` (408.065 x
+756.37 um) in a 2 x 2 cluster at its centre and eight 512 x 32 1RW+1R SRAM
+macros (``sky130_sram_2kbyte_1rw1r_32x512_8``) in a west and an east column.
+The chip places ``vdsp_top`` as one hard macro with one clock, a synchronous
+reset, an AXI4-Stream input and output and twelve scan chains.
+
+The design is not signed off. The partition passes its whole sign-off (run
+quad_signoff_3) with the network and ring pins at its north-east corner and
+the send port on its west edge. The top meets setup and hold on the views of
+the earlier partition (run top_signoff_2) but leaves three items open, and
+flat timing of both levels misses setup and skew (run flat_round1). A run of
+the top on the new floorplan is in progress. Until it completes, the top's
+and the flat figures in these notes are those of the runs named with them.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view of both levels into
+``build/handoff/vdsp_quad/`` and ``build/handoff/vdsp_top/``, together with
+the two pin tables. ``make pin-tables`` writes the pin tables alone. Each view
+is written from the level's final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 22 28
+
+   * - view
+     - file (LEVEL is ``vdsp_quad`` or ``vdsp_top``)
+     - corner or mode
+     - made by
+   * - routed GDS
+     - ``LEVEL.gds``
+     - none
+     - copy of the final layout. The top's GDS has the standard cells, the
+       SRAM and the partition merged in.
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - none
+     - ``write_abstract_lef``, with ``-bloat_occupied_layers`` for the
+       partition only, and the gate and diffusion areas of each signal pin's
+       net added
+   * - netlist
+     - ``LEVEL.v``
+     - none
+     - final netlist, without fill and tap cells
+   * - Liberty
+     - ``LEVEL_ss_100C_1v60.lib``, ``LEVEL_tt_025C_1v80.lib``,
+       ``LEVEL_ff_n40C_1v95.lib``
+     - ss, tt, ff
+     - ``write_timing_model``, one corner per session
+   * - SPEF
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - max, nominal and min calibre rules
+     - OpenRCX, one corner per session
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``func``, ``shift``
+     - the level's SDC read with the mode set and written out
+   * - pin tables
+     - documents *vdsp_quad pins* and *vdsp_top pins*
+     - none
+     - ``make pin-tables``, from the final databases
+
+Notes on the views:
+
+- The SRAM views are the kit's and are not repeated. The SRAM has a typical
+  Liberty view only. Every level reads it at all three corners with 10% early
+  and late derates on its arcs. Every path through an SRAM is therefore an
+  estimate at ss and ff.
+- The Liberty views are written with a source latency of zero. The insertion
+  delay of the level's own tree stays in every arc, and a chip-level analysis
+  with these views sees the budgets at the pins.
+- The top's Liberty view is built on the partition's and the SRAM's Liberty
+  views and models the ports only. Internal paths, the flat broadcast miss
+  among them, show only in a flat analysis with both levels' netlists and
+  SPEF, as in run flat_round1.
+- The written SDC holds the case analysis of its mode. Port delays refer to a
+  register at the level's mean clock arrival. The flow's multicycle on
+  ``scan_en`` is not part of it (see `Scan and modes`_).
+- The partition's abstract obstructs every layer it uses over its whole
+  die. The top's abstract keeps the real shapes, so the north-east keep-out
+  stays open (see `Keep-out`_).
+- The views now in the build were written from the databases of
+  quad_signoff_pass and top_signoff_2, before the top's abstract kept its
+  real shapes. They have not been written from quad_signoff_3 yet, and both
+  levels are written again after the top's run. The partition's pin table is
+  the exception, since it was written from the database of quad_signoff_3.
+
+Clock
+-----
+
+``clk`` enters on the south edge at x = 1356.77 um on met2, below the
+cluster's vertical channel and among the reset and test pins. The tree is
+built from its structure (the specification, section *Clock structure*):
+
+- A ``clkbuf_16`` root at the pin drives four stage buffers: one at the
+  cluster's centre in the network box, one at the foot of each gap and one
+  for the area south of the cluster. The centre stage also feeds a band stage
+  north of the cluster through the upper half of the vertical channel. No
+  trunk wire is longer than about 800 um.
+- Each region has one tap buffer at the centroid of its sinks: the centre
+  (the network's flops), the top band, the west column with its gap, the east
+  column with its gap (with the output registers beside the ``m_axis`` pins)
+  and the south area. The four partition clock pins meet at the centre and
+  have a tap of their own, ``clkbuf_cluster``, fed by the centre stage.
+- The tree builder makes a local tree below every tap and every clock gate,
+  and nothing above them. The SRAM clock pins hang on the nearest leaf of
+  their column's tree.
+- Region balance comes first. Every region is delayed ahead of its tap to the
+  latest region's mean arrival, where the partitions count with their own
+  insertion delay from their Liberty view. Leaf balance follows. A final pass
+  delays early leaves to the arrival below which 99% of the sinks lie.
+
+The layout of top_signoff_2 still has the earlier tree, a stock tree with the
+cluster tap, leaf balance and about 900 delay cells (run top_cts_leaves).
+The top's figures below come from that layout.
+
+Latency and skew
+~~~~~~~~~~~~~~~~
+
+Arrivals are the midpoint of the early and late arrival at each flop, counted
+from the ``clk`` pin of the level. Flat timing has no typical corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 14 18
+
+   * - figure
+     - ss
+     - tt
+     - ff
+     - run
+   * - top's own flops, mean arrival
+     - 5.107 ns
+     - 2.865 ns
+     - 1.881 ns
+     - top_signoff_2
+   * - top's own flops, earliest to latest
+     - 4.856 to 6.095 ns
+     - not run
+     - 1.783 to 2.281 ns
+     - flat_round1
+   * - clock at the partition pins
+     - 2.612 to 2.614 ns
+     - not run
+     - 1.009 to 1.010 ns
+     - flat_round1
+   * - partition's own insertion delay, mean
+     - 2.408 ns
+     - 1.354 ns
+     - 0.896 ns
+     - quad_signoff_3
+   * - partition's own skew
+     - 0.301 ns
+     - not reported
+     - not reported
+     - quad_signoff_3
+   * - port-register skew of the partition (limit 0.3 ns)
+     - 0.132 ns
+     - 0.090 ns
+     - 0.055 ns
+     - quad_signoff_3
+   * - partitions' flops in the top, earliest to latest
+     - 4.708 to 5.014 ns
+     - not run
+     - 1.795 to 1.889 ns
+     - flat_round1
+   * - skew over all flops of both levels (limit 0.8 ns)
+     - **1.387 ns**
+     - not run
+     - 0.498 ns
+     - flat_round1
+   * - port-register skew of the top (limit 0.5 ns)
+     - **0.844 ns**
+     - 0.488 ns
+     - 0.302 ns
+     - top_signoff_2
+   * - clock-pin slew (limit 150 ps at tt)
+     -
+     - 145 ps top, 92.8 ps partition
+     -
+     - top_signoff_2, quad_signoff_3
+
+The top's late tail sets the flat skew. A few leaves in the south-west corner
+and at the cluster's east edge arrive up to 1.1 ns after the bulk, and two of
+them hold port registers (``u_sequencer.operation[8]`` at 5.95 ns against a
+mean of 5.11 ns).
+
+Conditions at the pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's limits and its SDC assume the following at the pins, and the
+views were timed with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - assumed
+   * - clock period
+     - 12.658 ns in ``func``, 50.0 ns in ``shift``
+   * - clock uncertainty
+     - 0.38 ns for setup and 0.05 ns for hold. The jitter of the chip's clock
+       at the pin must fit in them.
+   * - clock source latency
+     - none
+   * - input drivers
+     - ``sky130_fd_sc_hd__buf_4`` (pin X) on every input, ``clk`` included
+   * - output loads
+     - 15 fF on every output
+   * - transition
+     - at most 1.5 ns everywhere in the design
+   * - port delays
+     - the budgets in `Top-level budgets`_, with 0.0 ns as the minimum input
+       and output delay on every port
+
+No input transition is set on ``clk``. Its edge at the pin is what a
+``buf_4`` gives into the pin's load, and no run has reported that transition.
+The chip's clock must be at least that fast at the pin.
+
+Port delays count from the mean clock arrival at the level's own registers,
+not from the ``clk`` pin. At ss that arrival is 5.107 ns after the pin (run
+top_signoff_2). The Liberty views carry this delay in their arcs.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is registered at the pin and then
+by one register for each region (each partition's ``reset_n``, the top band
+and each SRAM column). It must be held low for at least 2 cycles of a running
+``clk`` (Kieserite-VDSP interface, section *Reset*). Its input delay is the
+south-pin budget below. ``s_axis_tready`` and ``m_axis_tvalid`` are low while
+the region register is asserted. The program store, register files,
+accumulators and SRAM contents are kept through reset.
+
+Budgets
+-------
+
+Top-level budgets
+~~~~~~~~~~~~~~~~~
+
+The top's budgets are the specification's. The SDC sets each as the maximum
+delay outside the top and sets 0.0 ns as the minimum. What is left inside is
+the period less 0.38 ns of setup uncertainty less the budget. That is
+12.278 ns less the budget in ``func`` and 29.62 ns on every port in
+``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 10 12 10 26
+
+   * - ports
+     - dir
+     - ``func``
+     - ``shift``
+     - inside, ``func``
+     - note
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tvalid``
+     - in
+     - 5.7 ns
+     - 20.0 ns
+     - 6.578 ns
+     - west edge, into the skid buffer. ``s_axis_tlast`` is not read.
+   * - ``s_axis_tready``
+     - out
+     - 5.7 ns
+     - 20.0 ns
+     - 6.578 ns
+     - from a register
+   * - ``m_axis_tready``
+     - in
+     - 5.1 ns
+     - 20.0 ns
+     - 7.178 ns
+     - east edge
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``,
+       ``m_axis_tvalid``
+     - out
+     - 5.1 ns
+     - 20.0 ns
+     - 7.178 ns
+     - from the output register stage
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - in
+     - 6.0 ns
+     - 20.0 ns
+     - 6.278 ns
+     - south edge. ``scan_en`` is held by case analysis in both modes.
+   * - ``scan_out``
+     - out
+     - 6.0 ns
+     - 20.0 ns
+     - 6.278 ns
+     - south edge
+
+Every port path of top_signoff_2 meets its budget. The worst output path is
+``scan_out[9]`` in ``func`` at +1.419 ns (ss). No run has reported slack for
+each port group.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+One constraint set serves all four placements, so every budget is taken from
+the worst copy. A budget is the time outside the partition out of the
+12.278 ns, counted from the partition's mean clock arrival. The budgets are
+times, not shares of the cycle. ``shift`` keeps them, and only the test
+pins change. The full derivation is in the specification, section *Partition
+port budgets*. The figures outside the partition that flat_round1 measured
+were taken on the earlier floorplan, with the network in the top band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 50
+
+   * - ports
+     - budget
+     - load
+     - derivation
+   * - ``broadcast_data`` in, ``move_data[15:0]`` out
+     - 7.4 ns each
+     - 40 fF on ``move_data`` (estimate)
+     - The top keeps 7.4 + 7.4 - 12.28 = 2.52 ns for the network at the
+       cluster's centre, against an estimate of 1.1 ns, and each partition
+       keeps 4.88 ns. ``move_data`` carries only the broadcast source.
+   * - ``send_data[31:0]`` out
+     - 8.0 ns
+     - 220 fF (up to 213 fF measured for ``move_data`` at the west edge)
+     - The send pair to the output buffer in the top band, about 1.5 mm up
+       the gap. The partition keeps 4.28 ns.
+   * - ``ring_in`` in, ``ring_out`` out
+     - 6.4 ns each
+     - 30 fF on ``ring_out`` (estimate)
+     - A hop of 60 um along the strip's edge or 120 um across it. The top
+       keeps 0.52 ns and the rest is split evenly.
+   * - ``operation`` in
+     - 7.5 ns
+     - none
+     - About 1.5 mm with repeaters from the sequencer to the farthest copy.
+       flat_round1 measured up to 6.92 ns outside. The partition needs
+       2.55 ns.
+   * - ``reset_n``, ``quad_index`` in
+     - 3.0 ns
+     - none
+     - A region register sits near each copy. flat_round1 measured up to
+       1.88 ns outside. ``quad_index`` is tied at the top and has no timed
+       path.
+   * - ``load_data`` in, ``store_data`` out
+     - 3.5 ns
+     - 40 fF on ``store_data`` (up to 39 fF measured)
+     - About 1 mm to the memory port. flat_round1 measured up to 2.61 ns
+       outside, and the partition needed 2.75 ns.
+   * - ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - 8.0 ns in ``func``, 22.0 ns in ``shift``
+     - 220 fF on ``scan_out`` (measured)
+     - The top's south-pin budget plus 2.0 ns of wire to the partition's
+       west edge. flat_round1 measured up to 7.55 ns outside in ``func``.
+
+The measured loads come from the top's extracted wiring at ss in
+top_signoff_2, and the estimates are for pins that moved to the cluster's
+centre. Every input is driven by a ``buf_4``, except ``ring_in``, which gets
+a ``buf_2`` because that is the size of the ring driver. No input transition
+is set. A driving cell sees only the partition's own pin load, so the slower
+edges of the top's wires (up to 0.98 ns at ``load_data`` in top_signoff_2)
+show in flat timing only, and the input budgets keep margin for them.
+
+The partition's Liberty views are written without input drivers, because
+``write_timing_model`` would otherwise add the clock driver's delay to every
+arc. The loads stay in the views.
+
+Power
+-----
+
+The supply enters at the ends of the top's straps on the die edges. The grid
+has met1 followpins, met4 straps running north to south at a 27.14 um pitch
+and met5 straps running west to east at a 27.2 um pitch, all 1.6 um wide and
+extended to the die boundary. VDD and VSS alternate, 13.57 um apart on met4
+and 13.6 um apart on met5.
+
+- met4 ends lie on the south and north edges, met5 ends on the west and east
+  edges.
+- No strap enters the keep-out. The north edge therefore has met4 ends only
+  up to x = 2000.31 um, and the east edge met5 ends only up to
+  y = 2004.64 um.
+- Sign-off feeds VDD at 344 and VSS at 347 strap ends, each an ideal source.
+- The partitions and the SRAMs are joined from met5 to their met4 pins and
+  rings. The partition's own supply pins are its met4 straps, and its signals
+  stay on met1 to met4.
+
+The static drop of each level is judged on its own, against 2% for the top
+and 1% for the partition, and the sum against the specification's 3%. The
+top's analysis runs from the strap ends to every pin, the partitions' pins
+among them. The partition's analysis runs from its met4 pins inward. Both are
+at tt (1.80 V) on the FIR workload in ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 30 24
+
+   * - rail
+     - top, strap ends to pins (run top_signoff_2, estimate)
+     - partition, from its pins (run quad_signoff_3)
+     - sum (limit 3%)
+   * - VDD
+     - 0.351% (6.32 mV), worst at ``u_quad2``
+     - 0.018% (0.326 mV)
+     - 0.369%, estimate
+   * - VSS
+     - 0.335% (6.03 mV), worst at ``u_quad2``
+     - 0.011% (0.202 mV)
+     - 0.346%, estimate
+
+The top's figures are estimates because they rest on the SRAM's typical-only
+view. The top's configuration adds 6 mW to each SRAM on top of the 4.4 mW
+that its Liberty view gives at this activity. Every SRAM counts 10.4 mW in
+the instance table of top_signoff_2, and each partition counts 17.08 mW,
+the figure of the earlier partition. The top draws 184.1 mW in all, 151.6 mW
+of it in the macros. The partition now draws 17.80 mW in its own run
+(quad_signoff_3, 3.95 mW of it in the clock).
+
+Not analysed: dynamic drop, current density and electromigration, and the
+drop of the chip's own grid up to the strap ends, which these figures do not
+count.
+
+Floorplan at the boundary
+-------------------------
+
+Keep-out
+~~~~~~~~
+
+The north-east corner of the top is a square of 0.25 S + 20 um, where S is
+the die side. At S = 2711.70 um it is 697.93 um wide, with its lower-left
+corner at (2013.78, 2013.78) um. The square is left for the PLL. It holds no
+rows, cells or macros (hard placement blockage), no routing on met1 to met5
+(routing obstructions) and no power straps. The east SRAM column ends 7.6 um
+below it.
+
+- ``flow/check_floorplan.py`` found the square clean, with both blockages, on
+  an earlier placement of the top. No run has checked the routed layout of
+  top_signoff_2 for shapes inside it.
+- The top's LEF abstract is written without ``-bloat_occupied_layers`` and
+  keeps the real shapes, so the square stays open for a PLL. The abstract
+  now in the build predates that rule and still obstructs the whole die.
+
+Pin sides
+~~~~~~~~~
+
+The positions of every pin are in the document *vdsp_top pins*. The layout
+of top_signoff_2 has these sides, and the north edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 10 10 20
+
+   * - edge
+     - pins
+     - layer
+     - pitch
+     - span
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - met2
+     - 0.92 um
+     - x = 1343.89 to 1367.81 um
+   * - west
+     - ``s_axis_tdata[31:0]``, ``s_axis_tlast``, ``s_axis_tready``,
+       ``s_axis_tuser``, ``s_axis_tvalid``
+     - met3
+     - 1.36 um
+     - y = 2334.78 to 2382.38 um
+   * - east
+     - ``m_axis_tdata[31:0]``, ``m_axis_tlast``, ``m_axis_tready``,
+       ``m_axis_tuser``, ``m_axis_tvalid``
+     - met3
+     - 1.36 um
+     - y = 982.26 to 1029.86 um
+
+The partition has ``clk``, ``ring_in``, ``ring_out``, ``broadcast_data``
+and ``move_data[15:0]`` on its own north edge at the north-east corner (met2,
+1.38 um pitch). Every other pin is on its own west edge (met3, 2.04 um
+pitch), ``send_data[31:0]`` among them. The document *vdsp_quad pins* gives
+the positions in the database of quad_signoff_3. The placements (R0, MY,
+R180, MX) turn that corner to the cluster's centre in all four copies.
+
+The horizontal channel between the upper and lower partitions is 24.48 um
+(9 rows) high and has rows only in a 280 um network box at its centre, which
+holds the network and the centre clock buffers. Outside the box both
+channels are plain and at most 25 um wide.
+
+Scan and modes
+--------------
+
+Every flop of both levels is a scan flop, and ``scan_en`` is the test enable
+of every clock gate. A bit applied at ``scan_in[n]`` leaves at
+``scan_out[n]`` after as many rising edges as chain n has flops. Chain order
+is in the final netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 10 40
+
+   * - chains
+     - flops of
+     - flops
+     - order
+   * - 0, 2, 4, 6
+     - partition chain 0 of ``u_quad0`` to ``u_quad3``
+     - 665
+     - south half of the partition, in 8-row bands that snake from south to
+       north in its own frame
+   * - 1, 3, 5, 7
+     - partition chain 1 of ``u_quad0`` to ``u_quad3``
+     - 664
+     - north half of the partition, the same way
+   * - 8, 9
+     - the top's own flops, west half, south and north
+     - 1,164
+     - nearest first from the ``scan_in`` pin
+   * - 10, 11
+     - the top's own flops, east half, south and north
+     - 1,164
+     - nearest first from the ``scan_in`` pin
+
+The partition's lengths come from its netlist of quad_signoff_3 and the
+top's from its netlist of top_signoff_2. All 4,656 scan flops of the top sit
+on chains 8 to 11. Every chain ends on a flop that drives no port, and no
+chain of the top ends on a register of ``u_reset``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 12 28 28
+
+   * - mode
+     - ``clk``
+     - ``scan_en``
+     - top port budgets
+     - use
+   * - ``func``
+     - 12.658 ns (79 MHz)
+     - 0
+     - 5.1 to 6.0 ns by group
+     - normal operation
+   * - ``shift``
+     - 50.0 ns (20 MHz)
+     - 1
+     - 20.0 ns on every port
+     - scan load, capture and unload
+
+There is no at-speed test mode. A shift sequence runs as follows:
+
+1. Run ``clk`` at 50 ns.
+2. Raise ``scan_en``. The change must come after the last rising edge has
+   reached every flop and at least 31.974 ns before the next rising edge, so
+   no later than 18.026 ns after the last one. At ss the latest flop sees an
+   edge 6.10 ns after the pin (run flat_round1).
+3. Apply 1,164 rising edges with data on ``scan_in``. On chains 0 to 7 only
+   the last 665 or 664 bits stay in the chain.
+4. Lower ``scan_en`` under the same rule and give the capture edge at the
+   shift period. The next load unloads the captured state.
+
+The 31.974 ns comes from the implementation flow and not from sign-off
+(Kieserite-VDSP interface, section *Scan shift*). The flow gives the paths
+from ``scan_en`` a setup multicycle of three ``func`` periods (37.974 ns)
+from the edge before the change, less the 6.0 ns input delay of the south
+pins. Sign-off and the written SDC hold ``scan_en`` by case analysis and time
+none of its paths. Note that the rule is tighter than the 20.0 ns shift budget
+of the other test pins, so ``scan_en`` cannot be driven on their timing.
+
+Run status
+----------
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - run
+     - what was run
+     - result
+   * - quad_signoff_3
+     - whole sign-off of the partition in ``func`` and ``shift`` at ss, tt
+       and ff, on the frozen outline
+     - SIGNOFF PASS, 28 checks. 0 DRC markers (236 KLayout rules), LVS
+       clean, 0 antenna nets.
+   * - top_signoff_2
+     - whole sign-off of the top on the views of quad_signoff_pass
+     - FAIL. Routing, DRC and LVS are clean, with the partitions and SRAMs
+       as black boxes. Antenna, slew and port-register skew are open. The
+       rest of the FAIL came from pending rows of checks that had passed,
+       and those rows were removed afterwards. No whole run of the top has
+       been made with the present pending list.
+   * - flat_round1
+     - flat timing and skew of both levels from the two sign-off
+       extractions, ``func`` and ``shift`` at ss and ff
+     - setup and skew missed, hold met
+   * - scan shift of the partition
+     - both chains of the netlist of quad_signoff_3
+     - pass at 665 and 664 flops. A copy with one chain cut fails with 663
+       bits out of place, and a ``scan_en`` change 30 ns before an edge
+       fails.
+   * - scan shift of the top
+     - all twelve chains of the netlist of top_signoff_2, with the
+       partitions replaced by 665-flop shift registers
+     - pass, 3,492 bits. A placed top with chain 8 cut fails with 1,261 bits
+       out of place.
+
+Slack in ns, setup and then hold:
+
+=============== =============== =============== =============== =============== ===============
+level           mode            ss              tt              ff              run
+=============== =============== =============== =============== =============== ===============
+``vdsp_quad``   ``func``        +0.069 / +0.486 +1.985 / +0.166 +2.783 / +0.080 quad_signoff_3
+``vdsp_quad``   ``shift``       +24.96 / +0.486 +26.23 / +0.166 +26.72 / +0.080 quad_signoff_3
+``vdsp_top``    ``func``        +0.060 / +0.225 +3.582 / +0.106 +4.257 / +0.050 top_signoff_2
+``vdsp_top``    ``shift``       +20.82 / +0.225 +22.31 / +0.106 +22.93 / +0.050 top_signoff_2
+flat            ``func``        **-0.441** /    not run         +4.257 / +0.034 flat_round1
+                                +0.109
+flat            ``shift``       +20.82 / +0.109 not run         +22.93 / +0.034 flat_round1
+=============== =============== =============== =============== =============== ===============
+
+Pending items
+~~~~~~~~~~~~~
+
+Every item of the pending list (``signoff/pending``) is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - item
+     - figure
+     - run
+   * - ``vdsp_top:electrical``
+     - 19 pins over the 1.5 ns slew limit at ss (2 at tt), worst 2.77 ns at
+       ``wire10712/A``. They are nets that cross the cluster through its
+       channels, where no row can hold a repeater, and ring hops that
+       placement repair sent to the cluster's edge.
+     - top_signoff_2
+   * - ``vdsp_top:antenna``
+     - 3 nets over the ratio after three diode rounds: a gated clock net on
+       met2 (501 against 400), ``net12834`` on met5 (3769 against 3487) and
+       ``net13818`` on met1 (547 against 400)
+     - top_signoff_2
+   * - ``vdsp_top:clocks``
+     - port-register skew 0.84 ns at ss against 0.5 ns. 2 of 114 port
+       registers sit on late leaves.
+     - top_signoff_2
+   * - ``flat_timing``
+     - setup -0.441 ns (TNS -28.14 ns) at ss in ``func``, on the broadcast
+       from the move select of ``u_quad3`` back into its own register file.
+       The top on the partition's views reads +0.060 ns, because the
+       partition's ``move_data`` buffer drives 0.21 pF of top wire against
+       its 15 fF budget. 56 of 88 boundary rows are over budget. Hold
+       passes at both corners.
+     - flat_round1
+   * - ``flat_skew``
+     - 1.387 ns at ss over all flops of both levels, against 0.8 ns (0.498 ns
+       at ff)
+     - flat_round1
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The top on the new floorplan. Its run is in progress, and no sign-off of
+  the top or routed flat run has read the network box, the present
+  partition or the new clock structure yet.
+- Hand-off views of quad_signoff_3, and a top abstract with the real shapes.
+- The partition's clock skew at tt and ff, which quad_signoff_3 does not
+  report.
+- The second ECO round on the top stopped in detailed route with DRT-0206
+  (run top_eco_second_stopped) and is not part of the flow. The flat setup
+  miss, the slew misses and the skew have no fix in the layout yet.
+- Metal density at either level. The top has filler cells but no metal
+  fill.
+- Flat timing at tt, and signal integrity at any level.
+- Glitch power, because the activity comes from a simulation without cell
+  delays.
+- Sign-off's equivalence check compares only with ``scan_en`` at 0 and not
+  the ``scan_out`` ports. The scan chains are covered by the shift
+  simulations alone.
+- The hold side of the ``scan_en`` rule. The shift benches check the
+  31.974 ns at every change but use unit cell delays and no clock latency.
+- Chains 1, 3, 5 and 7 at their real length inside the top, since the top's
+  shift simulation gives both partition chains 665 flops.
+- The keep-out on the routed top.
+- A comparison of the hand-off Liberty views and SPEF with sign-off's own
+  timing.
