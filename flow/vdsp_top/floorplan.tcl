@@ -267,14 +267,18 @@ foreach inst [$block getInsts] {
   }
 }
 set network_cells [lsort -unique $network_cells]
-set network_x [expr {$cluster_centre_x - $network_width / 2 + 10.0}]
+# The cells are spread over 240 um only: spread over the whole box, each
+# bit's gates lay up to 280 um from the pins, and the broadcast missed by
+# 14.03 ns at global route.
+set network_spread 240.0
+set network_x [expr {$cluster_centre_x - $network_spread / 2}]
 set network_y [expr {$row * ceil(($inner_y + $row) / $row)}]
 set network_rows [expr {int(($outer_y - $inner_y - 3 * $row) / $row)}]
 set columns [expr {int(ceil([llength $network_cells] / double($network_rows)))}]
 set index 0
 foreach inst $network_cells {
   if {[[$inst getMaster] isBlock]} continue
-  set x [expr {$network_x + ($index % $columns) * ($network_width - 20.0) / $columns}]
+  set x [expr {$network_x + ($index % $columns) * $network_spread / $columns}]
   set y [expr {$network_y + ($index / $columns) * $row}]
   $inst setLocation [um $x] [um $y]
   $inst setPlacementStatus LOCKED

@@ -111,3 +111,28 @@ over the partitions (194 overflowing gcells on ``send_data``).
 The next run keeps the 9-row strip, widens the box to 560 um (about 42% full
 with the network and the centre clock cells) and holds the output slots in
 the band above the cluster for global placement, where both gaps lead.
+
+Flat trial and global route with the wide box
+---------------------------------------------
+
+Run flat_cts_trial2 took the signed-off partition (quad_signoff_3) and the
+top's clock tree stage of this floorplan:
+
+======================================= ===============
+figure                                  flat_cts_trial2
+======================================= ===============
+func setup WNS at ss                    +0.187 ns
+worst broadcast setup slack at ss       +2.23 ns
+func hold WNS at ff                     +0.044 ns
+skew over all flops at ss               0.333 ns
+skew over all flops at ff               0.164 ns
+boundary rows over budget               0 of 96
+======================================= ===============
+
+Its global route (run top_grt_centre_spread) overflowed 20,329 times and
+the broadcast read -14.03 ns. The overflow lay over the partitions within
+about 200 um of the strip, on ``move_data`` and the network's nets: the
+network's cells had been spread over the whole 560 um box for global
+placement and stayed there, so each bit's gates lay up to 280 um from the
+pins at the centre, and the nine rows could not carry those wires along the
+strip. The next run spreads them over 240 um only.
