@@ -29,7 +29,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The hand-off timing view is written without drivers, because
+# write_timing_model would add the clock driver's delay to every arc.
+if {![info exists ::top_timing_view]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.015 [all_outputs]
 
 # The SRAM view stops at 0.04 ns of input slew, which no driver across a

@@ -177,14 +177,16 @@ and working cases by hand. The findings and what was done:
        clock arrival at the partition's registers, as the constraints set it
        (``at_mean_arrival``), and flat timing splits each path at the same
        reference. No budget changed.
-     - boundary table of run flat_round2
+     - boundary table of run flat_cts_trial2 (placement estimate; no routed
+       flat run yet)
    * - R8
      - The broadcast's recovery was not shown: the first pass's top-level
        share was far above its wire length, so shorter wire alone might not
        reach the +0.3 ns target.
      - high
      - Judged at placement before any detailed route.
-     - run flat_cts_trial (+1.80 ns on the broadcast at ss); run flat_round2
+     - runs flat_cts_trial and flat_cts_trial2 (+1.80 and +2.23 ns on the
+       broadcast at ss, placement estimate); no routed flat run yet
    * - R9
      - With ``ring_out`` on the own east edge, the upper partitions' 32 ring
        nets and the nets from the top band met at the foot of the vertical
@@ -192,7 +194,9 @@ and working cases by hand. The findings and what was done:
      - high
      - ``ring_out`` moved to the own north edge beside ``ring_in``, so every
        hop stays in the strip.
-     - floorplan check (partition pins); global route of run top_grt_3
+     - floorplan check (partition pins); the global routes since then still
+       overflow beside the centre (runs top_grt_centre_compact,
+       top_grt_wide_strip), so this stays open
    * - R10
      - No route was given for the send's low half, the 64 ``move_data[15:0]``
        bits that the output buffer also takes.
@@ -200,7 +204,8 @@ and working cases by hand. The findings and what was done:
      - The send has a port of its own, ``send_data[31:0]`` on the west edge
        (an RTL change after the freeze). The first global route with one
        port overflowed on those nets.
-     - runs top_grt_centre_send (the failing case) and top_grt_3
+     - runs top_grt_centre_send (the failing case) and top_grt_centre_rows
+       (no send nets at the centre)
    * - R11
      - Outside the network box the strip holds only wires and repeaters, so
        it could be read as a plain channel wider than 25 um.
@@ -219,7 +224,7 @@ and working cases by hand. The findings and what was done:
        there, and global route overflowed 13,093 times (run
        top_grt_centre_rows). The partial blockage is gone; rows outside the
        network box are removed.
-     - runs top_grt_centre_send, top_grt_centre_rows and top_grt_3
+     - runs top_grt_centre_send and top_grt_centre_rows
    * - R13
      - The plan gave no hold budgets, and nothing held ``ring_out``'s edge to
        the transition assumed at ``ring_in``.
@@ -227,7 +232,7 @@ and working cases by hand. The findings and what was done:
      - Every group has a minimum delay of 0 ns, now stated. ``ring_in`` is
        driven by a buf_2, the size of the ring driver, and ``ring_out`` carries
        the hop's load. The edge itself is seen in flat timing only.
-     - hold columns of the boundary table of run flat_round2
+     - hold columns of the boundary table of run flat_cts_trial2
    * - R14
      - Stale figures: two plain channels, 121 gap nets from the partitions,
        2.5 against 2.52 ns, 16 loads on ``broadcast_data``, a 60 um hop for

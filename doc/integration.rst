@@ -11,11 +11,14 @@ reset, an AXI4-Stream input and output and twelve scan chains.
 
 The design is not signed off. The partition passes its whole sign-off (run
 quad_signoff_3) with the network and ring pins at its north-east corner and
-the send port on its west edge. The top meets setup and hold on the views of
-the earlier partition (run top_signoff_2) but leaves three items open, and
-flat timing of both levels misses setup and skew (run flat_round1). A run of
-the top on the new floorplan is in progress. Until it completes, the top's
-and the flat figures in these notes are those of the runs named with them.
+the send port on its west edge. The top has no routed layout on that
+partition: global route of the centre floorplan overflowed in seven runs
+(runs/vdsp_top/centre_network.rst). At its clock tree, flat timing with the
+partition's extraction and the top's placement estimate meets setup, hold,
+skew and every port budget (run flat_cts_trial2). The top's routed figures
+in these notes are those of the last routed top (run top_signoff_2), built on
+the earlier partition with its pins on the west edge, and flat timing of
+that pair missed setup and skew (run flat_round1).
 
 Hand-off views
 --------------
@@ -669,9 +672,10 @@ Every item of the pending list (``signoff/pending``) is still open.
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The top on the new floorplan. Its run is in progress, and no sign-off of
-  the top or routed flat run has read the network box, the present
-  partition or the new clock structure yet.
+- A routed top on the present partition. Global route of the centre
+  floorplan overflowed in seven runs (best 13,093 in top_grt_centre_rows),
+  so no detailed route, sign-off of the top or routed flat run has read the
+  network box, the present partition or the new clock structure.
 - Hand-off views of quad_signoff_3, and a top abstract with the real shapes.
 - The partition's clock skew at tt and ff, which quad_signoff_3 does not
   report.

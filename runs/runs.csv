@@ -47,3 +47,5 @@ quad_signoff_3,vdsp_quad,sign-off,0.069,0.000,0.080,,0,161351,SIGNOFF PASS: 28 p
 top_grt_centre_box,vdsp_top,global route before repair (stopped),-11.95,-330.25,-0.32,18753,,,9-row strip with rows only in a 280 um box: box 83% full at the tree; network gates legalised 400 um out to the gap; output slots in the east gap pulled west send nets across the cluster
 flat_cts_trial2,flat,flat timing (partition of quad_signoff_3 extracted; top at the clock tree),0.187,0.000,0.044,,,,broadcast +2.23 ns at ss; skew 0.333 ns at ss and 0.164 ns at ff; 0 of 96 boundary rows over budget; 1990 delay cells
 top_grt_centre_spread,vdsp_top,global route before repair (stopped),-14.03,-631.45,0.00,20329,,,560 um network box with the network spread over all of it: broadcast gates up to 280 um from the pins; output slots in the band
+top_grt_centre_compact,vdsp_top,global route before repair (stopped),-17.16,,,14957,,,network spread over 240 um in the 560 um box of the 9-row strip; overflow over the partitions beside the strip
+top_grt_wide_strip,vdsp_top,global route before repair (stopped),-6.23,,,15206,,,trial on a copy of the flow: 18-row strip with rows along it, network over 240 um, output slots in the band; overflow again over the partitions beside the strip

@@ -5,18 +5,19 @@ The partition was rebuilt three times from its floorplan this round, each
 time for a change of its pins or budgets, with the RTL change of the send
 port before the last one.
 
-================================ ============ ============ ============
-figure                           quad_signoff quad_centre  quad_send
-                                 _pass        _pins        _port
-================================ ============ ============ ============
-network pins                     west edge    NE corner    NE corner
-``ring_out``                     own east     own east     own north
-send                             ``move_data``  ``move_data``  ``send_data``,
-                                                           west edge
-setup WNS at ss (flow, extracted) +0.158 ns   +0.394 ns    +0.058 ns
-hold WNS at ff                   +0.117 ns    +0.045 ns    +0.061 ns
-clock skew at ss                 0.302 ns     0.302 ns     0.250 ns
-================================ ============ ============ ============
+================================== ================= ================= =================
+figure                             quad_signoff_pass quad_centre_pins  quad_send_port
+================================== ================= ================= =================
+network pins                       west edge         NE corner         NE corner
+``ring_out``                       own east          own east          own north
+send                               ``move_data``     ``move_data``     ``send_data``
+setup WNS at ss (flow, extracted)  +0.158 ns         +0.394 ns         +0.058 ns
+hold WNS at ff                     +0.117 ns         +0.045 ns         +0.061 ns
+clock skew at ss                   0.302 ns          0.302 ns          0.250 ns
+================================== ================= ================= =================
+
+The last build, on the frozen outline (quad_signoff_3), gave +0.069 ns setup
+and +0.080 ns hold in sign-off, with SIGNOFF PASS.
 
 The first rebuild (quad_centre_pins) kept every output at the old 9.0 ns
 entries of the sign-off configuration, whose ``sdc`` check then failed on

@@ -136,3 +136,24 @@ network's cells had been spread over the whole 560 um box for global
 placement and stayed there, so each bit's gates lay up to 280 um from the
 pins at the centre, and the nine rows could not carry those wires along the
 strip. The next run spreads them over 240 um only.
+
+Compact network, narrow and wide strip
+--------------------------------------
+
+Run top_grt_centre_compact spread the network over 240 um of the 560 um box
+in the 9-row strip. Overflow fell to 14,957, still almost all of it over
+the partitions beside the strip, and the broadcast read -17.16 ns before
+repair. Run top_grt_wide_strip, on a copy of the flow outside the project's
+stages, went back to an 18-row strip with rows along its length, with the
+network over 240 um and the output slots in the band. It overflowed 15,206
+times, and its worst path was the sample stage (-6.23 ns). The strip's width
+and contents therefore do not decide the overflow.
+
+Every run of this floorplan overflows over the partitions close to the
+centre, where each partition has 65 pins on 90 um of its north edge (ring,
+broadcast, ``move_data`` and ``clk``) and the partitions' abstract blocks
+met1 to met4 over the whole outline. The first pass had 33 pins there and
+routed with 130 overflows. What is left to try is spreading those pins
+along more of the north edge, or across the north and east edges, with the
+partition built again, and an abstract that leaves the pin access open.
+Detailed routing was not started on this floorplan.

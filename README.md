@@ -9,56 +9,65 @@ filtered samples and status words leave on another. The top level `vdsp_top`
 holds four copies of the hardened partition `vdsp_quad` (four slices each) and
 eight 512 x 32 1RW+1R SRAM macros.
 
-![Routed top level](runs/vdsp_top/routed.png)
+![Placed top level](runs/vdsp_top/placed.png)
 
 The design is **not signed off**. The partition `vdsp_quad` is routed and its
-whole sign-off run gives SIGNOFF PASS (run `quad_signoff_pass`, both modes, every
-corner). The top is routed with no router, DRC or LVS marker and meets setup and
-hold with the partition's views (run `top_signoff_2`), but three slew, antenna
-and port-skew items stay open, and flat timing of both levels misses setup by
-0.44 ns and skew by 0.59 ns (run `flat_round1`). Every miss stands in
-`signoff/pending`. Figures come from the runs named in runs/runs.csv, with
-records beside it.
+whole sign-off run gives SIGNOFF PASS (run `quad_signoff_3`, both modes, every
+corner), with the broadcast, ring and clock pins at its north-east corner,
+which is the cluster's centre in all four placements. The top level is placed
+and its clock tree built on that partition, and flat timing of both levels at
+that stage, with the partition's extraction and the top's placement
+estimate, meets setup, hold, skew and every port budget (run
+`flat_cts_trial2`). The top has **no routed layout** on this partition:
+global route of the new centre floorplan overflowed in every one of seven
+runs, so detailed routing was not started. The last routed top (run
+`top_signoff_2`, commit `4dd5d55`) was built on the previous partition, whose
+pins sat on its west edge. The picture is the placed top of run
+`top_grt_centre_compact`. Every miss stands in `signoff/pending`; figures
+come from the runs named in runs/runs.csv, with records beside it.
 
 ## Targets and results
 
+Figures are from commit `2a6e7cc` and later (RTL with the send port), except
+where the run is of the previous partition.
+
 | target | limit | result | run |
 |---|---|---|---|
-| FIR throughput, 32 taps | 16 outputs in at most 34 cycles | 34 cycles | bench run `fir` (`bench_fir_block_cycles`) |
-| load latency, issue to register file | at most 6 cycles | 5 cycles | bench run `load` (`bench_load_latency_cycles`) |
-| partition setup at ss, 12.658 ns | no violation | +0.161 ns (func), +25.39 ns (shift) | `quad_signoff_pass` |
-| partition hold at ss and ff | no violation | +0.475 ns at ss, +0.115 ns at ff | `quad_signoff_pass` |
-| top setup at ss, partition views | no violation | +0.060 ns | `top_signoff_2` |
-| top hold at ss and ff | no violation | +0.050 ns | `top_signoff_2` |
-| flat timing, both levels | no violation | **setup -0.441 ns** at ss (broadcast from u_quad3 back into itself); hold +0.034 ns at ff; 56 of 88 boundary rows over budget | `flat_round1` |
-| skew, all flops of both levels | at most 0.8 ns | **1.387 ns** at ss, 0.498 ns at ff (partition alone 0.302 ns) | `flat_round1`, `quad_signoff_pass` |
-| port-register skew at the top | 0.5 ns | **0.84 ns** (2 of 114 registers on late leaves) | `top_signoff_2` |
-| static IR drop | 1% partition, 2% top | partition 0.010% (fed at its met4 pins); top passes at 184.1 mW, fed at the strap ends on the die edges with 6 mW per SRAM | `quad_signoff_pass`, `top_signoff_2` |
-| partition DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna nets | `quad_signoff_pass` |
-| top DRC, LVS and routing | clean | clean | `top_signoff_2` |
-| top antennas | none over the ratio | **3 nets** | `top_signoff_2` |
-| top slew and capacitance | Liberty's and the SDC's | **19 pins over 1.5 ns slew** at ss (worst 2.77 ns), on nets across the cluster's channels | `top_signoff_2` |
-| partition size | about 18,000 cells | 18,119 synthesised at `REGISTER_COUNT` 4; 18,902 placed cells with taps and buffers | `quad_signoff_pass` |
+| FIR throughput, 32 taps | 16 outputs in at most 34 cycles | 34 cycles | `quad_signoff_3` (`bench_fir_block_cycles`) |
+| load latency, issue to register file | at most 6 cycles | 5 cycles | `quad_signoff_3` (`bench_load_latency_cycles`) |
+| partition setup at ss, 12.658 ns | no violation | +0.069 ns (func), +24.96 ns (shift) | `quad_signoff_3` |
+| partition hold at ss and ff | no violation | +0.486 ns at ss, +0.080 ns at ff | `quad_signoff_3` |
+| partition skew and port-register skew | 0.8 ns; 0.3 ns | 0.301 ns; 0.132 ns | `quad_signoff_3` |
+| partition DRC, LVS, antennas, IR | clean; 1% | clean; 0.018% | `quad_signoff_3` |
+| partition outline | rectangle, at most 2:1, 50% start | 408.065 x 756.37 um (1.85:1), 308,648 um2 against the goal of 308,700 | `quad_signoff_3` |
+| top setup and hold | no violation | **not routed**; +0.18 ns setup and +0.06 ns hold after the tree at the placement estimate | `top_grt_centre_compact` |
+| top global route | no overflow | **14,957 overflows** (best 13,093) | `top_grt_centre_compact`, `top_grt_centre_rows` |
+| flat timing, both levels | no violation | setup +0.187 ns at ss, hold +0.044 ns at ff, broadcast +2.23 ns, 0 of 96 boundary rows over budget, at the placement estimate | `flat_cts_trial2` |
+| flat timing, routed | no violation | **not run** this round; -0.441 ns on the previous partition | `flat_round1` |
+| skew, all flops of both levels | at most 0.8 ns | 0.333 ns at ss, 0.164 ns at ff at the placement estimate; 1.387 ns routed on the previous partition | `flat_cts_trial2`, `flat_round1` |
+| partition size | about 18,000 cells | 18,135 synthesised at `REGISTER_COUNT` 4; 19,181 placed with taps and buffers | `quad_signoff_3` |
 | top's own logic | about 13,000 cells | 15,386 synthesised | `top_signoff_2` |
-| partition outline | rectangle, at most 2:1, 50% start | 408.1 x 756.4 um die (1.85:1), 50.4% at the floorplan | `quad_place_r4` |
-| top outline | square | 2711.7 um side, 7.353 mm2 | `top_signoff_2` |
+| top outline | square | 2711.70 um side, 7.353 mm2 | floorplan of `top_grt_centre_compact` |
 | keep-out | NE quarter plus 20 um, nothing inside | 697.93 um square, clean | flow/check_floorplan.py |
-| plain channels | at most 25 um | 23.83 and 24.06 um | `top_place_first` |
-| power | | partition 17.08 mW at tt on the FIR workload; top 184.1 mW | `quad_signoff_pass`, `top_signoff_2` |
-| function | bench against the model | 11 of 11 runs pass, at `REGISTER_COUNT` 4, 8 and 16, and on both netlists of each level (gatesim) | CI, sign-off runs |
+| plain channels | at most 25 um | 24.06 um (vertical), 24.84 um (horizontal, with rows only in the 560 um network box) | flow/check_floorplan.py |
+| power | | partition 17.80 mW at tt on the FIR workload | `quad_signoff_3` |
+| function | bench against the model | every run passes, at `REGISTER_COUNT` 4, 8 and 16, and on both netlists of the partition (gatesim) | CI, `quad_signoff_3` |
 | coverage | 90% lines and branches | 100% and 100% (partition), 99.8% and 99.6% (top) | CI |
-| mutants | 26 of 30, 14 of 20 control | partition 30/30 and 18/20, top 30/30 and 19/20 | CI |
-| scan | full scan, 12 chains at the top | partition 2 chains (665, 664), top chains 8 to 11 of 1,164 each; shift simulation of all twelve chains on the routed top passes | tests/scan_shift.sh, tests/scan_shift_top.sh |
+| mutants | 85% of 30, 70% of 20 control | partition 30/30 and 18/20, top 30/30 and 20/20 | CI |
+| scan | full scan, 12 chains at the top | partition 2 chains (665, 664) pass shift simulation and its fault runs on the final netlist; the top's chains were last simulated on `top_signoff_2` | tests/scan_shift.sh, tests/scan_shift_top.sh |
 
 ## RTL freeze
 
-The RTL is frozen at commit `c219f44`, the last change under rtl/. The
-outline is fixed with it: the partition die is 408.1 x 756.4 um, from its
-first synthesis at 50% starting utilization, and the top die is a
+The RTL was frozen at commit `c219f44`. One change followed, at `2a6e7cc`:
+the partition got a port of its own for the send (`send_data`, on its west
+edge), and `move_data` at the cluster's centre now carries only the broadcast
+source. Its reason is the global route of run `top_grt_centre_send`, where
+the send's 64 low bits left the centre over the partitions (13,525
+overflows), and review finding R10 (doc/design_review.rst). The outline is
+fixed: the partition die is 408.065 x 756.37 um and the top die a
 2711.70 um square (7.353 mm2), set by the SRAM column under the keep-out
-(doc/plan.rst, section Floorplan and clocking). From the freeze on, an RTL
-change needs a reason from a report, a review or a failing test, named in its
-commit, and CI runs coverage at both levels.
+(doc/plan.rst, section Floorplan and clocking). An RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 ## Building and testing
 
@@ -71,7 +80,9 @@ sky130A kit under `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
     make quad-final    # partition to routed GDS; quad-views writes its views
     make top-place     # top through detailed placement; top-final to GDS
     make flat-timing   # flat timing and skew from both levels' sign-off runs
+    make flat-trial-views flat-trial   # the same on flow databases (estimates)
     make signoff       # both levels to GDS, sign-off of each, scan, four-state, flat timing
+    make handoff       # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, pin tables
     make help
 
 `make test` runs, in parallel: the case files against their generator, the
@@ -101,25 +112,29 @@ scripts cover the scan shift, the four-state check and flat timing with skew.
 
 ## Open items
 
-- Flat timing misses setup by 0.441 ns on the broadcast. The top, timed with
-  the partition's views, meets it by 0.060 ns. The partition's move_data
-  output buffer drives up to 0.21 pF of top wire against a 15 fF budget, and
-  its broadcast input buffer sees a slow edge. Buffers beside those pins were
-  tried in a second ECO round, which the detailed router stopped
-  (runs/vdsp_top/second_route.rst).
-- Flat skew is 1.387 ns at ss against 0.8 ns. Every clock leaf of the top is
-  delayed to the 99th percentile of the arrivals, but a few leaves in the
-  south-west corner and at the cluster's east edge arrive up to 1.1 ns later,
-  and two of them hold port registers (port skew 0.84 ns).
-- Nineteen pins are over the 1.5 ns slew limit at ss, on nets that cross the
-  cluster through its channels, where no row can hold a repeater, and on ring
-  hops that placement repair sent out to the cluster's edge. Three nets are
-  over the antenna ratio.
-- The partition's scan budget in `func` is 3.0 ns while the top's port
-  budget is 6.0 ns, so flat timing shows the scan inputs using 7.2 ns
-  outside the partition. Both are held by case analysis in `func`.
-- The locked cell figures (36,000 and 26,000) are the specification's ceiling
-  at twice each estimate, and the size check passes against them; the table
-  above compares the counts with the estimates of 18,000 and 13,000.
+- The top does not route on the centre floorplan. In seven global routes the
+  overflow stayed between 13,093 and 20,329, almost all of it over the
+  partitions within about 200 um of the strip between them, where the
+  partitions' 65 centre pins each, the network and the clock meet. The
+  causes found and removed on the way were the send's low half at the
+  centre (now `send_data` on the west edge), repair buffers of the operation
+  bus in a strip with rows along its length, the output buffer's slots in
+  the east gap, and a network box too small or too widely spread
+  (runs/vdsp_top/centre_network.rst). The top's sign-off rows and the flat
+  rows stand in signoff/pending until a routed top exists.
+- Hand-off views (`make handoff`) and the pin table of the top come from the
+  last routed top, `top_signoff_2`, on the previous partition; the
+  partition's pin table is of `quad_signoff_3`. Release 1.0 waits for a
+  `make signoff` run that gives SIGNOFF PASS at both levels.
+- The partition's inputs are driven by a buf_4 (a buf_2 on `ring_in`) in its
+  constraints, since sign-off asks for a driving cell and a driving cell sees
+  only the partition's own pin load; the top's slower edges are seen in flat
+  timing only.
+- The top's clock tree uses about 2,000 delay cells, most of them in the
+  leaf balance that lifts every leaf to the 99th-percentile arrival.
+- The two move-register load-enable mutants of the partition survive; the
+  argument that no program can observe them is in doc/design_review.rst.
 - The top's own logic is 15,386 synthesised cells against the estimate of
-  13,000. The program store alone is 32 x 70 flip-flops.
+  13,000. The program store alone is 32 x 70 flip-flops. The locked cell
+  figures (36,000 and 26,000) are the specification's ceiling at twice each
+  estimate.
