@@ -12,7 +12,7 @@ reset, an AXI4-Stream input and output and twelve scan chains.
 The design is not signed off. The partition passes its whole sign-off (run
 quad_signoff_3) with the network and ring pins at its north-east corner and
 the send port on its west edge. The top has no routed layout on that
-partition: global route of the centre floorplan overflowed in seven runs
+partition: global route of the centre floorplan overflowed in eight runs
 (runs/vdsp_top/centre_network.rst). At its clock tree, flat timing with the
 partition's extraction and the top's placement estimate meets setup, hold,
 skew and every port budget (run flat_cts_trial2). The top's routed figures
@@ -673,7 +673,7 @@ Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - A routed top on the present partition. Global route of the centre
-  floorplan overflowed in seven runs (best 13,093 in top_grt_centre_rows),
+  floorplan overflowed in eight runs (best 13,093 in top_grt_centre_rows),
   so no detailed route, sign-off of the top or routed flat run has read the
   network box, the present partition or the new clock structure.
 - Hand-off views of quad_signoff_3, and a top abstract with the real shapes.

@@ -49,3 +49,4 @@ flat_cts_trial2,flat,flat timing (partition of quad_signoff_3 extracted; top at 
 top_grt_centre_spread,vdsp_top,global route before repair (stopped),-14.03,-631.45,0.00,20329,,,560 um network box with the network spread over all of it: broadcast gates up to 280 um from the pins; output slots in the band
 top_grt_centre_compact,vdsp_top,global route before repair (stopped),-17.16,,,14957,,,network spread over 240 um in the 560 um box of the 9-row strip; overflow over the partitions beside the strip
 top_grt_wide_strip,vdsp_top,global route before repair (stopped),-6.23,,,15206,,,trial on a copy of the flow: 18-row strip with rows along it, network over 240 um, output slots in the band; overflow again over the partitions beside the strip
+top_grt_real_abstract,vdsp_top,global route before repair (stopped),-20.36,,,11651,,,trial: partition abstract with real shapes instead of blocked layers; 9-row strip; overflow and the broadcast's detour stay

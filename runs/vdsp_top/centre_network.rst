@@ -155,5 +155,12 @@ broadcast, ``move_data`` and ``clk``) and the partitions' abstract blocks
 met1 to met4 over the whole outline. The first pass had 33 pins there and
 routed with 130 overflows. What is left to try is spreading those pins
 along more of the north edge, or across the north and east edges, with the
-partition built again, and an abstract that leaves the pin access open.
+partition built again.
 Detailed routing was not started on this floorplan.
+
+A last trial, run top_grt_real_abstract, read the partition through an
+abstract with its real shapes instead of whole blocked layers, so that the
+pins' gcells keep some capacity. Overflow fell only to 11,651, and the
+broadcast read -20.36 ns before repair, so the blocked abstract is not the
+cause either. Why the broadcast nets detour this far at the centre is not
+yet known; the next step is to read one such net's global route guide.

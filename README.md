@@ -19,7 +19,7 @@ and its clock tree built on that partition, and flat timing of both levels at
 that stage, with the partition's extraction and the top's placement
 estimate, meets setup, hold, skew and every port budget (run
 `flat_cts_trial2`). The top has **no routed layout** on this partition:
-global route of the new centre floorplan overflowed in every one of seven
+global route of the new centre floorplan overflowed in every one of eight
 runs, so detailed routing was not started. The last routed top (run
 `top_signoff_2`, commit `4dd5d55`) was built on the previous partition, whose
 pins sat on its west edge. The picture is the placed top of run
@@ -112,8 +112,8 @@ scripts cover the scan shift, the four-state check and flat timing with skew.
 
 ## Open items
 
-- The top does not route on the centre floorplan. In seven global routes the
-  overflow stayed between 13,093 and 20,329, almost all of it over the
+- The top does not route on the centre floorplan. In eight global routes the
+  overflow stayed between 11,651 and 20,329, almost all of it over the
   partitions within about 200 um of the strip between them, where the
   partitions' 65 centre pins each, the network and the clock meet. The
   causes found and removed on the way were the send's low half at the
