@@ -60,7 +60,9 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && $antennas == 0}
   set_global_routing_layer_adjustment met4 0.15
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  # Buffer removal crashed the resizer here (signal 11 in stitchTrees, after
+  # RSZ-0075 on two drivers), so the round keeps every buffer.
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.03 -setup_margin 0.03
 
   # Cells that were there keep their places: only new and resized ones move.

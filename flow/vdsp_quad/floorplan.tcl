@@ -49,10 +49,13 @@ puts [format "core %.2f x %.2f um, die %.2f x %.2f um" \
   [expr {[$core dx] / 1000.0}] [expr {[$core dy] / 1000.0}] $width $height]
 
 # PINS
-# clk, the ring and the broadcast pins sit on the north edge at the north-east
-# corner, which is the cluster's centre in all four placements, beside the
-# network strip. With ring_out on the east edge, the upper partitions' ring
-# nets would crowd the foot of the vertical channel.
+# clk and the broadcast pins sit on the north edge at the north-east corner,
+# which is the cluster's centre in all four placements, beside the network
+# strip. The ring pins sit on the east edge at the same corner, so that two
+# hops cross the vertical channel straight and two run along it across the
+# strip. With the ring on the north edge too, 32 ring nets and the network's
+# own crossings met on the strip's centre line, where it has about 50
+# horizontal tracks.
 # The rest is on the west edge: store_data[63:32] at the north end towards
 # the upper SRAM's store channel, then the operation bus, send_data, reset, strap and test pins, load_data at mid-height and
 # store_data[31:0] at the south end. Pins go on met2 (north) and met3 (west,
@@ -83,9 +86,18 @@ proc pin_row {names edge from direction} {
   return [expr {($track + 0.5) * $pitch}]
 }
 
+# Bits are interleaved, so that each hop and each network bit meets its
+# partner pin one slot away.
+proc interleave {first second} {
+  set names {}
+  foreach a $first b $second {
+    lappend names $a $b
+  }
+  return $names
+}
 pin_row clk top [expr {$width - 3}] -1
-set x [pin_row [concat [pin_names ring_in*] [pin_names ring_out*]] top [expr {$width - 6}] -1]
-pin_row [concat [pin_names broadcast_data*] [pin_names move_data*]] top [expr {$x - 3}] -1
+pin_row [interleave [pin_names broadcast_data*] [pin_names move_data*]] top [expr {$width - 6}] -1
+pin_row [interleave [pin_names ring_in*] [pin_names ring_out*]] right [expr {$height - 6}] -1
 
 set y [pin_row [pin_names store_data* 32 63] left [expr {$height - 6}] -1]
 set y [pin_row [concat [pin_names operation*] [pin_names send_data*]] left [expr {$y - 6}] -1]
