@@ -210,11 +210,16 @@ and working cases by hand. The findings and what was done:
      - Outside the network box the strip holds only wires and repeaters, so
        it could be read as a plain channel wider than 25 um.
      - medium
-     - The strip is cut to 9 rows (24.48 um) and keeps rows only in a
-       280 um box at its centre, so outside the box it is a plain channel
-       within 25 um. The wide strip also failed in global route (next row).
-     - floorplan check (plain channels, network strip); run
-       top_grt_centre_rows (the failing case)
+     - The strip holds the network, so it is not a plain channel (the plan
+       says so for the channel that holds the network logic). Its rows run
+       along its whole length and belong to an exclusive network region, so
+       nothing else is placed there. A 9-row strip with rows only in a box
+       at its centre overflowed at the centre line in global route (918
+       overflows), and the strip is back at 18 rows (48.96 um). The vertical
+       channel is the plain channel, at 24 um.
+     - floorplan check (plain channels, network strip); runs
+       top_grt_ring_east (9 rows, 918 overflows) and top_grt_wide_region
+       (18 rows, 666)
    * - R12
      - A partial blockage of 20% caps the strip's density but does not keep
        other logic out.

@@ -485,9 +485,10 @@ the partition's synthesis.
   vertical channel between them is a plain channel of 24 um. The horizontal
   channel is 24.48 um (9 rows) high and has rows only in a 280 um box at the
   centre, which holds the network (see `Network region`_); the rest of it is
-  plain. ``clk``, ``ring_in``, ``ring_out``,
-  ``broadcast_data`` and ``move_data`` sit on each partition's own north
-  edge at its north-east corner; the other pins sit on its own west edge.
+  plain. ``clk``, ``broadcast_data`` and ``move_data`` sit on each
+  partition's own north edge at its north-east corner, ``ring_in`` and
+  ``ring_out`` on its own east edge at the same corner; the other pins sit on
+  its own west edge.
 - The SRAM columns are west and east of the cluster, four macros each, with
   alternating orientations so that the channels alternate between load
   channels (two dout1 edges facing) and store channels. Each column has an
@@ -526,19 +527,28 @@ register, so its top-level part must be short. We therefore move the network
 and its pins together at the cluster's centre.
 
 - Every partition has ``broadcast_data[15:0]`` and ``move_data[15:0]`` on its
-  own north edge beside ``clk`` and the ring pins, 1.38 um apart on met2. In all four
-  placements the own north edge faces the strip and the own north-east corner
-  is the cluster's centre, so the sixteen pin groups meet within about 100 um.
-- The horizontal channel (the strip) keeps rows only in a box of 280 um at
-  its centre, the network box. The network's select registers, immediate and
-  sample registers and every gate between ``move_data`` and ``broadcast_data``
-  are spread over the box for global placement, and the centre clock buffers
-  go there too. A first strip of 18 rows with rows along its whole length
-  (run top_grt_centre_rows) drew the operation bus's and the scan chains'
-  repair buffers between the partitions; their nets crossed the vertical
-  channel and the partitions, and global route overflowed 13,093 times. With
-  rows only in the box the strip is also a plain channel of at most 25 um
-  outside it.
+  own north edge beside ``clk``, bit by bit in turn, 1.38 um apart on met2. In
+  all four placements the own north edge faces the strip and the own
+  north-east corner is the cluster's centre, so the sixteen pin groups meet
+  within about 100 um.
+- The horizontal channel (the strip) is 18 rows (48.96 um) high, with rows
+  along its whole length, and those rows belong to an exclusive region: only
+  the network, its repair buffers and the centre clock buffers are placed
+  there. It holds logic, so it is not a plain channel; the vertical channel
+  is the cluster's plain channel (24 um). The placer and the repair take the
+  partitions for free space, so nets between the two gaps (the operation bus
+  reaches pins on both sides of the cluster) drew their buffers into any rows
+  at the centre. Those nets then crossed the partitions, and eight global
+  routes overflowed 11,651 to 20,329 times (runs top_grt_centre_rows to
+  top_grt_real_abstract). With the region, such cells are legalised to the
+  gaps, where their wires go round the cluster.
+- The select registers and every gate between ``move_data`` and
+  ``broadcast_data`` are placed by their connections before global placement:
+  each cell goes to the mean of its nets' other pins, and the cells are then
+  packed in that order into columns 10 um wide. The gates of one partition's
+  sources stay on its side and the final NAND of each bit sits at the centre
+  line. Spread over the box in name order, a bit's gates lay up to 240 um
+  apart.
 - The send leaves on a port of its own, ``send_data[31:0]`` on the west edge,
   where its path to the output buffer runs up the gap. ``move_data[15:0]``
   carries only the broadcast source. The send's low half is the same word as
@@ -549,15 +559,33 @@ and its pins together at the cluster's centre.
   This is the RTL change after the freeze, and that run is its reason.
 - The sample stage (the 8-to-1 select of the load capture registers) stays in
   the top band above the cluster's vertical channel, where the capture bits
-  already arrive through the gaps. Only its 16-bit register reaches the
-  centre, so no RTL change is needed to keep the 256 capture bits out of the
-  strip.
-- Each ring hop is a direct crossing at the centre, from ``ring_out`` to
-  ``ring_in``, both on the partitions' own north edges beside ``clk``. A hop
-  along the strip's edge is about 60 um, and a hop across the strip about
-  120 um. With ``ring_out`` on the own east edge, the upper partitions' 32 ring
-  nets would have crowded the foot of the vertical channel. The vertical
-  channel carries the clock trunk and the network's inputs from the band.
+  already arrive through the gaps, and the immediate and sample registers
+  stay beside it. Their 32 outputs reach the centre through the vertical
+  channel, which they would cross in any case, and their 32 scan flip-flops
+  would have taken half of the box's rows.
+- The ring pins sit on each partition's own east edge at the same corner,
+  ``ring_in`` and ``ring_out`` bit by bit in turn, 2.04 um apart on met3. The
+  hops from partition 0 to 1 and from 2 to 3 then cross the vertical channel
+  straight, and the hops from 1 to 2 and from 3 to 0 run along it across the
+  strip, about 60 um each.
+
+The ring's place and the strip's height follow from the capacity at the
+centre. A 6.9 um routing cell has about 15 horizontal tracks after the
+routing adjustments (met1, met3 and met5), and about 14 upright ones (met2
+and met4). The network needs at least two crossings of the centre line a bit
+(one source side to the other and the broadcast back), 32 in all, and about
+45 with the select and the sources' gates on both sides. With the ring pins
+on the north edge too, the hops from 0 to 1 and from 2 to 3 added 32 more.
+A strip of 9 rows (24.48 um) is about 3.5 cells high, about 50 tracks, and
+with the ring on the east edge it still overflowed 918 times at global
+route (run top_grt_ring_east), where the network's wires, the ring hops
+running along the vertical channel and the band's 32 wires down that channel
+met. A strip of 18 rows gives about 100 horizontal tracks at the centre
+line. On the east edge, the hops from 0 to 1 and from 2 to 3 cross the
+vertical channel at their own height, where every 6.9 um of channel has about
+15 horizontal tracks, and the hops from 1 to 2 and from 3 to 0 run upright
+beside the network's inputs from the band (about 48 upright tracks in a
+channel of 24 um).
 
 The broadcast budget follows from this arrangement. The top part is the wire
 from a partition pin to the network box (at most about 100 um), the AND-OR of

@@ -205,16 +205,26 @@ def check_cluster(block, quads):
     vertical = min(b[1][0], b[2][0]) - max(b[0][2], b[3][2])
     horizontal = min(b[2][1], b[3][1]) - max(b[0][3], b[1][3])
     placed = b[0][0] < b[1][0] and b[0][1] < b[3][1] and b[1][1] < b[2][1] and b[3][0] < b[2][0]
-    ok = placed and 0 <= um(vertical) <= PLAIN_CHANNEL and 0 <= um(horizontal) <= PLAIN_CHANNEL
-    report(ok, "plain channels", f"{um(vertical):.2f} um across, {um(horizontal):.2f} um along, at most {PLAIN_CHANNEL}"
-           + ("" if placed else "; partitions not in the 2 x 2 order"))
-
-    # The horizontal channel holds the network at its centre, so it must
-    # have rows there.
     strip = (max(b[0][0], b[3][0]), max(b[0][3], b[1][3]), min(b[1][2], b[2][2]), min(b[2][1], b[3][1]))
-    rows = [row for row in block.getRows() if overlaps(box(row.getBBox()), strip)]
-    report(horizontal > 0 and len(rows) > 0, "network strip",
-           f"{um(horizontal):.2f} um between the upper and lower partitions, {len(rows)} rows")
+    rows = [box(row.getBBox()) for row in block.getRows() if overlaps(box(row.getBBox()), strip)]
+    region = block.findRegion("network")
+
+    # The horizontal channel holds the network, with rows along its whole
+    # length in the network region, so it is not a plain channel. Without
+    # such rows it is one.
+    levels = {}
+    for shape in rows:
+        levels[shape[1]] = levels.get(shape[1], 0) + min(shape[2], strip[2]) - max(shape[0], strip[0])
+    length = strip[2] - strip[0]
+    covered = bool(levels) and max(levels.values()) >= 0.9 * length
+    logic_strip = covered and region is not None
+    ok = placed and 0 <= um(vertical) <= PLAIN_CHANNEL and (logic_strip or 0 <= um(horizontal) <= PLAIN_CHANNEL)
+    report(ok, "plain channels", f"{um(vertical):.2f} um across, at most {PLAIN_CHANNEL}; "
+           + (f"the strip ({um(horizontal):.2f} um) holds the network region" if logic_strip else f"{um(horizontal):.2f} um along")
+           + ("" if placed else "; partitions not in the 2 x 2 order"))
+    report(horizontal > 0 and len(rows) > 0 and region is not None, "network strip",
+           f"{um(horizontal):.2f} um between the upper and lower partitions, {len(levels)} row levels, "
+           + ("network region present" if region is not None else "no network region"))
 
 
 def check_columns(srams, keepout):
@@ -288,9 +298,8 @@ def check_quad_pins(block):
     reach_y = QUAD_CORNER_SHARE * (die[3] - die[1])
     north = lambda sides, shape: "north" in sides and shape[0] >= die[2] - reach_x
     east = lambda sides, shape: "east" in sides and shape[1] >= die[3] - reach_y
-    centre = r"ring_in\[\d+\]|ring_out\[\d+\]|broadcast_data\[\d+\]|move_data\[\d+\]"
-    pin_rule(block, [(centre, north),
-                     (r"clk", lambda sides, shape: north(sides, shape) or east(sides, shape))],
+    pin_rule(block, [(r"broadcast_data\[\d+\]|move_data\[\d+\]", north),
+                     (r"clk|ring_in\[\d+\]|ring_out\[\d+\]", lambda sides, shape: north(sides, shape) or east(sides, shape))],
              f"clock, ring, broadcast and move_data pins at the north-east corner (within {QUAD_CORNER_SHARE:.0%} of an edge)")
     pin_rule(block, [(r"(?!clk$|ring_in\[|ring_out\[|broadcast_data\[|move_data\[).*",
                       lambda sides, shape: "west" in sides)],

@@ -50,3 +50,7 @@ top_grt_centre_spread,vdsp_top,global route before repair (stopped),-14.03,-631.
 top_grt_centre_compact,vdsp_top,global route before repair (stopped),-17.16,,,14957,,,network spread over 240 um in the 560 um box of the 9-row strip; overflow over the partitions beside the strip
 top_grt_wide_strip,vdsp_top,global route before repair (stopped),-6.23,,,15206,,,trial on a copy of the flow: 18-row strip with rows along it, network over 240 um, output slots in the band; overflow again over the partitions beside the strip
 top_grt_real_abstract,vdsp_top,global route before repair (stopped),-20.36,,,11651,,,trial: partition abstract with real shapes instead of blocked layers; 9-row strip; overflow and the broadcast's detour stay
+top_grt_region_trial,vdsp_top,global route before repair (stopped),-12.87,-209.54,,1495,,,trial on the partition of quad_signoff_3: exclusive network region in the strip and network cells placed by connection; overflow left at the centre (ring 814 and network 1053 gcell entries); broadcast nets detour round the cluster
+quad_ring_east,vdsp_quad,sign-off (not recorded),0.051,0.000,0.032,,0,161450,SIGNOFF PASS: 29 passed; ring pins on the own east edge at the north-east corner; broadcast and move_data interleaved on the north edge; ECO setup repair without buffer removal (resizer crash)
+top_grt_ring_east,vdsp_top,global route before repair (stopped),-13.39,-249.54,-0.55,918,,,partition of quad_ring_east; 9-row strip with a 560 um network region; 629 of the overflow on routes over the partitions; vertical ring hops and band wires meet network wires at the centre; a hop of 96 um routed round the cluster
+top_grt_wide_region,vdsp_top,global route before repair (stopped),-4.37,-27.64,0.00,666,,,partition of quad_ring_east; 18-row strip whose rows along its length form the network region; broadcast +2.73 ns; worst path the sample stage in the band; overflow left at the strip's ends beside the gaps (operation bus and repair nets) and at the centre

@@ -141,7 +141,7 @@ set cluster_net [clock_buffer clkbuf_cluster $big $centre_x [expr {$centre_y + [
 foreach iterm $quad_pins {
   $iterm connect $cluster_net
 }
-detailed_placement -max_displacement {1000 300}
+legalise_placement -max_displacement {1000 300}
 
 # LOCAL TREES
 # Nets behind a clock gate get a tree only when named.
@@ -309,7 +309,7 @@ foreach group $region_groups arrival $region_arrivals {
   puts [format "%s: %d sinks at %.3f ns" [lindex $group 0] [llength [lindex $group 1]] $arrival]
 }
 balance $region_groups [tcl::mathfunc::max {*}$region_arrivals]
-detailed_placement -max_displacement {1000 300}
+legalise_placement -max_displacement {1000 300}
 estimate_parasitics -placement
 foreach group $region_groups {
   puts [format "%s: %.3f ns after the region balance" [lindex $group 0] [group_arrival $group]]
@@ -380,11 +380,11 @@ puts [format "leaf target %.3f ns; latest leaf %.3f ns" $leaf_target [lindex $ra
 set leaf_groups [concat $leaves [list $cluster_group]]
 balance $leaf_groups [expr {$leaf_target - 0.2}]
 foreach pass {1 2} {
-  detailed_placement -max_displacement {1000 300}
+  legalise_placement -max_displacement {1000 300}
   estimate_parasitics -placement
   balance $leaf_groups $leaf_target
 }
-detailed_placement -max_displacement {1000 300}
+legalise_placement -max_displacement {1000 300}
 estimate_parasitics -placement
 report_worst_slack -max
 set arrivals [lmap group $leaves {group_arrival $group}]
@@ -408,7 +408,7 @@ utl::teeFileEnd
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
-detailed_placement -max_displacement {1000 300}
+legalise_placement -max_displacement {1000 300}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

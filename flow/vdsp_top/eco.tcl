@@ -73,13 +73,13 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
     $inst setPlacementStatus LOCKED
   }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement -max_displacement {1000 300}
+  legalise_placement -max_displacement {1000 300}
   foreach inst $old_cells {
     $inst setPlacementStatus PLACED
   }
   if {[catch {check_placement -verbose} message]} {
     puts "legalising again: $message"
-    detailed_placement -max_displacement {1000 300}
+    legalise_placement -max_displacement {1000 300}
     check_placement -verbose
   }
 

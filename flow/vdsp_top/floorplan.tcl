@@ -45,8 +45,7 @@ set row 2.72
 set core_margin 5.52 ;# 12 sites, and two rows at the bottom
 set edge_strip 22.08 ;# die edge to SRAM column, holds the port-0 drivers
 set cluster_channel 24.0 ;# 25 at most once snapped to the tracks
-set network_strip 24.48 ;# 9 rows between the upper and lower partitions
-set network_width 560.0 ;# rows kept at the strip's centre for the network
+set network_strip 48.96 ;# 18 rows between the upper and lower partitions
 set gap_min 160.0 ;# 321 nets up each gap on 2.06 vertical tracks per um
 
 set sram_master_db [[ord::get_db] findMaster $sram_master]
@@ -179,13 +178,8 @@ clear_rows $keepout_edge $keepout_edge $side $side
 # The vertical channel is a plain channel and carries the clock trunk and
 # the ring. With rows under soft blockages, the legaliser filled it with 858
 # repair buffers whose nets then crossed the partitions, so its rows go. The
-# horizontal channel keeps rows only in the network box at its centre, for
-# the network and the centre clock buffers. With rows along the whole of an
-# 18-row strip, repair buffers of the operation bus and the scan chains went
-# there, their nets crossed the vertical channel and the partitions, and
-# global route overflowed 13,093 times. A box of 280 um filled to 83% at the
-# tree, the legaliser moved network gates 400 um out to the gap, and the
-# broadcast missed by 11.95 ns at global route.
+# horizontal channel (the strip) keeps its rows, which form the network
+# region from global placement on.
 set boxes {}
 foreach entry [instances_of vdsp_quad] {
   set box [[lindex $entry 1] getBBox]
@@ -198,8 +192,6 @@ lassign [lmap value [list $left $bottom $inner_x $inner_y $outer_x $outer_y $rig
 }] left bottom inner_x inner_y outer_x outer_y right top
 clear_rows $inner_x $bottom $outer_x $inner_y
 clear_rows $inner_x $outer_y $outer_x $top
-clear_rows $left $inner_y [expr {$cluster_centre_x - $network_width / 2}] $outer_y
-clear_rows [expr {$cluster_centre_x + $network_width / 2}] $inner_y $right $outer_y
 
 # MOUTH BLOCKAGES
 # The channels between SRAMs hold the memory ports' capture and write
@@ -251,49 +243,152 @@ tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
 # NETWORK
 # The broadcast select sits in the strip at the cluster's centre, where the
 # four partitions' move_data and broadcast_data pins meet. The select
-# registers and every gate between move_data and broadcast_data are spread
-# over a box there and locked through global placement, which frees them
-# again. The sample stage stays out of the box, so that the 256 load capture
-# bits end at a register near the columns and only 16 bits reach the centre.
-# A fence region made the placer diverge (GPL-0304), and cells placed ahead
-# of the taps pushed two taps off the site grid.
-set network_cells [lmap cell [get_fanin -to [get_pins {u_quad*/broadcast_data[*]}] -only_cells -flat] {
-  sta::sta_to_db_inst $cell
-}]
+# registers and every gate between move_data and broadcast_data are placed
+# there by their connections and locked through global placement, which
+# frees them again. The immediate and sample registers stay in the band
+# with the sample stage: their 32 wires come down the vertical channel
+# whichever end they start from, and their scan flops would take half of
+# the strip's rows. A fence region made the placer diverge (GPL-0304), and
+# cells placed ahead of the taps pushed two taps off the site grid.
+proc band_register {name} {
+  return [expr {[string match u_network.sample_* $name] || [string match u_network.immediate_value* $name]}]
+}
+set network_cells {}
+foreach cell [get_fanin -to [get_pins {u_quad*/broadcast_data[*]}] -only_cells -flat] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![[$inst getMaster] isBlock] && ![band_register [$inst getName]]} {
+    lappend network_cells $inst
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match u_network.* $name] && ![string match u_network.sample_stage* $name]} {
+  if {[string match u_network.* $name] && ![band_register $name]} {
     lappend network_cells $inst
   }
 }
 set network_cells [lsort -unique $network_cells]
-# The cells are spread over 240 um only: spread over the whole box, each
-# bit's gates lay up to 280 um from the pins, and the broadcast missed by
-# 14.03 ns at global route.
-set network_spread 240.0
-set network_x [expr {$cluster_centre_x - $network_spread / 2}]
+
+# Each cell goes to the mean of its nets' other pins, the partitions' pins
+# fixed and every other cell taken at the top of the strip's centre, where
+# the vertical channel brings the band's wires. Cells were first spread over
+# 240 um in name order, so a bit's gates lay up to 240 um apart, and the
+# strip's centre carried their wires as well as the ring.
 set network_y [expr {$row * ceil(($inner_y + $row) / $row)}]
 set network_rows [expr {int(($outer_y - $inner_y - 3 * $row) / $row)}]
-set columns [expr {int(ceil([llength $network_cells] / double($network_rows)))}]
-set index 0
+set outside [list $cluster_centre_x $outer_y]
+set in_network [dict create]
 foreach inst $network_cells {
-  if {[[$inst getMaster] isBlock]} continue
-  set x [expr {$network_x + ($index % $columns) * $network_spread / $columns}]
-  set y [expr {$network_y + ($index / $columns) * $row}]
-  $inst setLocation [um $x] [um $y]
-  $inst setPlacementStatus LOCKED
-  incr index
+  dict set in_network [$inst getName] [list $cluster_centre_x [expr {($inner_y + $outer_y) / 2}]]
 }
-puts [format "network: %d cells from (%.2f %.2f) in %d rows" $index $network_x $network_y $network_rows]
+set network_nets [dict create]
+foreach inst $network_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+    dict set network_nets [$net getName] $net
+  }
+}
+set net_pins [dict create]
+dict for {name net} $network_nets {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $in_network [$inst getName]]} {
+      lappend pins [list cell [$inst getName]]
+    } elseif {[[$inst getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      lappend pins [list fixed [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    } else {
+      lappend pins [concat fixed $outside]
+    }
+  }
+  dict set net_pins $name $pins
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+  foreach inst $network_cells {
+    set cell [$inst getName]
+    set sum_x 0.0
+    set sum_y 0.0
+    set weight 0.0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![dict exists $net_pins [$net getName]]} continue
+      set pins [dict get $net_pins [$net getName]]
+      set share [expr {1.0 / max(1, [llength $pins] - 1)}]
+      foreach pin $pins {
+        if {[lindex $pin 0] eq "cell"} {
+          if {[lindex $pin 1] eq $cell} continue
+          lassign [dict get $in_network [lindex $pin 1]] x y
+        } else {
+          lassign [lrange $pin 1 2] x y
+        }
+        set sum_x [expr {$sum_x + $share * $x}]
+        set sum_y [expr {$sum_y + $share * $y}]
+        set weight [expr {$weight + $share}]
+      }
+    }
+    if {$weight > 0} {
+      dict set in_network $cell [list [expr {$sum_x / $weight}] [expr {$sum_y / $weight}]]
+    }
+  }
+}
+
+# The cells then keep their order across the strip and are packed into
+# columns 10 um wide at half the rows' area, each column sorted by height.
+set column_width 10.0
+set fill 0.5
+set order [lsort -real -index 1 [lmap inst $network_cells {
+  list $inst [lindex [dict get $in_network [$inst getName]] 0]
+}]]
+set total_width 0.0
+foreach entry $order {
+  set total_width [expr {$total_width + [[[lindex $entry 0] getMaster] getWidth] / double($dbu)}]
+}
+set column_capacity [expr {$column_width * $network_rows * $fill}]
+set column_count [expr {int(ceil($total_width / $column_capacity))}]
+set network_x [expr {$cluster_centre_x - $column_count * $column_width / 2}]
+set columns {}
+set current {}
+set used 0.0
+foreach entry $order {
+  set inst [lindex $entry 0]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  if {$used + $width > $column_capacity && [llength $current]} {
+    lappend columns $current
+    set current {}
+    set used 0.0
+  }
+  lappend current [list $inst [lindex [dict get $in_network [$inst getName]] 1]]
+  set used [expr {$used + $width}]
+}
+lappend columns $current
+set column_index 0
+foreach column $columns {
+  set x0 [expr {$network_x + $column_index * $column_width}]
+  set per_row [expr {int(ceil([llength $column] / double($network_rows)))}]
+  set slot 0
+  foreach entry [lsort -real -index 1 $column] {
+    set inst [lindex $entry 0]
+    set x [expr {0.46 * round(($x0 + ($slot % $per_row) * $column_width / $per_row) / 0.46)}]
+    set y [expr {$network_y + ($slot / $per_row) * $row}]
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus LOCKED
+    incr slot
+  }
+  incr column_index
+}
+puts [format "network: %d cells in %d columns from x %.2f, %d rows from y %.2f" \
+  [llength $network_cells] [llength $columns] $network_x $network_rows $network_y]
 
 # The sample stage selects one of the eight capture registers, whose bits
 # reach the top band through the gaps, so it stays in the band above the
-# vertical channel and only its 16-bit register goes to the centre.
+# vertical channel with the sample and immediate registers, and 32 bits go
+# to the centre.
 set sample_x [expr {$cluster_centre_x - 40.0}]
 set sample_y [expr {$row * ceil(($column_top + 8.0) / $row)}]
 set index 0
 foreach inst [$block getInsts] {
-  if {![string match u_network.sample_stage* [$inst getName]]} continue
+  if {![band_register [$inst getName]]} continue
   $inst setLocation [um [expr {$sample_x + ($index % 8) * 10.0}]] [um [expr {$sample_y + ($index / 8) * 3 * $row}]]
   $inst setPlacementStatus LOCKED
   incr index

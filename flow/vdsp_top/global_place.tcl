@@ -8,12 +8,18 @@ load_stage floorplan
 global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1
 
 # The network's cells were locked in the strip and the top band for global
-# placement only.
+# placement only. Those in the strip form the network region.
+set network_box [network_box]
+set network_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
     $inst setPlacementStatus PLACED
+    if {[inside_box $inst $network_box]} {
+      lappend network_cells $inst
+    }
   }
 }
+create_network_region $network_cells
 
 # The legaliser takes the gaps' partial blockages for hard ones.
 foreach blockage [[ord::get_db_block] getBlockages] {
@@ -26,7 +32,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # between the two gaps pull them. They are legalised before repair, so that
 # repair sees where they will stay.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement -max_displacement {1000 300}
+legalise_placement -max_displacement {1000 300}
 
 # SCAN CHAINS
 # The top's own flops form chains 8 to 11. They are split into west and

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set_global_routing_adjustment
 pin_access
 global_route -congestion_report_file $build/reports/global_route_congestion.rpt -allow_congestion \
-  -congestion_iterations 30 -verbose
+  -congestion_iterations 60 -verbose
 estimate_parasitics -global_routing
 
 file mkdir $build/reports
@@ -55,7 +55,7 @@ proc cells_over_taps {} {
   return $found
 }
 proc legalise {} {
-  detailed_placement -max_displacement {1000 300}
+  legalise_placement -max_displacement {1000 300}
   if {[catch {check_placement -verbose} message]} {
     foreach inst [cells_over_taps] {
       lassign [$inst getLocation] x y
@@ -63,7 +63,7 @@ proc legalise {} {
       $inst setPlacementStatus PLACED
       $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
     }
-    detailed_placement -max_displacement {2000 600}
+    legalise_placement -max_displacement {2000 600}
     check_placement -verbose
   }
 }
@@ -88,7 +88,7 @@ global_route -end_incremental -allow_congestion \
 # reported, and the legaliser then gets a wider reach for every cell.
 if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
   puts "antenna repair stopped: $message"
-  detailed_placement -max_displacement {2000 600}
+  legalise_placement -max_displacement {2000 600}
 }
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 20

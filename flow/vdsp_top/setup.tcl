@@ -123,3 +123,119 @@ proc instances_of {master} {
   }
   return [lsort -integer -index 0 $found]
 }
+
+# NETWORK REGION
+# Rows in the strip between the upper and lower partitions hold only the
+# network and what serves it. The placer and repair take the partitions
+# for free space, so nets between the two gaps drew their buffers into the
+# strip, and their wires then crossed the partitions: 13,000 to 20,000
+# global-route overflows in eight runs.
+proc network_box {} {
+  set block [ord::get_db_block]
+  set quads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vdsp_quad"} {
+      lappend quads [$inst getBBox]
+    }
+  }
+  set bottoms [lsort -integer [lmap box $quads {$box yMin}]]
+  set tops [lsort -integer [lmap box $quads {$box yMax}]]
+  set low [lindex $tops 0]
+  set high [lindex $bottoms end]
+  set left [tcl::mathfunc::min {*}[lmap box $quads {$box xMin}]]
+  set right [tcl::mathfunc::max {*}[lmap box $quads {$box xMax}]]
+  set box {}
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMin] < $low || [$rbox yMax] > $high || [$rbox xMax] <= $left || [$rbox xMin] >= $right} continue
+    if {![llength $box]} {
+      set box [list [$rbox xMin] [$rbox yMin] [$rbox xMax] [$rbox yMax]]
+    }
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {min($x0, [$rbox xMin])}] [expr {min($y0, [$rbox yMin])}] \
+      [expr {max($x1, [$rbox xMax])}] [expr {max($y1, [$rbox yMax])}]]
+  }
+  lassign $box x0 y0 x1 y1
+  return [list [expr {max($x0, $left)}] $y0 [expr {min($x1, $right)}] $y1]
+}
+
+proc inside_box {inst box} {
+  lassign $box x0 y0 x1 y1
+  set ibox [$inst getBBox]
+  set x [expr {([$ibox xMin] + [$ibox xMax]) / 2}]
+  set y [expr {([$ibox yMin] + [$ibox yMax]) / 2}]
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+proc create_network_region {cells} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block network]
+  $region setRegionType EXCLUSIVE
+  lassign [network_box] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region network]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts "network region: [llength $cells] cells in ([expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]) to ([expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}])"
+}
+
+# A new buffer, inverter or clock cell in the strip joins the region when
+# one of its nets reaches a region cell or a partition's centre pin; any
+# other cell leaves for the gaps. Scan and reset nets reach across the die,
+# and claiming through them took the reset pin register and sequencer flops
+# into the strip.
+proc claim_network_cells {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup network]
+  if {$group eq "NULL"} return
+  set box [network_box]
+  set members [dict create]
+  foreach inst [$group getInsts] {
+    dict set members [$inst getName] 1
+  }
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} continue
+    if {[dict exists $members [$inst getName]] || ![inside_box $inst $box]} continue
+    if {![regexp {__(buf|inv|clkbuf|clkinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$} [$master getName]]} continue
+    lappend candidates $inst
+  }
+  set claimed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set left {}
+    foreach inst $candidates {
+      set found 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        foreach other [$net getITerms] {
+          set name [[$other getInst] getName]
+          if {[dict exists $members $name] || [regexp {^u_quad\d$} $name] && [regexp {^(clk|broadcast_data|move_data)} [[$other getMTerm] getName]]} {
+            set found 1
+            break
+          }
+        }
+        if {$found} break
+      }
+      if {$found} {
+        $group addInst $inst
+        dict set members [$inst getName] 1
+        incr claimed
+        set changed 1
+      } else {
+        lappend left $inst
+      }
+    }
+    set candidates $left
+  }
+  puts "network region: $claimed cells claimed, [llength $candidates] others leave the strip"
+}
+
+proc legalise_placement {args} {
+  claim_network_cells
+  detailed_placement {*}$args
+}
