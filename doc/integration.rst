@@ -484,17 +484,19 @@ of top_signoff_2 has these sides, and the north edge has no pins.
      - 1.36 um
      - y = 982.26 to 1029.86 um
 
-The partition has ``clk``, ``ring_in``, ``ring_out``, ``broadcast_data``
-and ``move_data[15:0]`` on its own north edge at the north-east corner (met2,
-1.38 um pitch). Every other pin is on its own west edge (met3, 2.04 um
-pitch), ``send_data[31:0]`` among them. The document *vdsp_quad pins* gives
-the positions in the database of quad_signoff_3. The placements (R0, MY,
-R180, MX) turn that corner to the cluster's centre in all four copies.
+The partition has ``clk``, ``broadcast_data`` and ``move_data[15:0]`` on its
+own north edge at the north-east corner (met2, 1.38 um pitch, the two buses
+bit by bit in turn), and ``ring_in`` and ``ring_out`` on its own east edge at
+the same corner (met3, 2.04 um pitch, in turn). Every other pin is on its own
+west edge (met3, 2.04 um pitch), ``send_data[31:0]`` among them. The document
+*vdsp_quad pins* gives the positions in the partition's database. The
+placements (R0, MY, R180, MX) turn that corner to the cluster's centre in all
+four copies.
 
-The horizontal channel between the upper and lower partitions is 24.48 um
-(9 rows) high and has rows only in a 280 um network box at its centre, which
-holds the network and the centre clock buffers. Outside the box both
-channels are plain and at most 25 um wide.
+The horizontal channel between the upper and lower partitions is 48.96 um
+(18 rows) high. Its rows form the exclusive network region, which holds only
+the network, its buffers and the centre clock buffers, so it is not a plain
+channel. The vertical channel is plain and 24 um wide.
 
 Scan and modes
 --------------

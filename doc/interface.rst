@@ -56,8 +56,8 @@ move_data            out   16    north, NE  move register of local slice ``mv_se
                                             source
 send_data            out   32    west       send pair: bits 15:0 equal ``move_data``, bits
                                             31:16 slice 2 ``mv_sel[0]`` + 1
-ring_in              in    16    north, NE  move register of slice 4p - 1
-ring_out             out   16    north, NE  move register of local slice 3
+ring_in              in    16    east, NE   move register of slice 4p - 1
+ring_out             out   16    east, NE   move register of local slice 3
 load_data            in    64    west       load capture registers, local slice i in 16i+15:16i
 store_data           out   64    west       store register, same order
 scan_en              in    1     west

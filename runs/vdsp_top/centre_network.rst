@@ -164,3 +164,60 @@ pins' gcells keep some capacity. Overflow fell only to 11,651, and the
 broadcast read -20.36 ns before repair, so the blocked abstract is not the
 cause either. Why the broadcast nets detour this far at the centre is not
 yet known; the next step is to read one such net's global route guide.
+
+Network region and the ring on the east edge
+--------------------------------------------
+
+The congestion report of run top_grt_centre_compact named the nets that
+overflowed over the partitions: nine tenths were nets of buffers that the
+timing-driven placement and the repair had put in the strip's rows, on nets
+between the west and east gaps (net7874 from (908, 1349) to a buffer at
+(1294, 1003) in the strip, then on to (1777, 1191)). The placer and the
+resizer take the partitions for free space, so any rows at the centre draw
+such buffers. The network's gates had also been spread in name order, so a
+bit's gates lay up to 240 um apart along the strip.
+
+Three changes followed, each judged at global route before repair:
+
+- The strip's rows form an exclusive region (``network``) after global
+  placement. The network's cells belong to it, and a new buffer or clock cell
+  in the strip joins it only when one of its nets reaches a region cell or a
+  partition's centre pin. Every other cell is legalised to the gaps.
+- The network's gates are placed by their connections before global
+  placement (each at the mean of its nets' other pins, then packed into
+  columns in that order), and the immediate and sample registers stay in the
+  band beside the sample stage.
+- The partition's ring pins move to its own east edge (run quad_ring_east,
+  SIGNOFF PASS), and the strip goes back to 18 rows with rows along its whole
+  length, all in the region.
+
+======================= ========== ============= ============================
+run                     overflow   broadcast     worst path before repair
+======================= ========== ============= ============================
+top_grt_centre_compact  14,957     -17.16 ns     broadcast
+top_grt_region_trial    1,495      -12.87 ns     broadcast
+top_grt_ring_east       918        -13.39 ns     broadcast
+top_grt_wide_region     666        +2.73 ns      sample stage (-4.37 ns)
+======================= ========== ============= ============================
+
+Run top_grt_region_trial was a scratch run on the previous partition. Its
+overflow sat at the centre, 814 gcell entries of it on ring nets: with the
+ring pins on the north edge, 32 hops and the network's own crossings met on
+the strip's centre line, which has about 50 horizontal tracks in 9 rows.
+Run top_grt_ring_east moved the ring to the east edge. The centre still
+overflowed, and the router took some nets round the whole cluster: the hop
+``ring[23]`` from ``u_quad1/ring_out[7]`` at (1368, 959) to
+``u_quad2/ring_in[7]`` at (1368, 1055) went down the vertical channel, along
+the south of the cluster and up the west gap. With 18 rows
+(top_grt_wide_region) the broadcast meets its budget at global route and
+what overflows lies mostly at the strip's ends beside the gaps, where the
+operation bus and the partitions' west-edge pins meet::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            374063        120831           32.30%             3 /  1 / 135
+    met2            471504        166971           35.41%             1 /  3 / 218
+    met4            340418         63735           18.72%             0 /  4 / 223
+    Total          1773113        466887           26.33%             8 /  9 / 666
+
+The full run of the flow from the tree on follows from this database.
+
