@@ -10,15 +10,18 @@ The chip places ``vdsp_top`` as one hard macro with one clock, a synchronous
 reset, an AXI4-Stream input and output and twelve scan chains.
 
 The design is not signed off. The partition passes its whole sign-off (run
-quad_signoff_3) with the network and ring pins at its north-east corner and
-the send port on its west edge. The top has no routed layout on that
-partition: global route of the centre floorplan overflowed in eight runs
-(runs/vdsp_top/centre_network.rst). At its clock tree, flat timing with the
-partition's extraction and the top's placement estimate meets setup, hold,
-skew and every port budget (run flat_cts_trial2). The top's routed figures
-in these notes are those of the last routed top (run top_signoff_2), built on
-the earlier partition with its pins on the west edge, and flat timing of
-that pair missed setup and skew (run flat_round1).
+quad_ring_east) with the network pins on its north edge and the ring pins on
+its east edge, both at its north-east corner, and the send port on its west
+edge. The top is routed on that partition (run top_route_centre), but its
+sign-off run (top_signoff_4) fails on open nets at antenna diodes, a few
+shorts over a partition's edge, antennas, slew and a setup miss on the
+sample stage (runs/vdsp_top/centre_route.rst). On that routed pair, flat
+timing (run flat_routed_centre) keeps skew within the specification's
+0.8 ns (0.713 ns at ss, 0.223 ns at ff) and misses setup on the broadcast
+and two ring hops. The top's static IR drop in that run is 0.359% on VDD
+and 0.346% on VSS (limit 2% for the top), with 187.8 mW at tt on the FIR
+workload and 6 mW counted for each SRAM. Figures below that name
+top_signoff_2 come from the earlier routed top on the previous partition.
 
 Hand-off views
 --------------

@@ -54,3 +54,6 @@ top_grt_region_trial,vdsp_top,global route before repair (stopped),-12.87,-209.5
 quad_ring_east,vdsp_quad,sign-off (not recorded),0.051,0.000,0.032,,0,161450,SIGNOFF PASS: 29 passed; ring pins on the own east edge at the north-east corner; broadcast and move_data interleaved on the north edge; ECO setup repair without buffer removal (resizer crash)
 top_grt_ring_east,vdsp_top,global route before repair (stopped),-13.39,-249.54,-0.55,918,,,partition of quad_ring_east; 9-row strip with a 560 um network region; 629 of the overflow on routes over the partitions; vertical ring hops and band wires meet network wires at the centre; a hop of 96 um routed round the cluster
 top_grt_wide_region,vdsp_top,global route before repair (stopped),-4.37,-27.64,0.00,666,,,partition of quad_ring_east; 18-row strip whose rows along its length form the network region; broadcast +2.73 ns; worst path the sample stage in the band; overflow left at the strip's ends beside the gaps (operation bus and repair nets) and at the centre
+top_route_centre,vdsp_top,detailed route and antenna rounds (no ECO round),-2.22,-29.65,-0.01,520,50,,first route with the network at the centre; global route 520 overflows with 60 iterations; repair on routed estimates about 50 minutes; first detailed route 20 violations; diodes legalised 2 mm away in the antenna rounds left opens
+top_signoff_4,vdsp_top,sign-off,-2.221,-29.65,-0.006,,11,,FAIL: 351 open nets at diodes; 11 shorts and spacing on met4 and met5 over u_quad2's lower edge; 307 antenna nets; 126 slew pins at ss; setup on the sample stage's select; bench, gatesim, equiv, IR and power pass
+flat_routed_centre,flat,flat timing (quad_ring_east with its flow extraction; top_route_centre),-2.221,-116.38,-0.006,,,,skew 0.713 ns at ss and 0.223 ns at ff; broadcast -1.430 ns through the immediate register and a network input with 7 ns slew; 20 of 96 boundary rows over budget (broadcast 4 and along-channel ring hops 4 and store 2 in each mode)

@@ -12,8 +12,15 @@ detailed_route {*}$route_args
 # ANTENNAS
 # Wires that the router moved can break the ratio again, so repair and
 # route until the check is clean or three rounds are spent.
+# Diodes beside partition pins at the vertical channel, which has no rows,
+# stopped the legaliser (DPL-0036); they are then legalised with a wider
+# reach, as in global route. That leaves some of them away from the routes
+# planned for them, and run top_route_centre had 351 nets open at diodes.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10} message]} {
+    puts "antenna repair stopped: $message"
+    legalise_placement -max_displacement {2000 600}
+  }
   detailed_route {*}$route_args
 }
 

@@ -9,52 +9,55 @@ filtered samples and status words leave on another. The top level `vdsp_top`
 holds four copies of the hardened partition `vdsp_quad` (four slices each) and
 eight 512 x 32 1RW+1R SRAM macros.
 
-![Placed top level](runs/vdsp_top/placed.png)
+![Routed top level](runs/vdsp_top/routed.png)
 
 The design is **not signed off**. The partition `vdsp_quad` is routed and its
-whole sign-off run gives SIGNOFF PASS (run `quad_signoff_3`, both modes, every
-corner), with the broadcast, ring and clock pins at its north-east corner,
-which is the cluster's centre in all four placements. The top level is placed
-and its clock tree built on that partition, and flat timing of both levels at
-that stage, with the partition's extraction and the top's placement
-estimate, meets setup, hold, skew and every port budget (run
-`flat_cts_trial2`). The top has **no routed layout** on this partition:
-global route of the new centre floorplan overflowed in every one of eight
-runs, so detailed routing was not started. The last routed top (run
-`top_signoff_2`, commit `4dd5d55`) was built on the previous partition, whose
-pins sat on its west edge. The picture is the placed top of run
-`top_grt_centre_compact`. Every miss stands in `signoff/pending`; figures
-come from the runs named in runs/runs.csv, with records beside it.
+whole sign-off run gives SIGNOFF PASS (run `quad_ring_east`, both modes,
+every corner), with the broadcast and clock pins on its north edge and the
+ring pins on its east edge, all at its north-east corner, which is the
+cluster's centre in all four placements. The top is routed on that partition
+for the first time since the network moved to the centre (run
+`top_route_centre`), but its sign-off run (`top_signoff_4`) fails: 351 nets
+are open at antenna diodes that the legaliser moved away from their routes,
+11 shorts and spacing errors lie where global route sent wires over a
+partition's edge, 307 nets break an antenna rule, setup misses by 2.22 ns on
+the sample stage's select and hold by 0.006 ns on two scan paths. Flat
+timing of both routed levels (run `flat_routed_centre`) keeps skew within
+0.8 ns at both corners (0.713 ns at ss, 0.223 ns at ff) but misses setup on
+the broadcast and on two ring hops. The picture is the routed top of run
+`top_route_centre`. Every miss stands in `signoff/pending`; figures come from
+the runs named in runs/runs.csv, with records beside it.
 
 ## Targets and results
 
-Figures are from commit `2a6e7cc` and later (RTL with the send port), except
-where the run is of the previous partition.
+Figures are from commit `1be151a` and later (partition pins of
+`quad_ring_east`).
 
 | target | limit | result | run |
 |---|---|---|---|
-| FIR throughput, 32 taps | 16 outputs in at most 34 cycles | 34 cycles | `quad_signoff_3` (`bench_fir_block_cycles`) |
-| load latency, issue to register file | at most 6 cycles | 5 cycles | `quad_signoff_3` (`bench_load_latency_cycles`) |
-| partition setup at ss, 12.658 ns | no violation | +0.069 ns (func), +24.96 ns (shift) | `quad_signoff_3` |
-| partition hold at ss and ff | no violation | +0.486 ns at ss, +0.080 ns at ff | `quad_signoff_3` |
-| partition skew and port-register skew | 0.8 ns; 0.3 ns | 0.301 ns; 0.132 ns | `quad_signoff_3` |
-| partition DRC, LVS, antennas, IR | clean; 1% | clean; 0.018% | `quad_signoff_3` |
-| partition outline | rectangle, at most 2:1, 50% start | 408.065 x 756.37 um (1.85:1), 308,648 um2 against the goal of 308,700 | `quad_signoff_3` |
-| top setup and hold | no violation | **not routed**; +0.18 ns setup and +0.06 ns hold after the tree at the placement estimate | `top_grt_centre_compact` |
-| top global route | no overflow | **14,957 overflows** (best 13,093) | `top_grt_centre_compact`, `top_grt_centre_rows` |
-| flat timing, both levels | no violation | setup +0.187 ns at ss, hold +0.044 ns at ff, broadcast +2.23 ns, 0 of 96 boundary rows over budget, at the placement estimate | `flat_cts_trial2` |
-| flat timing, routed | no violation | **not run** this round; -0.441 ns on the previous partition | `flat_round1` |
-| skew, all flops of both levels | at most 0.8 ns | 0.333 ns at ss, 0.164 ns at ff at the placement estimate; 1.387 ns routed on the previous partition | `flat_cts_trial2`, `flat_round1` |
-| partition size | about 18,000 cells | 18,135 synthesised at `REGISTER_COUNT` 4; 19,181 placed with taps and buffers | `quad_signoff_3` |
-| top's own logic | about 13,000 cells | 15,386 synthesised | `top_signoff_2` |
-| top outline | square | 2711.70 um side, 7.353 mm2 | floorplan of `top_grt_centre_compact` |
-| keep-out | NE quarter plus 20 um, nothing inside | 697.93 um square, clean | flow/check_floorplan.py |
-| plain channels | at most 25 um | 24.06 um (vertical), 24.84 um (horizontal, with rows only in the 560 um network box) | flow/check_floorplan.py |
-| power | | partition 17.80 mW at tt on the FIR workload | `quad_signoff_3` |
-| function | bench against the model | every run passes, at `REGISTER_COUNT` 4, 8 and 16, and on both netlists of the partition (gatesim) | CI, `quad_signoff_3` |
+| FIR throughput, 32 taps | 16 outputs in at most 34 cycles | 34 cycles | `quad_ring_east` (`bench_fir_block_cycles`) |
+| load latency, issue to register file | at most 6 cycles | 5 cycles | `quad_ring_east` (`bench_load_latency_cycles`) |
+| partition setup at ss, 12.658 ns | no violation | +0.051 ns (func), +25.15 ns (shift) | `quad_ring_east` |
+| partition hold at ss and ff | no violation | +0.206 ns at ss, +0.032 ns at ff | `quad_ring_east` |
+| partition skew and port-register skew | 0.8 ns; 0.3 ns | 0.303 ns; 0.150 ns | `quad_ring_east` |
+| partition DRC, LVS, antennas, IR | clean; 1% | clean; 0.017% | `quad_ring_east` |
+| partition outline | rectangle, at most 2:1, 50% start | 408.065 x 756.37 um (1.85:1), 308,648 um2 against the goal of 308,700 | `quad_ring_east` |
+| top global route | no overflow | **520 overflows** (from 11,651 to 20,329 in the eight runs before) | `top_route_centre` |
+| top detailed route | clean | **50 router violations** left; 351 open nets and 11 shorts or spacing errors in sign-off | `top_route_centre`, `top_signoff_4` |
+| top setup and hold | no violation | **-2.221 ns** setup at ss (sample stage), **-0.006 ns** hold at ff | `top_signoff_4` |
+| top antennas, slew | clean | **307 nets**; **126 pins** over the slew limit at ss | `top_signoff_4` |
+| flat timing, both levels routed | no violation | **-2.221 ns** setup at ss, **-0.006 ns** hold at ff; broadcast -1.43 ns; **20 of 96** boundary rows over budget | `flat_routed_centre` |
+| skew, all flops of both levels | at most 0.8 ns | 0.713 ns at ss, 0.223 ns at ff | `flat_routed_centre` |
+| partition size | about 18,000 cells | 18,135 synthesised at `REGISTER_COUNT` 4; 19,084 placed with taps and buffers | `quad_ring_east` |
+| top's own logic | about 13,000 cells | 15,386 synthesised | `top_signoff_4` |
+| top outline | square | 2711.70 um side, 7.353 mm2 | `top_signoff_4` |
+| keep-out | NE quarter plus 20 um, nothing inside | 697.93 um square, clean at placement | flow/check_floorplan.py |
+| plain channels | at most 25 um | 23.83 um (vertical); the horizontal channel (49.22 um) is the network region | flow/check_floorplan.py |
+| power | | partition 17.86 mW at tt on the FIR workload | `quad_ring_east` |
+| function | bench against the model | every run passes, at `REGISTER_COUNT` 4, 8 and 16, and on both netlists of each level (gatesim) | CI, `quad_ring_east`, `top_signoff_4` |
 | coverage | 90% lines and branches | 100% and 100% (partition), 99.8% and 99.6% (top) | CI |
 | mutants | 85% of 30, 70% of 20 control | partition 30/30 and 18/20, top 30/30 and 20/20 | CI |
-| scan | full scan, 12 chains at the top | partition 2 chains (665, 664) pass shift simulation and its fault runs on the final netlist; the top's chains were last simulated on `top_signoff_2` | tests/scan_shift.sh, tests/scan_shift_top.sh |
+| scan | full scan, 12 chains at the top | 12 chains shift through the routed top (1164 flops in each top chain, 665 in each partition chain), and the fault runs fail as they must | tests/scan_shift_top.sh on `top_route_centre` |
 
 ## RTL freeze
 
@@ -112,29 +115,38 @@ scripts cover the scan shift, the four-state check and flat timing with skew.
 
 ## Open items
 
-- The top does not route on the centre floorplan. In eight global routes the
-  overflow stayed between 11,651 and 20,329, almost all of it over the
-  partitions within about 200 um of the strip between them, where the
-  partitions' 65 centre pins each, the network and the clock meet. The
-  causes found and removed on the way were the send's low half at the
-  centre (now `send_data` on the west edge), repair buffers of the operation
-  bus in a strip with rows along its length, the output buffer's slots in
-  the east gap, and a network box too small or too widely spread
-  (runs/vdsp_top/centre_network.rst). The top's sign-off rows and the flat
-  rows stand in signoff/pending until a routed top exists.
-- Hand-off views (`make handoff`) and the pin table of the top come from the
-  last routed top, `top_signoff_2`, on the previous partition; the
-  partition's pin table is of `quad_signoff_3`. Release 1.0 waits for a
-  `make signoff` run that gives SIGNOFF PASS at both levels.
+- The top routes, but not cleanly. The antenna rounds after detailed
+  routing could not legalise diodes beside partition pins that face the
+  vertical channel, which has no rows (DPL-0036), and the fallback
+  legalised them with a reach of 2 mm, away from the routes already planned
+  for them: 351 nets are open at those diodes, and the diodes' wire gives
+  the worst slews (7.03 ns) and the broadcast miss through the immediate
+  register. The next round removes a diode that cannot stand beside its pin
+  instead.
+- The ECO round on the routed top stopped in legalisation (DPL-0033: buffers
+  that repair had sized up stayed over their locked neighbours), so run
+  `top_route_centre` wrote its final database with `TOP_ECO_ROUNDS=0`, as
+  routed. `make top-final` without that setting stops there.
+- Global route still overflows 520 times, at the strip's ends beside the
+  gaps (the operation bus runs along the strip from gap to gap) and at the
+  centre where the ring hops from partition 1 to 2 and from 3 to 0 run
+  along the vertical channel. Those hops miss their budget (-0.591 ns), and
+  the 11 shorts and spacing errors lie where routes were sent over the
+  partition `u_quad2`'s lower edge.
+- The sample stage's select path from the sequencer misses setup by 2.22 ns:
+  its 8-to-1 select reaches gates spread along both gaps.
+- Release 1.0 waits for a `make signoff` run that gives SIGNOFF PASS at both
+  levels. Hand-off views (`make handoff`) build from the databases as they
+  stand; the pin tables are of `quad_ring_east` and `top_route_centre`.
 - The partition's inputs are driven by a buf_4 (a buf_2 on `ring_in`) in its
   constraints, since sign-off asks for a driving cell and a driving cell sees
   only the partition's own pin load; the top's slower edges are seen in flat
   timing only.
-- The top's clock tree uses about 2,000 delay cells, most of them in the
-  leaf balance that lifts every leaf to the 99th-percentile arrival.
 - The two move-register load-enable mutants of the partition survive; the
   argument that no program can observe them is in doc/design_review.rst.
 - The top's own logic is 15,386 synthesised cells against the estimate of
   13,000. The program store alone is 32 x 70 flip-flops. The locked cell
   figures (36,000 and 26,000) are the specification's ceiling at twice each
   estimate.
+- flow/check_floorplan.py stops on a routed database (the odb Python module
+  has no `dbWireShapeItr`), so the keep-out was checked at placement only.
