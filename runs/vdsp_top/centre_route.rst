@@ -80,11 +80,20 @@ have +5.07 ns, and the two that run along it (partition 1 to 2, and 3 to 0)
 took 8.8 to 9.5 ns outside the partitions against 6.4 ns, and miss by up to
 0.591 ns. Two store_data rows are over budget as well.
 
+A trial in a scratch folder (run top_route_diode_removal) started detailed
+routing from the same global route after removing the 54 diodes that stood
+more than 30 um from every pin of their nets. The first detailed route
+ended at 16 violations, with 308 antenna nets, and the next antenna round
+crashed in the repair (signal 11 in ``RepairAntennas::setDiodeLoc``), which
+seems to keep the removed diodes. The flow was left as it was.
+
 Next
 ----
 
-- Remove a diode that cannot be legalised beside its pin, and leave that
-  net to a layer change, instead of legalising it far away.
+- Keep a diode that cannot be legalised beside its pin out of the layout
+  from the start (for instance by giving the vertical channel's pins a
+  repair of their own before the router's rounds), since removing diodes
+  afterwards crashed the next antenna repair.
 - Give the sample stage's select its own buffer tree from the band down
   both gaps, or move the stage's select gates beside the capture registers.
 - Route the two along-channel ring hops with priority, or move the ring pins
