@@ -192,11 +192,16 @@ and working cases by hand. The findings and what was done:
        nets and the nets from the top band met at the foot of the vertical
        channel, about 76 nets for about 49 tracks.
      - high
-     - ``ring_out`` moved to the own north edge beside ``ring_in``, so every
-       hop stays in the strip.
-     - floorplan check (partition pins); the global routes since then still
-       overflow beside the centre (runs top_grt_centre_compact,
-       top_grt_wide_strip), so this stays open
+     - ``ring_out`` first moved to the own north edge beside ``ring_in``.
+       With every hop in the strip, 32 hops and the network's crossings met
+       on the strip's centre line (1,495 overflows in run
+       top_grt_region_trial), so both ring pins went to the own east edge
+       (partition run quad_ring_east) and the strip to 18 rows. The crowding
+       that this finding predicts is seen: the hops from partition 1 to 2
+       and from 3 to 0 run along the channel and miss their budget by up to
+       0.591 ns. Open.
+     - floorplan check (partition pins); runs top_grt_region_trial,
+       top_grt_wide_region and flat_routed_centre
    * - R10
      - No route was given for the send's low half, the 64 ``move_data[15:0]``
        bits that the output buffer also takes.
