@@ -58,3 +58,4 @@ top_route_centre,vdsp_top,detailed route and antenna rounds (no ECO round),-2.22
 top_signoff_4,vdsp_top,sign-off,-2.221,-29.65,-0.006,,11,,FAIL: 351 open nets at diodes; 11 shorts and spacing on met4 and met5 over u_quad2's lower edge; 307 antenna nets; 126 slew pins at ss; setup on the sample stage's select; bench, gatesim, equiv, IR and power pass
 flat_routed_centre,flat,flat timing (quad_ring_east with its flow extraction; top_route_centre),-2.221,-116.38,-0.006,,,,skew 0.713 ns at ss and 0.223 ns at ff; broadcast -1.430 ns through the immediate register and a network input with 7 ns slew; 20 of 96 boundary rows over budget (broadcast 4 and along-channel ring hops 4 and store 2 in each mode)
 top_route_diode_removal,vdsp_top,detailed route (stopped),,,,520,16,,trial in a scratch folder from the global route of top_route_centre: 54 diodes more than 30 um from their nets removed before routing; first detailed route 16 violations and 308 antenna nets; repair_antennas then crashed (signal 11 in RepairAntennas::setDiodeLoc), so the change was not taken into the flow
+quad_record2,vdsp_quad,sign-off (recorded),0.051,0.000,0.032,,0,161447,SIGNOFF PASS: 28 passed; the partition of quad_ring_east with signoff run --record; figures written to runs/signoff.csv

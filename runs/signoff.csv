@@ -1,18 +1,18 @@
 name,figure,value
 vdsp_quad,bench_fir_block_cycles,34
 vdsp_quad,bench_load_latency_cycles,5
-vdsp_quad,cell_area_um2,161351
+vdsp_quad,cell_area_um2,161447
 vdsp_quad,core_area_um2,296547
 vdsp_quad,die_area_um2,308648
 vdsp_quad,excepted_endpoints,0
 vdsp_quad,exceptions,1
-vdsp_quad,hold_slack_ns,0.08005
+vdsp_quad,hold_slack_ns,0.032268
 vdsp_quad,period_ns,12.658
-vdsp_quad,power_mw,17.7959
-vdsp_quad,setup_slack_ns,0.068836
+vdsp_quad,power_mw,17.8588
+vdsp_quad,setup_slack_ns,0.050947
 vdsp_quad,synth_cells,18135
 vdsp_quad,timed_endpoints,5608
-vdsp_quad,wire_length_um,668273
+vdsp_quad,wire_length_um,664631
 vdsp_top,bench_fir_block_cycles,34
 vdsp_top,bench_load_latency_cycles,5
 vdsp_top,cell_area_um2,271454
