@@ -620,13 +620,16 @@ Runs
      - pass, 3,492 bits. A placed top with chain 8 cut fails with 1,261 bits
        out of place.
 
-Slack in ns, setup and then hold:
+Slack in ns, setup and then hold. The top rows are of top_signoff_2, on the
+previous partition; the routed top on the present partition (top_signoff_4)
+misses setup by 2.221 ns at ss and hold by 0.006 ns at ff
+(runs/vdsp_top/centre_route.rst).
 
 =============== =============== =============== =============== =============== ===============
 level           mode            ss              tt              ff              run
 =============== =============== =============== =============== =============== ===============
-``vdsp_quad``   ``func``        +0.069 / +0.486 +1.985 / +0.166 +2.783 / +0.080 quad_signoff_3
-``vdsp_quad``   ``shift``       +24.96 / +0.486 +26.23 / +0.166 +26.72 / +0.080 quad_signoff_3
+``vdsp_quad``   ``func``        +0.051 / +0.206 +2.014 / +0.067 +2.796 / +0.032 quad_record2
+``vdsp_quad``   ``shift``       +25.15 / +0.206 +26.30 / +0.067 +26.76 / +0.032 quad_record2
 ``vdsp_top``    ``func``        +0.060 / +0.225 +3.582 / +0.106 +4.257 / +0.050 top_signoff_2
 ``vdsp_top``    ``shift``       +20.82 / +0.225 +22.31 / +0.106 +22.93 / +0.050 top_signoff_2
 flat            ``func``        **-0.441** /    not run         +4.257 / +0.034 flat_round1
