@@ -13,7 +13,7 @@ eight 512 x 32 1RW+1R SRAM macros.
 
 The design is **not signed off**. The partition `vdsp_quad` is routed and its
 whole sign-off run gives SIGNOFF PASS (run `quad_ring_east`, both modes,
-every corner), with the broadcast and clock pins on its north edge and the
+every corner, recorded again as `quad_record2`), with the broadcast and clock pins on its north edge and the
 ring pins on its east edge, all at its north-east corner, which is the
 cluster's centre in all four placements. The top is routed on that partition
 for the first time since the network moved to the centre (run
