@@ -557,12 +557,22 @@ and its pins together at the cluster's centre.
   centre for the output buffer, which filled the strip and crossed the
   partitions (13,525 overflows, against 130 in the first full pass).
   This is the RTL change after the freeze, and that run is its reason.
-- The sample stage (the 8-to-1 select of the load capture registers) stays in
-  the top band above the cluster's vertical channel, where the capture bits
-  already arrive through the gaps, and the immediate and sample registers
-  stay beside it. Their 32 outputs reach the centre through the vertical
-  channel, which they would cross in any case, and their 32 scan flip-flops
-  would have taken half of the box's rows.
+- The sample stage's registers stay in the top band above the cluster's
+  vertical channel, and the immediate and sample registers stay beside them.
+  Their 32 outputs reach the centre through the vertical channel, which they
+  would cross in any case, and their 32 scan flip-flops would have taken half
+  of the box's rows.
+- The 8-to-1 select of the load capture registers is an AND-OR with one
+  select register per SRAM column, ``column_select[7:0]``, loaded a cycle
+  early from the one-hot code of ``sample_column_next`` (the sequencer's
+  ``early_stage[2]`` load register, which ``early_stage[3]`` takes on every
+  edge). Each select register is free to sit beside its column's capture
+  registers in the gap. With the select taken from ``sample_select`` in the
+  band, its path ran from the band out to the memory ports and back within
+  the sample stage's cycle, about 4 mm at the farthest column, and run
+  top_signoff_4 missed setup there by 2.221 ns at ss. Now the select's path
+  ends at the ports and the data's path starts there. This is an RTL change
+  after the freeze, and that run is its reason.
 - The ring pins sit on each partition's own east edge at the same corner,
   ``ring_in`` and ``ring_out`` bit by bit in turn, 2.04 um apart on met3. The
   hops from partition 0 to 1 and from 2 to 3 then cross the vertical channel
@@ -741,6 +751,9 @@ signal                   cycle meaning
 load_valid, load_address 0     read port request, address 8:0
 store_write,             5     RW port store; data comes from the partitions'
 store_address                  ``store_data`` in the same cycle
+sample_column_next[3:1]  2     SRAM column of the next cycle's sample_select;
+                               the network's column select registers take
+                               its one-hot code at edge 3
 sample_load,             3     network sample stage takes half
 sample_select[3:0]             sample_select[0] of SRAM sample_select[3:1];
                                the sample register follows at edge 5

@@ -12,6 +12,7 @@ module vdsp_network (
   // SAMPLE LOAD
   input  logic             sample_load,
   input  logic [3:0]       sample_select,
+  input  logic [3:1]       sample_column_next,
   input  logic [7:0][31:0] load_capture,
 
   // PARTITIONS
@@ -26,7 +27,26 @@ module vdsp_network (
   logic [15:0] sample_stage;
   logic [15:0] sample_register;
 
-  assign sample_word = load_capture[sample_select[3:1]];
+  // The SRAM column is decoded a cycle early into one register per column,
+  // so that each column's select can sit beside its capture register and
+  // the select no longer travels from the sequencer out to the memory ports
+  // and back within the sample stage's cycle (setup -2.221 ns at ss in run
+  // top_signoff_4). column_select equals the one-hot code of
+  // sample_select[3:1] in every cycle after the first edge.
+  logic [7:0] column_select;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      column_select[c] <= sample_column_next == 3'(c);
+    end
+  end
+
+  always_comb begin
+    sample_word = '0;
+    for (int c = 0; c < 8; c++) begin
+      sample_word = sample_word | (load_capture[c] & {32{column_select[c]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (sample_load) begin

@@ -32,6 +32,7 @@ module vdsp_sequencer
   // NETWORK
   output logic        sample_load,
   output logic [3:0]  sample_select,
+  output logic [3:1]  sample_column_next,
   output logic        broadcast_enable,
   output logic [1:0]  broadcast_source,
   output logic [3:0]  broadcast_slice,
@@ -708,6 +709,9 @@ module vdsp_sequencer
 
   assign sample_load   = early_stage[3].sample_load;
   assign sample_select = early_stage[3].load_register;
+  // early_stage[3] takes early_stage[2] on every edge, so this is the SRAM
+  // column of sample_select one cycle ahead.
+  assign sample_column_next = early_stage[2].load_register[3:1];
 
   assign broadcast_enable    = arithmetic_stage[4].broadcast;
   assign broadcast_source    = arithmetic_stage[4].source;

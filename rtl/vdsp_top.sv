@@ -65,6 +65,7 @@ module vdsp_top (
   logic [38:0] operation;
   logic        sample_load;
   logic [3:0]  sample_select;
+  logic [3:1]  sample_column_next;
   logic        broadcast_enable;
   logic [1:0]  broadcast_source;
   logic [15:0] broadcast_immediate;
@@ -105,6 +106,7 @@ module vdsp_top (
     .operation           (operation),
     .sample_load         (sample_load),
     .sample_select       (sample_select),
+    .sample_column_next  (sample_column_next),
     .broadcast_enable    (broadcast_enable),
     .broadcast_source    (broadcast_source),
     .broadcast_slice     (broadcast_slice),
@@ -334,6 +336,7 @@ module vdsp_top (
     .broadcast_immediate (broadcast_immediate),
     .sample_load         (sample_load),
     .sample_select       (sample_select),
+    .sample_column_next  (sample_column_next),
     .load_capture        (load_capture),
     .move_data           (move_data),
     .broadcast_data      (broadcast_data)

@@ -260,9 +260,11 @@ foreach cell [get_fanin -to [get_pins {u_quad*/broadcast_data[*]}] -only_cells -
     lappend network_cells $inst
   }
 }
+# The column select registers serve the capture registers at the memory
+# ports and are left to the placer.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match u_network.* $name] && ![band_register $name]} {
+  if {[string match u_network.* $name] && ![band_register $name] && ![string match u_network.column_select* $name]} {
     lappend network_cells $inst
   }
 }
