@@ -41,11 +41,26 @@ module vdsp_network (
     end
   end
 
+  // SRAMs 0, 1, 6 and 7 stand on the west side of the die and 2 to 5 on the
+  // east, so each side is gathered on its own and the two halves meet in the
+  // band. Synthesis keeps west_word and east_word (flow/vdsp_top/synth_keep.tcl):
+  // without them the gates mixed the sides, and in a global route of the
+  // first version of this select the path crossed between the gaps three
+  // times.
+  logic [31:0] west_word;
+  logic [31:0] east_word;
+
   always_comb begin
-    sample_word = '0;
+    west_word = '0;
+    east_word = '0;
     for (int c = 0; c < 8; c++) begin
-      sample_word = sample_word | (load_capture[c] & {32{column_select[c]}});
+      if (c == 0 || c == 1 || c == 6 || c == 7) begin
+        west_word = west_word | (load_capture[c] & {32{column_select[c]}});
+      end else begin
+        east_word = east_word | (load_capture[c] & {32{column_select[c]}});
+      end
     end
+    sample_word = west_word | east_word;
   end
 
   always_ff @(posedge clk) begin
