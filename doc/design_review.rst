@@ -250,6 +250,19 @@ and working cases by hand. The findings and what was done:
      - low
      - Corrected in the plan.
      - none needed
+   * - R15
+     - Found in sign-off run top_signoff_4, not by reading: the sample stage's
+       8-to-1 select was driven from ``sample_select`` in the band, so its
+       path ran from the band out to the memory ports in both gaps and back
+       within one cycle (setup -2.221 ns at ss).
+     - high
+     - One select register per SRAM column, loaded a cycle early from the
+       sequencer's ``early_stage[2]``, and the west and east columns
+       gathered apart (two RTL changes after the freeze, see the plan's
+       network section).
+     - the bench's load_sample case (it fails with the column decode off by
+       one); global routes of trials top_grt_column_select and
+       top_grt_column_sides
 
 Surviving mutants
 -----------------

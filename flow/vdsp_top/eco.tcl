@@ -77,10 +77,12 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
   foreach inst $old_cells {
     $inst setPlacementStatus PLACED
   }
+  # With its neighbours locked, the legaliser left resized cells over them
+  # and over taps (DPL-0033 in run top_route_centre), so every cell may then
+  # move, and cells over a tap are first stepped aside (setup.tcl).
   if {[catch {check_placement -verbose} message]} {
     puts "legalising again: $message"
-    legalise_placement -max_displacement {1000 300}
-    check_placement -verbose
+    legalise
   }
 
   set after [net_signatures $block]
@@ -99,6 +101,19 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
   # ROUTE
   set route_args [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
   detailed_route {*}$route_args
+
+  # ANTENNAS
+  # Rerouted nets can break the ratio again: repair and route, as in the
+  # route stage, for at most two rounds.
+  for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+    repair_antennas_without_region sky130_fd_sc_hd__diode_2 -ratio_margin 10
+    claim_network_cells
+    if {[catch {check_placement -verbose} message]} {
+      puts "legalising after antenna repair: $message"
+      legalise
+    }
+    detailed_route {*}$route_args
+  }
 
   # FILL
   filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -25,49 +25,6 @@ report_checks -path_delay max -scenes slow -group_path_count 12 -endpoint_path_c
 report_broadcast
 utl::teeFileEnd
 
-# LEGALISATION
-# The legaliser left a buffer that repair had sized up over the tap beside
-# it (DPL-0005), reported no failure, and left it there when run again.
-# Cells over a tap are therefore moved one cell width aside before a second
-# legalisation.
-proc cells_over_taps {} {
-  set block [ord::get_db_block]
-  set taps {}
-  foreach inst [$block getInsts] {
-    if {[string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
-      set box [$inst getBBox]
-      dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-  }
-  set found {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} continue
-    set box [$inst getBBox]
-    if {![dict exists $taps [$box yMin]]} continue
-    foreach tap [dict get $taps [$box yMin]] {
-      if {[lindex $tap 0] < [$box xMax] && [lindex $tap 1] > [$box xMin]} {
-        lappend found $inst
-        break
-      }
-    }
-  }
-  return $found
-}
-proc legalise {} {
-  legalise_placement -max_displacement {1000 300}
-  if {[catch {check_placement -verbose} message]} {
-    foreach inst [cells_over_taps] {
-      lassign [$inst getLocation] x y
-      puts "moving [$inst getName] off a tap"
-      $inst setPlacementStatus PLACED
-      $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
-    }
-    legalise_placement -max_displacement {2000 600}
-    check_placement -verbose
-  }
-}
-
 # REPAIR ON ROUTED ESTIMATES
 # A slew margin of 30% leaves room for the diodes' load. The partition's
 # fast view read hold 20 ps better than flat timing of both netlists did,
@@ -80,16 +37,20 @@ legalise
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/reports/global_route_repair_congestion.rpt
 
+# A copy before the antenna repair, which has stopped runs here, so that a
+# trial can start from the repaired placement.
+write_db $build/global_route_repaired.odb
+
 # ANTENNAS
 # Global route has already hopped long nets up a layer. Diodes go where
-# that was not enough, and setup is repaired again for their load.
-# In the first routed run, legalising the diodes stopped the run (DPL-0036)
-# on twelve diodes beside macro pins without rows nearby. Such a stop is
-# reported, and the legaliser then gets a wider reach for every cell.
-if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
-  puts "antenna repair stopped: $message"
-  legalise_placement -max_displacement {2000 600}
-}
+# that was not enough, and setup is repaired again for their load. The
+# network region is taken away while the diodes are legalised (setup.tcl);
+# run top_signoff_4, which legalised failed diodes with a 2 mm reach
+# instead, had 351 nets open at them. A legaliser stop now ends the run.
+repair_antennas_without_region sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+global_route -start_incremental
+legalise
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100

@@ -11,15 +11,17 @@ detailed_route {*}$route_args
 
 # ANTENNAS
 # Wires that the router moved can break the ratio again, so repair and
-# route until the check is clean or three rounds are spent.
-# Diodes beside partition pins at the vertical channel, which has no rows,
-# stopped the legaliser (DPL-0036); they are then legalised with a wider
-# reach, as in global route. That leaves some of them away from the routes
-# planned for them, and run top_route_centre had 351 nets open at diodes.
+# route until the check is clean or three rounds are spent. The network
+# region is taken away while the diodes are legalised, and the new diodes beside
+# network and centre pins then join it (setup.tcl). Run top_route_centre legalised
+# failed diodes with a 2 mm reach instead and had 351 nets open at them.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10} message]} {
-    puts "antenna repair stopped: $message"
-    legalise_placement -max_displacement {2000 600}
+  repair_antennas_without_region sky130_fd_sc_hd__diode_2 -ratio_margin 10
+  # Routed cells move only if the placement is no longer legal.
+  claim_network_cells
+  if {[catch {check_placement -verbose} message]} {
+    puts "legalising after antenna repair: $message"
+    legalise
   }
   detailed_route {*}$route_args
 }

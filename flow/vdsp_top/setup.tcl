@@ -180,11 +180,16 @@ proc create_network_region {cells} {
   puts "network region: [llength $cells] cells in ([expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]) to ([expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}])"
 }
 
-# A new buffer, inverter or clock cell in the strip joins the region when
-# one of its nets reaches a region cell or a partition's centre pin; any
-# other cell leaves for the gaps. Scan and reset nets reach across the die,
-# and claiming through them took the reset pin register and sequencer flops
-# into the strip.
+# A new buffer, inverter, clock cell or antenna diode in the strip joins the
+# region when one of its nets reaches a region cell or a partition's centre
+# pin (clock, broadcast and move; for a diode also the ring pins, which face
+# the vertical channel, where there are no rows); any other cell leaves for
+# the gaps. Ring buffers claimed as well crowded the strip's centre (303
+# global-route overflows against none without them).
+# Scan and reset nets reach across the die, and claiming through them took
+# the reset pin register and sequencer flops into the strip. Diodes were
+# left out until run top_signoff_4, whose diodes for network inputs and
+# centre pins were legalised up to 2 mm away and left 351 nets open.
 proc claim_network_cells {} {
   set block [ord::get_db_block]
   set group [$block findGroup network]
@@ -199,7 +204,7 @@ proc claim_network_cells {} {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} continue
     if {[dict exists $members [$inst getName]] || ![inside_box $inst $box]} continue
-    if {![regexp {__(buf|inv|clkbuf|clkinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$} [$master getName]]} continue
+    if {![regexp {__(buf|inv|clkbuf|clkinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds|diode)_\d+$} [$master getName]]} continue
     lappend candidates $inst
   }
   set claimed 0
@@ -209,12 +214,16 @@ proc claim_network_cells {} {
     set left {}
     foreach inst $candidates {
       set found 0
+      set pins {^(clk|broadcast_data|move_data)}
+      if {[string match *__diode_* [[$inst getMaster] getName]]} {
+        set pins {^(clk|broadcast_data|move_data|ring_in|ring_out)}
+      }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
         foreach other [$net getITerms] {
           set name [[$other getInst] getName]
-          if {[dict exists $members $name] || [regexp {^u_quad\d$} $name] && [regexp {^(clk|broadcast_data|move_data)} [[$other getMTerm] getName]]} {
+          if {[dict exists $members $name] || [regexp {^u_quad\d$} $name] && [regexp $pins [[$other getMTerm] getName]]} {
             set found 1
             break
           }
@@ -238,4 +247,73 @@ proc claim_network_cells {} {
 proc legalise_placement {args} {
   claim_network_cells
   detailed_placement {*}$args
+}
+
+# repair_antennas legalises its diodes itself, before any of them can join
+# the region, so a diode beside a network pin found no site (DPL-0036), and
+# the same with the region made inclusive (157 failures in a trial). The
+# region is therefore taken away while the repair runs and made again with
+# the same cells and box; the next claim then takes in the diodes of
+# network and centre pins.
+proc repair_antennas_without_region {args} {
+  set block [ord::get_db_block]
+  set group [$block findGroup network]
+  set members {}
+  if {$group ne "NULL"} {
+    set members [$group getInsts]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy [$block findRegion network]
+  }
+  set failed [catch {repair_antennas {*}$args} message]
+  if {[llength $members]} {
+    create_network_region $members
+    claim_network_cells
+  }
+  if {$failed} {
+    error "antenna repair stopped: $message"
+  }
+}
+
+# LEGALISATION AFTER REPAIR
+# The legaliser left a buffer that repair had sized up over the tap beside
+# it (DPL-0005), reported no failure, and left it there when run again.
+# Cells over a tap are therefore moved one cell width aside before a second
+# legalisation.
+proc cells_over_taps {} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} continue
+    set box [$inst getBBox]
+    if {![dict exists $taps [$box yMin]]} continue
+    foreach tap [dict get $taps [$box yMin]] {
+      if {[lindex $tap 0] < [$box xMax] && [lindex $tap 1] > [$box xMin]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc legalise {} {
+  legalise_placement -max_displacement {1000 300}
+  if {[catch {check_placement -verbose} message]} {
+    foreach inst [cells_over_taps] {
+      lassign [$inst getLocation] x y
+      puts "moving [$inst getName] off a tap"
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
+    }
+    legalise_placement -max_displacement {1000 300}
+    check_placement -verbose
+  }
 }
