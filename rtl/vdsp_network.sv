@@ -43,10 +43,10 @@ module vdsp_network (
 
   // SRAMs 0, 1, 6 and 7 stand on the west side of the die and 2 to 5 on the
   // east, so each side is gathered on its own and the two halves meet in the
-  // band. Synthesis keeps west_word and east_word (flow/vdsp_top/synth_keep.tcl):
-  // without them the gates mixed the sides, and in a global route of the
-  // first version of this select the path crossed between the gaps three
-  // times.
+  // band. With one 8-way AND-OR, synthesis mixed the sides, and in a global
+  // route the worst path crossed between the gaps three times. A synthesis
+  // keep on west_word and east_word left them driven but unread, and global
+  // route then overflowed 607 times, so no net is kept.
   logic [31:0] west_word;
   logic [31:0] east_word;
 

@@ -182,10 +182,8 @@ proc create_network_region {cells} {
 
 # A new buffer, inverter, clock cell or antenna diode in the strip joins the
 # region when one of its nets reaches a region cell or a partition's centre
-# pin (clock, broadcast and move; for a diode also the ring pins, which face
-# the vertical channel, where there are no rows); any other cell leaves for
-# the gaps. Ring buffers claimed as well crowded the strip's centre (303
-# global-route overflows against none without them).
+# pin (clock, broadcast, move and ring; the ring pins face the vertical
+# channel, where there are no rows); any other cell leaves for the gaps.
 # Scan and reset nets reach across the die, and claiming through them took
 # the reset pin register and sequencer flops into the strip. Diodes were
 # left out until run top_signoff_4, whose diodes for network inputs and
@@ -214,10 +212,7 @@ proc claim_network_cells {} {
     set left {}
     foreach inst $candidates {
       set found 0
-      set pins {^(clk|broadcast_data|move_data)}
-      if {[string match *__diode_* [[$inst getMaster] getName]]} {
-        set pins {^(clk|broadcast_data|move_data|ring_in|ring_out)}
-      }
+      set pins {^(clk|broadcast_data|move_data|ring_in|ring_out)}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue

@@ -5,7 +5,3 @@
 simplemap {vdsp_memory_port*/t:$*dff*} {vdsp_reset*/t:$*dff*}
 setattr -set keep 1 {vdsp_memory_port*/t:$_*DFF*} {vdsp_reset*/t:$_*DFF*}
 
-# The network's sample select gathers each side of the die on its own; the
-# two halves stay nets, so that the gates of one side don't take inputs from
-# the other (rtl/vdsp_network.sv).
-setattr -set keep 1 vdsp_network*/w:west_word vdsp_network*/w:east_word
