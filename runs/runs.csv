@@ -62,3 +62,4 @@ quad_record2,vdsp_quad,sign-off (recorded),0.051,0.000,0.032,,0,161447,SIGNOFF P
 top_grt_column_select,vdsp_top,global route (stopped),-3.14,-27.44,0.01,319,,,first column select (one register per SRAM column) from synthesis: 319 overflows before repair (520 in top_route_centre); repair on routed estimates reached -0.011 ns; the worst path crossed the strip between the gaps three times because synthesis mixed the sides; the antenna repair stopped on 69 diodes (DPL-0036) and the run ended
 top_antenna_trials,vdsp_top,global route antenna repair (trials),,,,,,,"from the global route of top_grt_column_select before repair: with the network region inclusive the diodes' legalisation failed on 157 cells; with the region removed it placed all 2114 diodes, and the incremental route then stopped with GRT-0183 (heap underflow) on one net at the strip's west mouth, also with -diode_only and without -allow_congestion"
 top_grt_column_sides,vdsp_top,global route (stopped),0.16,0.00,0.04,0,,,west and east halves of the column select gathered apart in the RTL (the synthesis keep on the two halves matched no module in this run): 0 overflows and setup +0.16 ns at ss before repair; no setup repair needed; the antenna repair then stopped as in top_grt_column_select (script from before the region change)
+top_grt_column_keep,vdsp_top,global route (stopped),-0.50,-0.50,-0.07,607,,,as top_grt_column_sides with a synthesis keep on the column select's west_word and east_word (and ring buffers kept out of the network region): the kept nets were left driven but unread and global route overflowed 607 times; an earlier try with the keep and ring buffers in the region overflowed 303 times; the keep was dropped
