@@ -574,12 +574,15 @@ and its pins together at the cluster's centre.
   ends at the ports and the data's path starts there. This is an RTL change
   after the freeze, and that run is its reason.
 - The AND-OR gathers the west SRAMs (0, 1, 6 and 7) and the east SRAMs (2 to
-  5) on their own, into ``west_word`` and ``east_word``, which synthesis
-  keeps as nets; the two halves meet in the band. In a global route of the
-  first version (trial top_grt_column_select, setup -3.14 ns before repair),
-  synthesis had mixed the sides, and the worst path crossed the strip from
-  gap to gap three times, with 0.67 pF on a single gate's output. That trial
-  is the reason for this second change.
+  5) on their own, into ``west_word`` and ``east_word``, and the two halves
+  meet in the band. In a global route of the first version (trial
+  top_grt_column_select, setup -3.14 ns before repair), synthesis had mixed
+  the sides, and the worst path crossed the strip from gap to gap three
+  times, with 0.67 pF on a single gate's output. That trial is the reason
+  for this second change. With it, global route had no overflow (trial
+  top_grt_column_sides). A synthesis keep on the two halves made it worse
+  (607 overflows, trial top_grt_column_keep: the kept nets were left driven
+  but unread), so no net is kept and the split rests on the RTL's order.
 - The ring pins sit on each partition's own east edge at the same corner,
   ``ring_in`` and ``ring_out`` bit by bit in turn, 2.04 um apart on met3. The
   hops from partition 0 to 1 and from 2 to 3 then cross the vertical channel
