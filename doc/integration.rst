@@ -9,19 +9,19 @@ macros (``sky130_sram_2kbyte_1rw1r_32x512_8``) in a west and an east column.
 The chip places ``vdsp_top`` as one hard macro with one clock, a synchronous
 reset, an AXI4-Stream input and output and twelve scan chains.
 
-The design is not signed off. The partition passes its whole sign-off (run
-quad_ring_east) with the network pins on its north edge and the ring pins on
-its east edge, both at its north-east corner, and the send port on its west
-edge. The top is routed on that partition (run top_route_centre), but its
-sign-off run (top_signoff_4) fails on open nets at antenna diodes, a few
-shorts over a partition's edge, antennas, slew and a setup miss on the
-sample stage (runs/vdsp_top/centre_route.rst). On that routed pair, flat
-timing (run flat_routed_centre) keeps skew within the specification's
-0.8 ns (0.713 ns at ss, 0.223 ns at ff) and misses setup on the broadcast
-and two ring hops. The top's static IR drop in that run is 0.359% on VDD
-and 0.346% on VSS (limit 2% for the top), with 187.8 mW at tt on the FIR
-workload and 6 mW counted for each SRAM. Figures below that name
-top_signoff_2 come from the earlier routed top on the previous partition.
+Both levels give SIGNOFF PASS: the partition in run quad_ring_east (again
+as quad_record3 after the top's RTL changes), with the network pins on its
+north edge and the ring pins on its east edge, both at its north-east
+corner, and the send port on its west edge; the top in run top_record6, on
+the routed database of run top_route_sides with the clock-leaf ECO of run
+top_eco_clock (runs/vdsp_top/sides_route.rst). Flat timing of that pair (run
+flat_sides) has no setup or hold violation in either mode, but flop skew is
+0.891 ns at ss against the specification's 0.8 ns (0.274 ns at ff); before
+the clock-leaf ECO it was 0.575 ns (run flat_r5). The top's static IR drop
+in top_record6 is 0.350% (6.29 mV, limit 2% for the top), with 183.39 mW at
+tt on the FIR workload and 6 mW counted for each SRAM. Release 1.0 is not
+declared. Figures below that name top_signoff_2 come from the earlier
+routed top on the previous partition.
 
 Hand-off views
 --------------
@@ -620,27 +620,25 @@ Runs
      - pass, 3,492 bits. A placed top with chain 8 cut fails with 1,261 bits
        out of place.
 
-Slack in ns, setup and then hold. The top rows are of top_signoff_2, on the
-previous partition; the routed top on the present partition (top_signoff_4)
-misses setup by 2.221 ns at ss and hold by 0.006 ns at ff
-(runs/vdsp_top/centre_route.rst).
+Slack in ns, setup and then hold, from sign-off runs quad_record2 (the
+partition) and top_record6 (the top), and flat run flat_sides (both levels
+routed, ss and ff only).
 
 =============== =============== =============== =============== =============== ===============
 level           mode            ss              tt              ff              run
 =============== =============== =============== =============== =============== ===============
 ``vdsp_quad``   ``func``        +0.051 / +0.206 +2.014 / +0.067 +2.796 / +0.032 quad_record2
 ``vdsp_quad``   ``shift``       +25.15 / +0.206 +26.30 / +0.067 +26.76 / +0.032 quad_record2
-``vdsp_top``    ``func``        +0.060 / +0.225 +3.582 / +0.106 +4.257 / +0.050 top_signoff_2
-``vdsp_top``    ``shift``       +20.82 / +0.225 +22.31 / +0.106 +22.93 / +0.050 top_signoff_2
-flat            ``func``        **-0.441** /    not run         +4.257 / +0.034 flat_round1
-                                +0.109
-flat            ``shift``       +20.82 / +0.109 not run         +22.93 / +0.034 flat_round1
+``vdsp_top``    ``func``        +0.495 / +0.281 +4.011 / +0.108 +4.743 / +0.039 top_record6
+``vdsp_top``    ``shift``       +22.14 / +0.281 +23.06 / +0.108 +23.41 / +0.039 top_record6
+flat            ``func``        +0.486 / +0.281 not run         +4.743 / +0.039 flat_sides
+flat            ``shift``       +22.14 / +0.281 not run         +23.41 / +0.039 flat_sides
 =============== =============== =============== =============== =============== ===============
 
 Pending items
 ~~~~~~~~~~~~~
 
-Every item of the pending list (``signoff/pending``) is still open.
+One item of the pending list (``signoff/pending``) is open.
 
 .. list-table::
    :header-rows: 1
@@ -649,47 +647,27 @@ Every item of the pending list (``signoff/pending``) is still open.
    * - item
      - figure
      - run
-   * - ``vdsp_top:electrical``
-     - 19 pins over the 1.5 ns slew limit at ss (2 at tt), worst 2.77 ns at
-       ``wire10712/A``. They are nets that cross the cluster through its
-       channels, where no row can hold a repeater, and ring hops that
-       placement repair sent to the cluster's edge.
-     - top_signoff_2
-   * - ``vdsp_top:antenna``
-     - 3 nets over the ratio after three diode rounds: a gated clock net on
-       met2 (501 against 400), ``net12834`` on met5 (3769 against 3487) and
-       ``net13818`` on met1 (547 against 400)
-     - top_signoff_2
-   * - ``vdsp_top:clocks``
-     - port-register skew 0.84 ns at ss against 0.5 ns. 2 of 114 port
-       registers sit on late leaves.
-     - top_signoff_2
    * - ``flat_timing``
-     - setup -0.441 ns (TNS -28.14 ns) at ss in ``func``, on the broadcast
-       from the move select of ``u_quad3`` back into its own register file.
-       The top on the partition's views reads +0.060 ns, because the
-       partition's ``move_data`` buffer drives 0.21 pF of top wire against
-       its 15 fF budget. 56 of 88 boundary rows are over budget. Hold
-       passes at both corners.
-     - flat_round1
-   * - ``flat_skew``
-     - 1.387 ns at ss over all flops of both levels, against 0.8 ns (0.498 ns
-       at ff)
-     - flat_round1
+     - no setup or hold violation at ss or ff in either mode (setup +0.486 ns
+       at ss, hold +0.039 ns at ff), but flop skew 0.891 ns at ss against
+       0.8 ns. The latest flops are program-store sinks that the clock-leaf
+       ECO moved onto a clkbuf_16 in series; before that ECO skew was
+       0.575 ns (flat_r5). 4 of 96 boundary rows exceed their budget split
+       (the ring hop from partition 1 to 2, 7.205 ns outside the partitions
+       against 6.4 ns) with +1.797 ns of slack.
+     - flat_sides
 
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- A routed top on the present partition. Global route of the centre
-  floorplan overflowed in eight runs (best 13,093 in top_grt_centre_rows),
-  so no detailed route, sign-off of the top or routed flat run has read the
-  network box, the present partition or the new clock structure.
+- One ``make signoff`` run from a clean checkout. The sign-off runs of both
+  levels were made from the build folders of their flow runs
+  (quad_ring_east, top_route_sides).
 - Hand-off views of quad_signoff_3, and a top abstract with the real shapes.
 - The partition's clock skew at tt and ff, which quad_signoff_3 does not
   report.
-- The second ECO round on the top stopped in detailed route with DRT-0206
-  (run top_eco_second_stopped) and is not part of the flow. The flat setup
-  miss, the slew misses and the skew have no fix in the layout yet.
+- Flat timing after a clock-leaf ECO that keeps each leaf's number of
+  stages; the ECO as run adds a stage to the far sinks of five leaves.
 - Metal density at either level. The top has filler cells but no metal
   fill.
 - Flat timing at tt, and signal integrity at any level.

@@ -11,53 +11,50 @@ eight 512 x 32 1RW+1R SRAM macros.
 
 ![Routed top level](runs/vdsp_top/routed.png)
 
-The design is **not signed off**. The partition `vdsp_quad` is routed and its
-whole sign-off run gives SIGNOFF PASS (run `quad_ring_east`, both modes,
-every corner, recorded again as `quad_record2`), with the broadcast and clock pins on its north edge and the
-ring pins on its east edge, all at its north-east corner, which is the
-cluster's centre in all four placements. The top is routed on that partition
-for the first time since the network moved to the centre (run
-`top_route_centre`), but its sign-off run (`top_signoff_4`) fails: 351 nets
-are open at antenna diodes that the legaliser moved away from their routes,
-11 shorts and spacing errors lie where global route sent wires over a
-partition's edge, 307 nets break an antenna rule, setup misses by 2.22 ns on
-the sample stage's select and hold by 0.006 ns on two scan paths. Flat
-timing of both routed levels (run `flat_routed_centre`) keeps skew within
-0.8 ns at both corners (0.713 ns at ss, 0.223 ns at ff) but misses setup on
-the broadcast and on two ring hops. The picture is the routed top of run
-`top_route_centre`. Every miss stands in `signoff/pending`; figures come from
-the runs named in runs/runs.csv, with records beside it.
+Both levels give SIGNOFF PASS from `signoff run`: the partition
+`vdsp_quad` in run `quad_ring_east` (recorded as `quad_record2`, and again
+as `quad_record3` after the top's RTL changes), and the top `vdsp_top` in
+run `top_record6` (30 checks, recorded in runs/signoff.csv), on the routed
+database of run `top_route_sides` with the clock-leaf ECO of run
+`top_eco_clock`. The two sign-off runs were made from the build folders of
+those flow runs, not from one `make signoff` on a clean checkout, and flat
+timing of the pair (run `flat_sides`) has no setup or hold violation but
+flop skew of 0.891 ns at ss against 0.8 ns, so release 1.0 is not declared.
+The picture is the routed top of `top_record6`. Every open item stands in
+`signoff/pending` and below; figures come from the runs named in
+runs/runs.csv, with records beside it (runs/vdsp_top/sides_route.rst for
+the last top run).
 
 ## Targets and results
 
-Figures are from commit `1be151a` and later (partition pins of
-`quad_ring_east`).
+Figures are from commit `8894ab4` (flow of run `top_route_sides`, partition
+of `quad_ring_east`).
 
 | target | limit | result | run |
 |---|---|---|---|
-| FIR throughput, 32 taps | 16 outputs in at most 34 cycles | 34 cycles | `quad_ring_east` (`bench_fir_block_cycles`) |
-| load latency, issue to register file | at most 6 cycles | 5 cycles | `quad_ring_east` (`bench_load_latency_cycles`) |
-| partition setup at ss, 12.658 ns | no violation | +0.051 ns (func), +25.15 ns (shift) | `quad_ring_east` |
-| partition hold at ss and ff | no violation | +0.206 ns at ss, +0.032 ns at ff | `quad_ring_east` |
+| FIR throughput, 32 taps | 16 outputs in at most 34 cycles | 34 cycles | `top_record6` (`bench_fir_block_cycles`) |
+| load latency, issue to register file | at most 6 cycles | 5 cycles | `top_record6` (`bench_load_latency_cycles`) |
+| partition setup at ss, 12.658 ns | no violation | +0.051 ns (func), +25.15 ns (shift) | `quad_ring_east`, `quad_record3` |
+| partition hold at ss and ff | no violation | +0.206 ns at ss, +0.032 ns at ff | `quad_ring_east`, `quad_record3` |
 | partition skew and port-register skew | 0.8 ns; 0.3 ns | 0.303 ns; 0.150 ns | `quad_ring_east` |
 | partition DRC, LVS, antennas, IR | clean; 1% | clean; 0.017% | `quad_ring_east` |
 | partition outline | rectangle, at most 2:1, 50% start | 408.065 x 756.37 um (1.85:1), 308,648 um2 against the goal of 308,700 | `quad_ring_east` |
-| top global route | no overflow | **520 overflows** (from 11,651 to 20,329 in the eight runs before) | `top_route_centre` |
-| top detailed route | clean | **50 router violations** left; 351 open nets and 11 shorts or spacing errors in sign-off | `top_route_centre`, `top_signoff_4` |
-| top setup and hold | no violation | **-2.221 ns** setup at ss (sample stage), **-0.006 ns** hold at ff | `top_signoff_4` |
-| top antennas, slew | clean | **307 nets**; **126 pins** over the slew limit at ss | `top_signoff_4` |
-| flat timing, both levels routed | no violation | **-2.221 ns** setup at ss, **-0.006 ns** hold at ff; broadcast -1.43 ns; **20 of 96** boundary rows over budget | `flat_routed_centre` |
-| skew, all flops of both levels | at most 0.8 ns | 0.713 ns at ss, 0.223 ns at ff | `flat_routed_centre` |
+| top global route | no overflow | 0 overflows (520 in `top_route_centre`) | `top_route_sides` |
+| top detailed route, DRC, LVS, antennas | clean | clean (0 router violations, 0 antenna nets) | `top_route_sides`, `top_record6` |
+| top setup and hold | no violation | +0.495 ns setup at ss, +0.039 ns hold at ff (both modes) | `top_record6` |
+| top clock-pin slew at tt | at most 150 ps | 147.1 ps (189.0 ps before the clock-leaf ECO, `top_signoff_5`) | `top_record6` |
+| top IR drop, power | 2% | 0.350% (6.29 mV); 183.39 mW at tt, 154.67 mW of it in the macros (6 mW for each SRAM assumed, estimate) | `top_record6` |
+| flat timing, both levels routed | no violation | setup +0.486 ns at ss, hold +0.039 ns at ff; 4 of 96 boundary rows over their budget split (ring hop 1 to 2, +1.797 ns of slack) | `flat_sides` |
+| skew, all flops of both levels | at most 0.8 ns | **0.891 ns at ss**, 0.274 ns at ff (0.575 and 0.151 ns before the clock-leaf ECO, run `flat_r5`) | `flat_sides` |
 | partition size | about 18,000 cells | 18,135 synthesised at `REGISTER_COUNT` 4; 19,084 placed with taps and buffers | `quad_ring_east` |
-| top's own logic | about 13,000 cells | 15,386 synthesised | `top_signoff_4` |
-| top outline | square | 2711.70 um side, 7.353 mm2 | `top_signoff_4` |
+| top's own logic | about 13,000 cells | 15,298 synthesised | `top_record6` |
+| top outline | square | 2711.70 um side, 7.353 mm2 | `top_record6` |
 | keep-out | NE quarter plus 20 um, nothing inside | 697.93 um square, clean at placement | flow/check_floorplan.py |
 | plain channels | at most 25 um | 23.83 um (vertical); the horizontal channel (49.22 um) is the network region | flow/check_floorplan.py |
-| power | | partition 17.86 mW at tt on the FIR workload | `quad_ring_east` |
-| function | bench against the model | every run passes, at `REGISTER_COUNT` 4, 8 and 16, and on both netlists of each level (gatesim) | CI, `quad_ring_east`, `top_signoff_4` |
+| function | bench against the model | every run passes, at `REGISTER_COUNT` 4, 8 and 16, and on both netlists of each level (gatesim) | CI, `quad_record3`, `top_record6` |
 | coverage | 90% lines and branches | 100% and 100% (partition), 99.8% and 99.6% (top) | CI |
 | mutants | 85% of 30, 70% of 20 control | partition 30/30 and 18/20, top 30/30 and 20/20 | CI |
-| scan | full scan, 12 chains at the top | 12 chains shift through the routed top (1164 flops in each top chain, 665 in each partition chain), and the fault runs fail as they must | tests/scan_shift_top.sh on `top_route_centre` |
+| scan | full scan, 12 chains at the top | 12 chains shift through the routed top (1166 flops in each top chain, 665 in each partition chain), and the fault runs fail as they must | tests/scan_shift_top.sh on `top_route_sides` |
 
 ## RTL freeze
 
@@ -66,7 +63,12 @@ the partition got a port of its own for the send (`send_data`, on its west
 edge), and `move_data` at the cluster's centre now carries only the broadcast
 source. Its reason is the global route of run `top_grt_centre_send`, where
 the send's 64 low bits left the centre over the partitions (13,525
-overflows), and review finding R10 (doc/design_review.rst). The outline is
+overflows), and review finding R10 (doc/design_review.rst). Two more changed the network's
+sample select (`ca5440e`, `9be4dbe`): one select register per SRAM column,
+loaded a cycle early, and the west and east columns gathered apart. Their
+reasons are sign-off run `top_signoff_4` (setup -2.221 ns on the select) and
+the global route of trial `top_grt_column_select` (the select's path crossed
+the strip between the gaps three times); review entry R15. The outline is
 fixed: the partition die is 408.065 x 756.37 um and the top die a
 2711.70 um square (7.353 mm2), set by the SRAM column under the keep-out
 (doc/plan.rst, section Floorplan and clocking). An RTL change needs a reason
@@ -115,38 +117,39 @@ scripts cover the scan shift, the four-state check and flat timing with skew.
 
 ## Open items
 
-- The top routes, but not cleanly. The antenna rounds after detailed
-  routing could not legalise diodes beside partition pins that face the
-  vertical channel, which has no rows (DPL-0036), and the fallback
-  legalised them with a reach of 2 mm, away from the routes already planned
-  for them: 351 nets are open at those diodes, and the diodes' wire gives
-  the worst slews (7.03 ns) and the broadcast miss through the immediate
-  register. The next round removes a diode that cannot stand beside its pin
-  instead.
-- The ECO round on the routed top stopped in legalisation (DPL-0033: buffers
-  that repair had sized up stayed over their locked neighbours), so run
-  `top_route_centre` wrote its final database with `TOP_ECO_ROUNDS=0`, as
-  routed. `make top-final` without that setting stops there.
-- Global route still overflows 520 times, at the strip's ends beside the
-  gaps (the operation bus runs along the strip from gap to gap) and at the
-  centre where the ring hops from partition 1 to 2 and from 3 to 0 run
-  along the vertical channel. Those hops miss their budget (-0.591 ns), and
-  the 11 shorts and spacing errors lie where routes were sent over the
-  partition `u_quad2`'s lower edge.
-- The sample stage's select path from the sequencer misses setup by 2.22 ns:
-  its 8-to-1 select reaches gates spread along both gaps.
-- Release 1.0 waits for a `make signoff` run that gives SIGNOFF PASS at both
-  levels. Hand-off views (`make handoff`) build from the databases as they
-  stand; the pin tables are of `quad_ring_east` and `top_route_centre`.
+- Flat skew over all flops of both levels is 0.891 ns at ss against
+  0.8 ns (run `flat_sides`). The latest flops are program-store sinks that
+  the clock-leaf ECO moved onto a clkbuf_16 in series half way out, up to
+  0.3 ns later; before that ECO flat timing passed with 0.575 ns (run
+  `flat_r5`) but sign-off failed the typical clock-pin slew (189 ps). The
+  next step is to copy each slow leaf's driver beside its far sinks instead,
+  so that they keep their number of stages, or to give the tree builder a
+  tighter leaf slew.
+- The clock-pin slew passes with 2.9 ps to spare (147.1 ps), and the
+  flow's ECO limit (0.24 ns at ss) is set from the ratio of the slow to the
+  typical corner in one run.
+- Release 1.0 waits for one `make signoff` run from a clean checkout that
+  gives SIGNOFF PASS at both levels and a flat run with skew within 0.8 ns.
+  Hand-off views (`make handoff`) build from the databases as they stand;
+  the pin tables are of `quad_ring_east` and `top_record6`.
+- Four boundary rows exceed their budget split in flat timing: the ring
+  hop from partition 1 to 2 runs along the vertical channel with 7.205 ns
+  outside the partitions against 6.4 ns, with +1.797 ns of slack.
 - The partition's inputs are driven by a buf_4 (a buf_2 on `ring_in`) in its
   constraints, since sign-off asks for a driving cell and a driving cell sees
   only the partition's own pin load; the top's slower edges are seen in flat
   timing only.
 - The two move-register load-enable mutants of the partition survive; the
   argument that no program can observe them is in doc/design_review.rst.
-- The top's own logic is 15,386 synthesised cells against the estimate of
+- The top's own logic is 15,298 synthesised cells against the estimate of
   13,000. The program store alone is 32 x 70 flip-flops. The locked cell
   figures (36,000 and 26,000) are the specification's ceiling at twice each
   estimate.
+- A synthesis keep on the column select's west and east halves left them
+  driven but unread and global route overflowed 607 times (run
+  `top_grt_column_keep`), so the split rests on the RTL's order alone.
+- OpenROAD's global router stopped with GRT-0183 (heap underflow) after
+  diode insertion in trials on the congested floorplan
+  (`top_antenna_trials`); the final flow did not meet it.
 - flow/check_floorplan.py stops on a routed database (the odb Python module
   has no `dbWireShapeItr`), so the keep-out was checked at placement only.
