@@ -69,3 +69,6 @@ quad_record3,vdsp_quad,sign-off,0.051,0.000,0.032,,0,161450,SIGNOFF PASS (29 che
 top_eco_clock_first,vdsp_top,ECO (replaced),,,,,0,,first clock-leaf split on the routed database of top_route_sides: buffers placed at the far sinks and no sink moved (get_pins read the names' brackets as patterns); sign-off read the same 189.03 ps and was stopped
 top_eco_clock,vdsp_top,ECO,,,,,0,,clock-leaf split made in the database: 5 leaves over 0.24 ns at ss split by a clkbuf_16 half way to their far sinks; 86 nets rerouted; router 0 violations and 0 antenna nets after one antenna round
 top_signoff_6,vdsp_top,sign-off (stopped),,,,,,,on top_eco_clock: clocks pass (10 of 10) and every check run before it was stopped passes apart from the stale pending rows; stopped to rerun with the rows removed and --record
+top_record6,vdsp_top,sign-off (recorded),0.495,0.000,0.039,,0,261966,"SIGNOFF PASS: 30 checks, --record; on top_route_sides with top_eco_clock; clock-pin slew 147.1 ps at tt; IR 0.350%; 183.39 mW; port skew 0.409 ns"
+flat_r5,flat,flat timing (quad_ring_east with its flow extraction; top of top_signoff_5),0.486,0.000,0.059,,,,"PASS: skew 0.575 ns at ss and 0.151 ns at ff; 4 of 96 boundary rows over their budget split (ring hop 1 to 2) with +1.797 ns of slack"
+flat_sides,flat,flat timing (quad_ring_east with its flow extraction; top of top_record6),0.486,0.000,0.039,,,,"FAIL on skew alone: 0.891 ns at ss (0.274 ns at ff) against 0.8; the latest flops are program-store sinks behind the series clock split of top_eco_clock; no setup or hold violation; 4 of 96 boundary rows over their budget split with +1.797 ns of slack"
