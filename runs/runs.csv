@@ -72,3 +72,4 @@ top_signoff_6,vdsp_top,sign-off (stopped),,,,,,,on top_eco_clock: clocks pass (1
 top_record6,vdsp_top,sign-off (recorded),0.495,0.000,0.039,,0,261966,"SIGNOFF PASS: 30 checks, --record; on top_route_sides with top_eco_clock; clock-pin slew 147.1 ps at tt; IR 0.350%; 183.39 mW; port skew 0.409 ns"
 flat_r5,flat,flat timing (quad_ring_east with its flow extraction; top of top_signoff_5),0.486,0.000,0.059,,,,"PASS: skew 0.575 ns at ss and 0.151 ns at ff; 4 of 96 boundary rows over their budget split (ring hop 1 to 2) with +1.797 ns of slack"
 flat_sides,flat,flat timing (quad_ring_east with its flow extraction; top of top_record6),0.486,0.000,0.039,,,,"FAIL on skew alone: 0.891 ns at ss (0.274 ns at ff) against 0.8; the latest flops are program-store sinks behind the series clock split of top_eco_clock; no setup or hold violation; 4 of 96 boundary rows over their budget split with +1.797 ns of slack"
+top_eco_clock_copy,vdsp_top,ECO trial (not taken),0.495,0.000,-0.101,,0,,"trial of the clock-leaf split with a copy of the leaf driver beside the far sinks, fed from the driver's input: sign-off run top_record7 (stopped after timing) passed clocks, but one scan path missed hold by 0.101 ns at ss (u_port2.write_data[29] to write_data[28]/SCD), which the ECO's own hold repair did not see; flat run flat_clone read skew 0.784 ns at ss (limit 0.8) with the same hold miss; the flow keeps the series split of top_eco_clock"

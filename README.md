@@ -121,10 +121,13 @@ scripts cover the scan shift, the four-state check and flat timing with skew.
   0.8 ns (run `flat_sides`). The latest flops are program-store sinks that
   the clock-leaf ECO moved onto a clkbuf_16 in series half way out, up to
   0.3 ns later; before that ECO flat timing passed with 0.575 ns (run
-  `flat_r5`) but sign-off failed the typical clock-pin slew (189 ps). The
-  next step is to copy each slow leaf's driver beside its far sinks instead,
-  so that they keep their number of stages, or to give the tree builder a
-  tighter leaf slew.
+  `flat_r5`) but sign-off failed the typical clock-pin slew (189 ps). A
+  trial that copied each slow leaf's driver beside its far sinks instead
+  (run `top_eco_clock_copy`) brought flat skew to 0.784 ns and passed the
+  clock checks, but left one scan path 0.101 ns short of hold that the
+  ECO's own hold repair did not see, so it was not taken. The next step is
+  that split with a hold repair on the new extraction, or a tighter leaf
+  slew for the tree builder.
 - The clock-pin slew passes with 2.9 ps to spare (147.1 ps), and the
   flow's ECO limit (0.24 ns at ss) is set from the ratio of the slow to the
   typical corner in one run.
