@@ -410,25 +410,26 @@ at tt (1.80 V) on the FIR workload in ``func``.
    :widths: 12 34 30 24
 
    * - rail
-     - top, strap ends to pins (run top_signoff_2, estimate)
+     - top, strap ends to pins (run top_record6, estimate)
      - partition, from its pins (run quad_signoff_3)
      - sum (limit 3%)
    * - VDD
-     - 0.351% (6.32 mV), worst at ``u_quad2``
+     - 0.350% (6.29 mV), worst at ``u_quad2``
      - 0.018% (0.326 mV)
-     - 0.369%, estimate
+     - 0.368%, estimate
    * - VSS
-     - 0.335% (6.03 mV), worst at ``u_quad2``
+     - 0.337% (6.07 mV), worst at ``u_quad3``
      - 0.011% (0.202 mV)
-     - 0.346%, estimate
+     - 0.348%, estimate
 
 The top's figures are estimates because they rest on the SRAM's typical-only
-view. The top's configuration adds 6 mW to each SRAM on top of the 4.4 mW
-that its Liberty view gives at this activity. Every SRAM counts 10.4 mW in
-the instance table of top_signoff_2, and each partition counts 17.08 mW,
-the figure of the earlier partition. The top draws 184.1 mW in all, 151.6 mW
-of it in the macros. The partition now draws 17.80 mW in its own run
-(quad_signoff_3, 3.95 mW of it in the clock).
+view. The top's configuration adds 6 mW to each SRAM on top of what its
+Liberty view gives at this activity, and each partition counts the 17.86 mW
+of its own run (quad_ring_east). In top_record6 the top draws 183.39 mW in
+all, 154.67 mW of it in the macros (the SRAMs and the four partitions) and
+12.96 mW in its own clock network. The partition column of the table is
+from quad_signoff_3, the earlier partition's run; the present partition's
+run reports 0.017%.
 
 Not analysed: dynamic drop, current density and electromigration, and the
 drop of the chip's own grid up to the strap ends, which these figures do not
