@@ -63,7 +63,7 @@ top_grt_column_select,vdsp_top,global route (stopped),-3.14,-27.44,0.01,319,,,fi
 top_antenna_trials,vdsp_top,global route antenna repair (trials),,,,,,,"from the global route of top_grt_column_select before repair: with the network region inclusive the diodes' legalisation failed on 157 cells; with the region removed it placed all 2114 diodes, and the incremental route then stopped with GRT-0183 (heap underflow) on one net at the strip's west mouth, also with -diode_only and without -allow_congestion"
 top_grt_column_sides,vdsp_top,global route (stopped),0.16,0.00,0.04,0,,,west and east halves of the column select gathered apart in the RTL (the synthesis keep on the two halves matched no module in this run): 0 overflows and setup +0.16 ns at ss before repair; no setup repair needed; the antenna repair then stopped as in top_grt_column_select (script from before the region change)
 top_grt_column_keep,vdsp_top,global route (stopped),-0.50,-0.50,-0.07,607,,,as top_grt_column_sides with a synthesis keep on the column select's west_word and east_word (and ring buffers kept out of the network region): the kept nets were left driven but unread and global route overflowed 607 times; an earlier try with the keep and ring buffers in the region overflowed 303 times; the keep was dropped
-top_route_sides,vdsp_top,detailed route and ECO,0.504,0.000,0.059,0,0,261460,from synthesis with the column select split by side and the antenna repair without the region (6 threads): global route 0 overflows; 3384 diodes in global route and 612 in three route rounds; first detailed route and every round after 0 violations and 0 antenna nets; figures from the flow's extraction of the routed database; cell area from top_signoff_5
+top_route_sides,vdsp_top,detailed route and ECO,0.504,0.000,0.059,0,0,261460,from synthesis with the column select split by side and the antenna repair without the region (6 threads): global route 0 overflows (its netlist was synthesised again after the keep was dropped and its global route differs from top_grt_column_sides: 1773102 against 1772993 resources and -0.38 against +0.16 ns before repair, so commit 6d4e8c2's 'the netlist is that of top_grt_column_sides' was not borne out); 3384 diodes in global route and 612 in three route rounds; first detailed route and every round after 0 violations and 0 antenna nets; figures from the flow's extraction of the routed database; cell area from top_signoff_5
 top_signoff_5,vdsp_top,sign-off,0.5042,0.000,0.0590,,0,261460,"FAIL on clocks alone apart from stale pending rows and levels: 15 of 4664 register clock pins over 150 ps at tt (worst 189.03 ps on u_port0.write_data[24], a 1.2 mm south leaf, and a gated program-store leaf); routing, antenna, DRC, LVS, parasitics, slack, electrical, IR, power (183.35 mW) pass; levels failed because the partition's record predates the top's RTL changes"
 quad_record3,vdsp_quad,sign-off,0.051,0.000,0.032,,0,161450,SIGNOFF PASS (29 checks) on the partition of quad_ring_east after the top's RTL changes; the same figures as quad_record2
 top_eco_clock_first,vdsp_top,ECO (replaced),,,,,0,,first clock-leaf split on the routed database of top_route_sides: buffers placed at the far sinks and no sink moved (get_pins read the names' brackets as patterns); sign-off read the same 189.03 ps and was stopped
