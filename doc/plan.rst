@@ -549,6 +549,23 @@ and its pins together at the cluster's centre.
   sources stay on its side and the final NAND of each bit sits at the centre
   line. Spread over the box in name order, a bit's gates lay up to 240 um
   apart.
+- The packing sorts the cells by their x place, and cells with equal keys
+  keep the order in which they came. That order decides which of several
+  equal packings the floorplan makes, and the global route of the centre is
+  sensitive to it: every draw so far needed 37 to 60 of the router's
+  congestion iterations at the strip beside the network. Taken by handle
+  (memory addresses), one draw (run top_route_sides) routed with no overflow
+  and signed off; taken by name (run release_d), the iterations sent
+  ``broadcast_data[11]`` round the south of the die (-3.03 ns after repair).
+  Strips of 20 and 22 rows (trials top_grt_strip20, top_grt_strip22) left
+  314 and 285 overflows after 60 iterations, so a taller strip is no cure.
+  The floorplan therefore applies the places of top_route_sides from a
+  committed table (``flow/vdsp_top/network_cells.txt``, written by
+  ``flow/vdsp_top/network_table.tcl`` from that run's floorplan), and stops
+  when the netlist's network cells differ from it. With the table the
+  floorplan database is byte for byte that of top_route_sides. The
+  centre's small margin stays: a netlist change that moves the network
+  needs a new table and a global route without overflow before it is used.
 - The send leaves on a port of its own, ``send_data[31:0]`` on the west edge,
   where its path to the output buffer runs up the gap. ``move_data[15:0]``
   carries only the broadcast source. The send's low half is the same word as

@@ -386,6 +386,36 @@ foreach column $columns {
 puts [format "network: %d cells in %d columns from x %.2f, %d rows from y %.2f" \
   [llength $network_cells] [llength $columns] $network_x $network_rows $network_y]
 
+# The packing leaves the order of cells with equal keys to the sort, and the
+# global route's congestion iterations at the centre depend on it. The
+# order by name (run release_d) left broadcast_data[11] routed round the
+# south of the die (-3.03 ns after repair); the order of run top_route_sides
+# routed without overflow and signed off. Its places are committed in
+# network_cells.txt (written by network_table.tcl) and applied here, and a
+# netlist whose network cells differ from the table stops the run.
+set table [open flow/vdsp_top/network_cells.txt]
+set placed_names {}
+while {[gets $table line] >= 0} {
+  if {[string match #* $line] || [string trim $line] eq ""} continue
+  # Names hold backslashes, so the line is split, not read as a list.
+  if {![regexp {^(\S+)\s+(-?\d+)\s+(-?\d+)$} $line -> name x y]} {
+    error "network table: unparsed line: $line"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [lsearch -exact $network_names $name] < 0} {
+    error "network table: $name is not a network cell of this netlist"
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  lappend placed_names $name
+}
+close $table
+if {[lsort $placed_names] ne $network_names} {
+  error "network table: [llength $placed_names] places for [llength $network_names] network cells"
+}
+puts "network: [llength $placed_names] cells placed from network_cells.txt"
+
 # The sample stage selects one of the eight capture registers, whose bits
 # reach the top band through the gaps, so it stays in the band above the
 # vertical channel with the sample and immediate registers, and 32 bits go

@@ -11,11 +11,11 @@ set block [ord::get_db_block]
 # repair had won.
 set_global_routing_adjustment
 pin_access
+file mkdir $build/reports
 global_route -congestion_report_file $build/reports/global_route_congestion.rpt -allow_congestion \
   -congestion_iterations 60 -verbose
 estimate_parasitics -global_routing
 
-file mkdir $build/reports
 utl::teeFileBegin $build/reports/global_route_before.rpt
 report_worst_slack -max
 report_tns -max

@@ -68,7 +68,7 @@ $(TOP_BUILD)/synth/vdsp_top.v: $(call stamp,top-synth,$(TOP_RTL) $(TOP_FLOW)/con
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
 
 # FLOORPLAN AND PLACEMENT
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth/vdsp_top.v $(TOP_MACRO_LEFS) $(call stamp,top-floorplan,$(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(wildcard $(TOP_QUAD_VIEWS)))
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth/vdsp_top.v $(TOP_MACRO_LEFS) $(call stamp,top-floorplan,$(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/network_cells.txt $(wildcard $(TOP_QUAD_VIEWS)))
 	$(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl $(call TOP_LOG,floorplan)
 
 $(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/floorplan.odb $(call stamp,top-global-place,$(TOP_COMMON) $(TOP_FLOW)/global_place.tcl)
