@@ -1,9 +1,10 @@
 Clean-checkout runs of make signoff
 ===================================
 
-Four runs of ``make signoff`` were started from clean clones of main, each
-on 6 threads in a build folder of its own. None reached sign-off of the top.
-Each found a fault that the runs from the flow's own build folders had not
+Runs of ``make signoff`` were started from clean clones of main, each on 6
+threads in a build folder of its own. The first four (release_b to
+release_d, and release_f, stopped) did not reach sign-off of the top. Each
+found a fault that the runs from the flow's own build folders had not
 shown.
 
 release_b (commit 36d22a4)
@@ -111,3 +112,36 @@ That is the next work, at its cause: more tracks at the centre (the
 network's cells spread further from the corner pins, or a smaller
 global-route adjustment inside the network region), judged at global route
 on the tree of release_d before another clean run.
+
+Taller strips (top_grt_strip20, top_grt_strip22)
+------------------------------------------------
+
+Two trials from commit 6794dae with the strip 20 rows (54.40 um) and 22 rows
+(59.84 um) high, each from release_d's synthesis and partition through the
+committed floorplan to global route, 6 threads. The first global route of
+each ran all 60 congestion iterations and ended with overflow, most of it on
+met4 at the strip's centre and along the east die edge::
+
+    strip20  met1 4  met2 9   met3 23  met4 278  total 314
+    strip22  met1 3  met2 12  met3 29  met4 241  total 285
+
+Before repair, setup read -4.20 ns (strip20) and -4.51 ns (strip22) on
+``u_port5.write_address`` and ``m_axis_tdata``. A taller strip moved the
+upper partitions and lengthened the ring hops that run along the vertical
+channel, and gained nothing at the centre. Both trials were stopped in
+repair. The trials' first attempt stopped when the report folder did not
+exist yet; the global route script now makes it first.
+
+The network table (commit e9bccc1)
+-----------------------------------
+
+Every global route of the centre so far needed 37 to 60 congestion
+iterations beside the network (top_route_sides 52, release_d 37), and the
+outcome depends on which of several equal packings the floorplan made.
+The floorplan now applies the places of the draw that routed and signed off
+(top_route_sides), from a committed table that
+``flow/vdsp_top/network_table.tcl`` wrote from that run's floorplan
+database. With the table, the floorplan of release_d's netlist gave a
+database equal byte for byte to that of top_route_sides (md5
+acb1e65fe0c91b96cb43b1100e5e8ccc). The table pins a draw; it does not widen
+the centre's margin, which stays an open item (doc/plan.rst, Network region).
