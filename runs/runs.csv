@@ -82,3 +82,6 @@ release_c,both,make signoff from a clean checkout of 02dfd1c (stopped at the ECO
 release_d,both,make signoff from a clean checkout of a034b7e (stopped in detailed route),-3.03,,0.04,0,,,"partition equal byte for byte to quad_ring_east again; the top's floorplan equal to a second run of the same script (name order); global route 0 overflows but broadcast_data[11] into u_quad1 and u_quad2 went round the south of the die (about 3.5 mm for a hop of 60 um, six repair buffers along it): setup -3.15 ns before repair and -3.03 ns after; stopped, and the global route gives the worst 5% of nets preference from 16600e1"
 top_grt_critical,vdsp_top,global route trials (stopped),-2.56,-2.78,0.02,267,,,"on the tree of release_d with global_route -critical_nets_percentage: 5% met the broadcast (+3.22 ns into u_quad0) but left 267 overflows (229 on met4) and sent m_axis_tdata[17] round (-2.56 ns before repair, and repair_timing reported no setup violation); 1% sent broadcast_data[3] round (-4.24 ns); 2% ended with congestion and -0.32 ns on m_axis_tdata[10]; release_f, begun with 5%, was stopped and the setting reverted"
 top_cont_d,vdsp_top,detailed route and ECO by hand on release_d; sign-off,-0.398,-1.828,0.079,,0,260750,"route 0 violations, 0 antenna nets; ECO round 1 split 5 clock leaves (setup -2.005 ns on the extraction), round 2 resized 38 cells on the broadcast path (-0.441 ns left, RSZ-0062); sign-off SIGNOFF FAIL on slack (-0.398 ns at ss on u_quad3/move_data[11] to u_quad2/broadcast_data[11], 8 endpoints) and on record (the same setup figure against the recorded +0.506 ns); the other 28 checks pass, DRC and LVS among them; hold +0.079 ns"
+top_grt_strip20,vdsp_top,global route trial (stopped in repair),-4.20,-71.39,0.03,314,,,"commit 6794dae with the strip 20 rows (54.40 um) high, from release_d's synthesis and partition, 6 threads: all 60 congestion iterations, 314 overflows (278 on met4) at the strip's centre and the east die edge; setup before repair -4.20 ns on u_port5.write_address"
+top_grt_strip22,vdsp_top,global route trial (stopped in repair),-4.51,-12.09,-0.06,285,,,"as top_grt_strip20 with 22 rows (59.84 um): 285 overflows (241 on met4), setup before repair -4.51 ns on u_port5.write_address"
+top_grt_spread,vdsp_top,global route trial (stopped in repair),-2.05,-2.83,-0.07,280,,,"commit 6794dae with the network packed at 30% of its rows' area (5 columns from x 1330.85, against 3 at 50%), from release_d's synthesis and partition, 6 threads: all 60 congestion iterations, 280 overflows (249 on met4), 33 of 44 congested edges at x 1300-1400 um and y 1000-1100 um (26 of them capacity 0 over the upper partitions beside their corner pins); setup before repair -2.05 ns on u_network.sample_stage[7]"

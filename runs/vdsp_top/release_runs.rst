@@ -132,6 +132,21 @@ channel, and gained nothing at the centre. Both trials were stopped in
 repair. The trials' first attempt stopped when the report folder did not
 exist yet; the global route script now makes it first.
 
+A network spread wider (top_grt_spread)
+---------------------------------------
+
+The same trial with the network packed at 30% of its rows' area, in five
+columns of 10 um from x = 1330.85 um in place of three at 50%. The first
+global route again ran all 60 iterations and ended with 280 overflows (249
+on met4). Of the 44 congested edges, 33 lie at x = 1300 to 1400 um and
+y = 1000 to 1100 um; 26 have a capacity of 0 and lie over the upper
+partitions beside their corner pins, just above the strip. Setup before
+repair read -2.05 ns on ``u_network.sample_stage[7]``. Stopped in repair.
+
+With the critical-net preference (top_grt_critical), the taller strips and
+the wider network, three different changes at the centre were tried and
+none removed its congestion.
+
 The network table (commit e9bccc1)
 -----------------------------------
 
