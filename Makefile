@@ -90,10 +90,12 @@ ci-top-early: ci-top-flow
 
 # SIGN-OFF
 # Every level from a clean checkout, then the sign-off command and the
-# project's own checks. It takes hours and runs outside CI. Each step runs in
-# its own make. The view names are given, since this make read the views'
-# folder before they existed and would pass the role names on (run
-# release_b stopped at the top's floorplan on vdsp_quad_slow.lib).
+# project's own checks, the floorplan checks of both levels last (run
+# release_e ran those by hand after make signoff). It takes hours and runs
+# outside CI. Each step runs in its own make. The view names are given,
+# since this make read the views' folder before they existed and would pass
+# the role names on (run release_b stopped at the top's floorplan on
+# vdsp_quad_slow.lib).
 SIGNOFF_QUAD_VIEWS := QUAD_SLOW_LIB=build/vdsp_quad/views/vdsp_quad_ss_100C_1v60.lib \
   QUAD_FAST_LIB=build/vdsp_quad/views/vdsp_quad_ff_n40C_1v95.lib QUAD_TYPICAL_LIB=build/vdsp_quad/views/vdsp_quad_tt_025C_1v80.lib
 signoff:
@@ -107,5 +109,7 @@ signoff:
 	tests/four_state.sh
 	$(MAKE) --no-print-directory flat-timing $(SIGNOFF_QUAD_VIEWS)
 	$(MAKE) --no-print-directory top-keepout top-keepout-fault $(SIGNOFF_QUAD_VIEWS)
+	openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb --require-scan
+	$(MAKE) --no-print-directory top-place $(SIGNOFF_QUAD_VIEWS)
 
 .PHONY: help test signoff $(addprefix ci-,$(CI_CHECKS))

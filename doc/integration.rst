@@ -19,9 +19,10 @@ of that pair (run flat_record8) has no setup or hold violation in either
 mode at ss or ff, and flop skew is 0.492 ns at ss and 0.149 ns at ff against
 the specification's 0.8 ns. The top's static IR drop in top_record8 is
 0.350% (6.29 mV, limit 2% for the top), with 183.41 mW at tt on the FIR
-workload and 6 mW counted for each SRAM. Release 1.0 is not declared,
-because no ``make signoff`` run from a clean checkout has passed (see
-`Pending items`_).
+workload and 6 mW counted for each SRAM. Release 1.0 is commit e9bccc1:
+``make signoff`` on a clean clone of it (run release_e) rebuilt both levels
+equal byte for byte to those layouts and gave SIGNOFF PASS at both, with
+every own check passing (see `Runs`_).
 Figures below that name top_signoff_2 come from the earlier routed top on
 the previous partition.
 
@@ -614,6 +615,20 @@ Runs
    * - run
      - what was run
      - result
+   * - release_e
+     - ``make signoff`` on a clean clone of commit e9bccc1 (release 1.0),
+       6 threads, 160 min: both levels from the RTL to GDS, sign-off runs
+       quad_full and top_full, both scan shifts with their fault runs, the
+       four-state check, flat timing, and the keep-out check with its
+       fault run; the floorplan checks of both levels, ``signoff run
+       --release`` on each level (quad_release, top_release) and ``make
+       flat-views`` followed in the same build folder
+       (runs/vdsp_top/release_1_0.rst)
+     - SIGNOFF PASS for both levels (28 and 30 checks), and every own check
+       passes; views against flat timing fail as listed below. The
+       partition's final DEF and netlist equal those of quad_ring_east, and
+       the top's those of top_eco_two_round, so the figures of the runs
+       below hold for release 1.0 as well.
    * - quad_record3
      - whole sign-off of the partition of quad_ring_east in ``func`` and
        ``shift`` at ss, tt and ff, after the top's last RTL change
@@ -658,9 +673,10 @@ flat            ``shift``       +22.14 / +0.264 not run         +23.41 / +0.059 
 Pending items
 ~~~~~~~~~~~~~
 
-Every sign-off check of both levels passes in quad_record3 and top_record8,
-and flat timing passes with skew within 0.8 ns at both corners (flat_record8).
-Two items of the pending list (``signoff/pending``) are open.
+Every sign-off check of both levels passes in the clean run release_e (as
+in quad_record3 and top_record8), and flat timing passes with skew within
+0.8 ns at both corners. One item of the pending list (``signoff/pending``)
+is open.
 
 .. list-table::
    :header-rows: 1
@@ -669,17 +685,10 @@ Two items of the pending list (``signoff/pending``) are open.
    * - item
      - figure
      - run
-   * - ``make_signoff``
-     - No ``make signoff`` run from a clean checkout has passed. The committed
-       flow does not rebuild the top of top_record8, whose floorplan depended
-       on memory order. Its own layout routed ``broadcast_data[11]`` round
-       the die at global route, and its sign-off misses setup by 0.398 ns at
-       ss on 8 broadcast endpoints (runs/vdsp_top/release_runs.rst).
-     - release_d, top_cont_d
    * - ``views_against_flat``
      - 19 of 22 timed boundary groups at ss differ from flat timing by more
        than 0.1 ns (see `Partition budgets`_).
-     - flat_record8
+     - release_e, flat_record8
 
 4 of 96 boundary rows of flat timing exceed their budget split (the ring hop
 from partition 1 to 2, 7.205 ns outside the partitions against 6.4 ns) with
@@ -689,14 +698,14 @@ and not as a miss.
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- A ``make signoff`` run from a clean checkout that passes. The sign-off
-  runs of both levels were made from the build folders of their flow runs
-  (quad_ring_east, top_route_sides with top_eco_two_round). Four clean runs
-  were started and none reached the top's sign-off
-  (runs/vdsp_top/release_runs.rst). The partition rebuilds byte for byte.
-  The top's floorplan depended on memory order until commit a034b7e, so the
-  committed flow does not rebuild the layout of top_record8, and its own
-  layout (release_d) routed one broadcast bit round the die.
+- Routing margin at the cluster's centre. Every global route of it needed
+  37 to 60 congestion iterations, and the floorplan applies the network
+  cells' places of run top_route_sides from a committed table, because the
+  name order (release_d) detoured a broadcast bit round the die. Three
+  changes meant to widen the margin (a preference for critical nets, a
+  taller strip, a wider network) overflowed 267 to 314 times at global
+  route (runs/vdsp_top/release_runs.rst). A netlist change that moves the
+  network needs a new table.
 - Hand-off views of quad_signoff_3, and a top abstract with the real shapes.
 - The partition's clock skew at tt and ff, which quad_signoff_3 does not
   report.

@@ -85,3 +85,9 @@ top_cont_d,vdsp_top,detailed route and ECO by hand on release_d; sign-off,-0.398
 top_grt_strip20,vdsp_top,global route trial (stopped in repair),-4.20,-71.39,0.03,314,,,"commit 6794dae with the strip 20 rows (54.40 um) high, from release_d's synthesis and partition, 6 threads: all 60 congestion iterations, 314 overflows (278 on met4) at the strip's centre and the east die edge; setup before repair -4.20 ns on u_port5.write_address"
 top_grt_strip22,vdsp_top,global route trial (stopped in repair),-4.51,-12.09,-0.06,285,,,"as top_grt_strip20 with 22 rows (59.84 um): 285 overflows (241 on met4), setup before repair -4.51 ns on u_port5.write_address"
 top_grt_spread,vdsp_top,global route trial (stopped in repair),-2.05,-2.83,-0.07,280,,,"commit 6794dae with the network packed at 30% of its rows' area (5 columns from x 1330.85, against 3 at 50%), from release_d's synthesis and partition, 6 threads: all 60 congestion iterations, 280 overflows (249 on met4), 33 of 44 congested edges at x 1300-1400 um and y 1000-1100 um (26 of them capacity 0 over the upper partitions beside their corner pins); setup before repair -2.05 ns on u_network.sample_stage[7]"
+release_e,both,make signoff from a clean checkout of e9bccc1 (release 1.0),0.506,0.000,0.059,0,0,261683,"160 min on 6 threads, exit 0; partition final DEF and netlist equal byte for byte to quad_ring_east; top floorplan to tree databases equal byte for byte to top_route_sides (network cells from the committed table), global route reports equal (0 overflows), detailed route 0 violations and 0 antenna nets, final DEF and netlist equal byte for byte to top_eco_two_round; record in runs/vdsp_top/release_1_0.rst"
+release_e/quad_full,vdsp_quad,sign-off (in release_e),0.051,0.000,0.032,,0,161447,"SIGNOFF PASS: 28 checks; figures equal to quad_record3"
+release_e/top_full,vdsp_top,sign-off (in release_e),0.506,0.000,0.059,,0,261683,"SIGNOFF PASS: 30 checks (record check against runs/signoff.csv passed); clock-pin slew 147.12 ps at tt; port skew 0.259 ns at ss; flop skew 0.492 ns; IR 0.350% (6.29 mV); 183.41 mW"
+release_e/flat,flat,flat timing (in release_e),0.486,0.000,0.059,,,,"FLAT TIMING PASS: skew 0.492 ns at ss and 0.149 ns at ff; 4 of 96 boundary rows over their budget split (ring hop 1 to 2, +1.797 ns); runs/flat/release_e_summary.rpt and release_e_boundary.rpt; make flat-views afterwards: 19 of 22 groups at ss off by more than 0.1 ns (runs/flat/release_e_views.rpt)"
+release_e/quad_release,vdsp_quad,sign-off --release (after release_e),0.051,0.000,0.032,,0,161447,"SIGNOFF PASS: 28 checks, on the build folder of release_e"
+release_e/top_release,vdsp_top,sign-off --release (after release_e),0.506,0.000,0.059,,0,261683,"SIGNOFF PASS: 30 checks, on the build folder of release_e"

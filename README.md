@@ -9,34 +9,43 @@ filtered samples and status words leave on another. The top level `vdsp_top`
 holds four copies of the hardened partition `vdsp_quad` (four slices each) and
 eight 512 x 32 1RW+1R SRAM macros.
 
-![Routed top level](runs/vdsp_top/routed.png)
+<img src="runs/vdsp_top/routed.png" width="480" alt="Routed top level">
 
-Both levels give SIGNOFF PASS from `signoff run`: the partition
-`vdsp_quad` in run `quad_ring_east` (recorded as `quad_record2`, and again
-as `quad_record3` after the top's RTL changes), and the top `vdsp_top` in
-run `top_record8` (30 checks, recorded in runs/signoff.csv), on the routed
-database of run `top_route_sides` with the two-round clock-leaf ECO of run
-`top_eco_two_round`. Flat timing of the pair (run `flat_record8`) has no
-setup or hold violation at ss or ff in either mode, and flop skew is
-0.492 ns at ss and 0.149 ns at ff. The picture is the routed top of
-`top_record8`.
+## Release 1.0
 
-The design is not released. No `make signoff` run from a clean checkout has
-passed, and the committed flow no longer rebuilds the signed-off top exactly.
-The partition rebuilds byte for byte. The top's floorplan placed the network
-cells in an order taken from memory addresses, so `top_route_sides` came
-from one draw of it; the order is by name since commit `a034b7e`, and two
-runs now give the same floorplan. The clean run with that floorplan
-(`release_d`) routed `broadcast_data[11]` into two partitions round the
-south of the die at global route, and its routed top misses setup (see
-Open items). Every open item is listed below; figures come from the runs
-named in runs/runs.csv, with records beside it
-(runs/vdsp_top/release_runs.rst for the clean runs).
+Release 1.0 is commit `e9bccc1`. One `make signoff` from a clean clone of
+that commit (run `release_e`, 6 threads, 160 min) rebuilt both levels
+from the RTL and gave **SIGNOFF PASS** at both: the partition `vdsp_quad`
+(sign-off run `quad_full`, 28 checks) and the top `vdsp_top` (sign-off run
+`top_full`, 30 checks). In the same run, flat timing of
+both levels had no setup or hold violation at ss or ff in either mode, with
+flop skew of 0.492 ns at ss and 0.149 ns at ff; the scan chains shifted
+through the routed top and the planted fault failed as it must; the
+four-state check passed; and the keep-out was clean on the routed GDS, with
+its planted fault failing. The floorplan checks of both levels, which
+`make signoff` at that commit does not run, passed on the run's build
+folder afterwards, and so did `signoff run --release` on each level
+(`quad_release`, `top_release`). The partition's final DEF and netlist are equal
+byte for byte to those of run `quad_ring_east`, and the top's to those of
+`top_eco_two_round`, which earlier sign-off runs recorded (`quad_record3`,
+`top_record8`). Later commits on main change records, documents and the
+checks that `make signoff` runs, not the design or its flow.
+The record of the run is runs/vdsp_top/release_1_0.rst.
+
+Both levels are signed off. What stays open is listed under Open items and
+in signoff/pending: the partition's Liberty views differ from flat timing by
+more than 0.1 ns on most boundary groups, and the cluster's centre has
+routed cleanly only with the network's cells in the committed places (three
+changes meant to widen its margin did not).
 
 ## Targets and results
 
-Figures are from commit `36d22a4` (flow of run `top_route_sides` with the
-ECO of `top_eco_two_round`, partition of `quad_ring_east`).
+Figures are from run `release_e` (`make signoff` on a clean clone of commit
+`e9bccc1`), whose layouts equal those of the runs named in the last column:
+the partition of `quad_ring_east` and the top of `top_route_sides` with the
+ECO of `top_eco_two_round`. A run named there was read from its own build
+folder before release 1.0; `release_e` gave the same figures where it
+reports them.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -47,25 +56,25 @@ ECO of `top_eco_two_round`, partition of `quad_ring_east`).
 | partition skew and port-register skew | 0.8 ns; 0.3 ns | 0.303 ns; 0.150 ns | `quad_ring_east` |
 | partition DRC, LVS, antennas, IR | clean; 1% | clean; 0.017% | `quad_ring_east` |
 | partition outline | rectangle, at most 2:1, 50% start | 408.065 x 756.37 um (1.85:1), 308,648 um2 against the goal of 308,700 | `quad_ring_east` |
-| top global route | no overflow | 0 overflows (520 in `top_route_centre`) | `top_route_sides` |
-| top detailed route, DRC, LVS, antennas | clean | clean (0 router violations, 0 antenna nets) | `top_route_sides`, `top_eco_two_round`, `top_record8` |
-| top setup and hold | no violation | +0.506 ns setup at ss, +0.059 ns hold at ff (both modes) | `top_record8` |
-| top clock-pin slew at tt | at most 150 ps | 147.12 ps (189.0 ps before the clock-leaf ECO, `top_signoff_5`) | `top_record8` |
-| top port-register skew at ss | at most 0.5 ns | 0.259 ns | `top_record8` |
-| top IR drop, power | 2% | 0.350% (6.29 mV) on VDD, 0.337% on VSS; 183.41 mW at tt (6 mW for each SRAM assumed, estimate) | `top_record8` |
-| flat timing, both levels routed | no violation | setup +0.486 ns at ss, hold +0.059 ns at ff; 4 of 96 boundary rows over their budget split (ring hop 1 to 2, +1.797 ns of slack) | `flat_record8` |
-| skew, all flops of both levels | at most 0.8 ns | 0.492 ns at ss, 0.149 ns at ff (0.891 ns at ss with the earlier series split, run `flat_sides`) | `flat_record8` |
-| one `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | **not met**: partition rebuilt byte for byte and signed off; the top stopped or missed (setup -0.398 ns at ss on `broadcast_data[11]` in `top_cont_d`, all other checks pass) | `release_b` to `release_d`, `top_cont_d` |
-| partition views against flat timing | within 0.1 ns on every boundary group | **not met**: 19 of 22 groups at ss, 7 of 22 at ff (up to 1.203 ns, hold through `send_data`) | `make flat-views` on `flat_record8` |
+| top global route | no overflow | 0 overflows (520 in `top_route_centre`; 280 to 314 in the trials of the centre, `top_grt_strip20`, `top_grt_strip22`, `top_grt_spread`) | `top_route_sides`, `release_e` |
+| top detailed route, DRC, LVS, antennas | clean | clean (0 router violations, 0 antenna nets) | `release_e` (`top_full`), as `top_record8` |
+| top setup and hold | no violation | +0.506 ns setup at ss, +0.059 ns hold at ff (both modes) | `release_e` (`top_full`), as `top_record8` |
+| top clock-pin slew at tt | at most 150 ps | 147.12 ps (189.0 ps before the clock-leaf ECO, `top_signoff_5`) | `release_e` (`top_full`), as `top_record8` |
+| top port-register skew at ss | at most 0.5 ns | 0.259 ns | `release_e` (`top_full`), as `top_record8` |
+| top IR drop, power | 2% | 0.350% (6.29 mV) on VDD, 0.337% on VSS; 183.41 mW at tt (6 mW for each SRAM assumed, estimate) | `release_e` (`top_full`), as `top_record8` |
+| flat timing, both levels routed | no violation | setup +0.486 ns at ss, hold +0.059 ns at ff; 4 of 96 boundary rows over their budget split (ring hop 1 to 2, +1.797 ns of slack) | `release_e`, as `flat_record8` |
+| skew, all flops of both levels | at most 0.8 ns | 0.492 ns at ss, 0.149 ns at ff (0.891 ns at ss with the earlier series split, run `flat_sides`) | `release_e`, as `flat_record8` |
+| one `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | met: SIGNOFF PASS for both levels (28 and 30 checks), scan shift, four-state, flat timing and keep-out pass, and the floorplan checks pass on its build folder; 160 min on 6 threads (earlier clean runs `release_b` to `release_d` stopped or missed) | `release_e` (commit `e9bccc1`) |
+| partition views against flat timing | within 0.1 ns on every boundary group | **not met**: 19 of 22 groups at ss, 7 of 22 at ff (up to 1.203 ns, hold through `send_data`) | `make flat-views` on `release_e`, as on `flat_record8` |
 | partition size | about 18,000 cells | 18,135 synthesised at `REGISTER_COUNT` 4; 19,084 placed with taps and buffers | `quad_ring_east` |
 | top's own logic | about 13,000 cells | 15,298 synthesised | `top_record8` |
 | top outline | square | 2711.70 um side, 7.353 mm2 | `top_record8` |
-| keep-out | NE quarter plus 20 um, nothing inside | 697.93 um square, clean at placement and on the routed GDS (no drawn shape on 55 layers) | flow/check_floorplan.py, `make top-keepout` on `top_eco_two_round` |
+| keep-out | NE quarter plus 20 um, nothing inside | 697.93 um square, clean at placement and on the routed GDS (no drawn shape on 55 layers) | flow/check_floorplan.py and `make top-keepout` in `release_e` |
 | plain channels | at most 25 um | 23.83 um (vertical); the horizontal channel (49.22 um) is the network region | flow/check_floorplan.py |
 | function | bench against the model | every run passes, at `REGISTER_COUNT` 4, 8 and 16, and on both netlists of each level (gatesim) | CI, `quad_record3`, `top_record8` |
 | coverage | 90% lines and branches | 100% and 100% (partition), 99.8% and 99.6% (top) | CI |
 | mutants | 85% of 30, 70% of 20 control | partition 30/30 and 18/20, top 30/30 and 20/20 | CI |
-| scan | full scan, 12 chains at the top | 12 chains shift through the routed top (1166 flops in each top chain, 665 in each partition chain), and the fault runs fail as they must | tests/scan_shift_top.sh on `top_eco_two_round` |
+| scan | full scan, 12 chains at the top | 12 chains shift through the routed top (1166 flops in each top chain, 665 in each partition chain), and the fault runs fail as they must | tests/scan_shift_top.sh in `release_e` |
 
 ## RTL freeze
 
@@ -97,7 +106,8 @@ sky130A kit under `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
     make top-place     # top through detailed placement; top-final to GDS
     make flat-timing   # flat timing and skew from both levels' sign-off runs
     make flat-trial-views flat-trial   # the same on flow databases (estimates)
-    make signoff       # both levels to GDS, sign-off of each, scan, four-state, flat timing
+    make signoff       # both levels to GDS, sign-off of each, scan, four-state, flat timing,
+                       # keep-out on the GDS, floorplan checks
     make handoff       # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, pin tables
     make help
 
@@ -134,14 +144,20 @@ and routing results depend on the thread count.
   program-store sink that no leaf split reaches), and the flow's ECO limit
   (0.24 ns at ss) is set from the ratio of the slow to the typical corner in
   one run.
-- `make signoff` from a clean checkout does not pass yet
-  (runs/vdsp_top/release_runs.rst). `release_b` and `release_c` stopped on
-  faults of the build that are fixed (the top's view names, the ECO's
-  antenna loop). `release_d` rebuilt the partition byte for byte, but its
-  global route sent `broadcast_data[11]` round the die and the routed top
-  misses setup by 0.398 ns on that bit (sign-off run `top_cont_d`). A preference for critical nets in global route moved
-  the detour to other nets and left 267 overflows (`top_grt_critical`), so
-  it was reverted. Release 1.0 waits for this.
+- The cluster's centre has little routing margin. Every global route of it
+  needed 37 to 60 congestion iterations beside the network. With the
+  network's cells packed in name order (run `release_d`), the iterations
+  sent `broadcast_data[11]` round the south of the die and the routed top
+  missed setup by 0.398 ns (sign-off run `top_cont_d`). The floorplan now
+  applies the places of run `top_route_sides` from a committed table
+  (flow/vdsp_top/network_cells.txt), which routes without overflow and
+  signs off (`release_e`). Three changes meant to widen the margin failed
+  at global route: a preference for critical nets (`top_grt_critical`, 267
+  overflows at 5%), a strip of 20 or 22 rows (`top_grt_strip20`,
+  `top_grt_strip22`, 314 and 285) and the network spread over five columns
+  (`top_grt_spread`, 280). A netlist change that moves the network needs a
+  new table and a global route without overflow
+  (runs/vdsp_top/release_runs.rst).
 - The partition's Liberty views do not agree with flat timing within
   0.1 ns on every boundary group (`make flat-views`, runs/flat/record8_views.rpt):
   19 of 22 timed groups at ss and 7 at ff are off. OpenSTA's model writer
