@@ -26,7 +26,7 @@ quad_grt_final,vdsp_quad,global route with repair and diodes,0.06,0.00,0.13,0,,1
 quad_route_final,vdsp_quad,detailed route (extracted),0.158,0.000,0.117,,0,163644,23 diodes in two router rounds; 5 pins over the slew limit
 quad_eco_final,vdsp_quad,ECO round (extracted),0.158,0.000,0.117,,0,163646,2 cells resized; 9 nets routed again
 quad_signoff_final,vdsp_quad,sign-off,0.161,0.000,0.115,,0,163646,OPEN on record only; skew 0.302 ns at ss; 17.08 mW; LVS clean
-top_signoff_1,vdsp_top,sign-off,-2.030,-19.73,-0.035,,833,243340,FAIL: structure (s_axis_tlast, now listed), macros (stale pending row), drc, lvs, clocks, record; open: routing, antenna, slack, electrical, levels; IR 0.35%; 183 mW
+top_signoff_1,vdsp_top,sign-off,-2.030,-19.73,-0.035,,833,243340,"FAIL: structure (s_axis_tlast, now listed), macros (stale pending row), drc, lvs, clocks, record; open: routing, antenna, slack, electrical, levels; IR 0.35%; 183 mW"
 quad_signoff_pass,vdsp_quad,sign-off,0.161,0.000,0.115,,0,158811,SIGNOFF PASS: 28 passed in func and shift at ss tt ff; figures recorded in runs/signoff.csv
 flat_top_first,flat,flat timing (sign-off extractions),-2.220,-377.66,-0.054,,,,top_signoff_1 with quad_signoff_pass; skew 1.431 ns at ss; partitions 0.76 ns ahead of the top's mean; 36 of 88 boundary rows over budget
 top_cts_channels_soft,vdsp_top,global route,-2.89,-29.17,-1.12,24220,,,rows in the cluster channels under soft blockages: 858 repair buffers there; taken out
@@ -48,35 +48,35 @@ top_grt_centre_box,vdsp_top,global route before repair (stopped),-11.95,-330.25,
 flat_cts_trial2,flat,flat timing (partition of quad_signoff_3 extracted; top at the clock tree),0.187,0.000,0.044,,,,broadcast +2.23 ns at ss; skew 0.333 ns at ss and 0.164 ns at ff; 0 of 96 boundary rows over budget; 1990 delay cells
 top_grt_centre_spread,vdsp_top,global route before repair (stopped),-14.03,-631.45,0.00,20329,,,560 um network box with the network spread over all of it: broadcast gates up to 280 um from the pins; output slots in the band
 top_grt_centre_compact,vdsp_top,global route before repair (stopped),-17.16,,,14957,,,network spread over 240 um in the 560 um box of the 9-row strip; overflow over the partitions beside the strip
-top_grt_wide_strip,vdsp_top,global route before repair (stopped),-6.23,,,15206,,,trial on a copy of the flow: 18-row strip with rows along it, network over 240 um, output slots in the band; overflow again over the partitions beside the strip
+top_grt_wide_strip,vdsp_top,global route before repair (stopped),-6.23,,,15206,,,"trial on a copy of the flow: 18-row strip with rows along it, network over 240 um, output slots in the band; overflow again over the partitions beside the strip"
 top_grt_real_abstract,vdsp_top,global route before repair (stopped),-20.36,,,11651,,,trial: partition abstract with real shapes instead of blocked layers; 9-row strip; overflow and the broadcast's detour stay
 top_grt_region_trial,vdsp_top,global route before repair (stopped),-12.87,-209.54,,1495,,,trial on the partition of quad_signoff_3: exclusive network region in the strip and network cells placed by connection; overflow left at the centre (ring 814 and network 1053 gcell entries); broadcast nets detour round the cluster
 quad_ring_east,vdsp_quad,sign-off (not recorded),0.051,0.000,0.032,,0,161450,SIGNOFF PASS: 29 passed; ring pins on the own east edge at the north-east corner; broadcast and move_data interleaved on the north edge; ECO setup repair without buffer removal (resizer crash)
 top_grt_ring_east,vdsp_top,global route before repair (stopped),-13.39,-249.54,-0.55,918,,,partition of quad_ring_east; 9-row strip with a 560 um network region; 629 of the overflow on routes over the partitions; vertical ring hops and band wires meet network wires at the centre; a hop of 96 um routed round the cluster
 top_grt_wide_region,vdsp_top,global route before repair (stopped),-4.37,-27.64,0.00,666,,,partition of quad_ring_east; 18-row strip whose rows along its length form the network region; broadcast +2.73 ns; worst path the sample stage in the band; overflow left at the strip's ends beside the gaps (operation bus and repair nets) and at the centre
 top_route_centre,vdsp_top,detailed route and antenna rounds (no ECO round),-2.22,-29.65,-0.01,520,50,,first route with the network at the centre; global route 520 overflows with 60 iterations; repair on routed estimates about 50 minutes; first detailed route 20 violations; diodes legalised 2 mm away in the antenna rounds left opens
-top_signoff_4,vdsp_top,sign-off,-2.221,-29.65,-0.006,,11,,FAIL: 351 open nets at diodes; 11 shorts and spacing on met4 and met5 over u_quad2's lower edge; 307 antenna nets; 126 slew pins at ss; setup on the sample stage's select; bench, gatesim, equiv, IR and power pass
+top_signoff_4,vdsp_top,sign-off,-2.221,-29.65,-0.006,,11,,"FAIL: 351 open nets at diodes; 11 shorts and spacing on met4 and met5 over u_quad2's lower edge; 307 antenna nets; 126 slew pins at ss; setup on the sample stage's select; bench, gatesim, equiv, IR and power pass"
 flat_routed_centre,flat,flat timing (quad_ring_east with its flow extraction; top_route_centre),-2.221,-116.38,-0.006,,,,skew 0.713 ns at ss and 0.223 ns at ff; broadcast -1.430 ns through the immediate register and a network input with 7 ns slew; 20 of 96 boundary rows over budget (broadcast 4 and along-channel ring hops 4 and store 2 in each mode)
-top_route_diode_removal,vdsp_top,detailed route (stopped),,,,520,16,,trial in a scratch folder from the global route of top_route_centre: 54 diodes more than 30 um from their nets removed before routing; first detailed route 16 violations and 308 antenna nets; repair_antennas then crashed (signal 11 in RepairAntennas::setDiodeLoc), so the change was not taken into the flow
+top_route_diode_removal,vdsp_top,detailed route (stopped),,,,520,16,,"trial in a scratch folder from the global route of top_route_centre: 54 diodes more than 30 um from their nets removed before routing; first detailed route 16 violations and 308 antenna nets; repair_antennas then crashed (signal 11 in RepairAntennas::setDiodeLoc), so the change was not taken into the flow"
 quad_record2,vdsp_quad,sign-off (recorded),0.051,0.000,0.032,,0,161447,SIGNOFF PASS: 28 passed; the partition of quad_ring_east with signoff run --record; figures written to runs/signoff.csv
 top_grt_column_select,vdsp_top,global route (stopped),-3.14,-27.44,0.01,319,,,first column select (one register per SRAM column) from synthesis: 319 overflows before repair (520 in top_route_centre); repair on routed estimates reached -0.011 ns; the worst path crossed the strip between the gaps three times because synthesis mixed the sides; the antenna repair stopped on 69 diodes (DPL-0036) and the run ended
 top_antenna_trials,vdsp_top,global route antenna repair (trials),,,,,,,"from the global route of top_grt_column_select before repair: with the network region inclusive the diodes' legalisation failed on 157 cells; with the region removed it placed all 2114 diodes, and the incremental route then stopped with GRT-0183 (heap underflow) on one net at the strip's west mouth, also with -diode_only and without -allow_congestion"
 top_grt_column_sides,vdsp_top,global route (stopped),0.16,0.00,0.04,0,,,west and east halves of the column select gathered apart in the RTL (the synthesis keep on the two halves matched no module in this run): 0 overflows and setup +0.16 ns at ss before repair; no setup repair needed; the antenna repair then stopped as in top_grt_column_select (script from before the region change)
 top_grt_column_keep,vdsp_top,global route (stopped),-0.50,-0.50,-0.07,607,,,as top_grt_column_sides with a synthesis keep on the column select's west_word and east_word (and ring buffers kept out of the network region): the kept nets were left driven but unread and global route overflowed 607 times; an earlier try with the keep and ring buffers in the region overflowed 303 times; the keep was dropped
-top_route_sides,vdsp_top,detailed route and ECO,0.504,0.000,0.059,0,0,261460,from synthesis with the column select split by side and the antenna repair without the region (6 threads): global route 0 overflows (its netlist was synthesised again after the keep was dropped and its global route differs from top_grt_column_sides: 1773102 against 1772993 resources and -0.38 against +0.16 ns before repair, so commit 6d4e8c2's 'the netlist is that of top_grt_column_sides' was not borne out); 3384 diodes in global route and 612 in three route rounds; first detailed route and every round after 0 violations and 0 antenna nets; figures from the flow's extraction of the routed database; cell area from top_signoff_5
+top_route_sides,vdsp_top,detailed route and ECO,0.504,0.000,0.059,0,0,261460,"from synthesis with the column select split by side and the antenna repair without the region (6 threads): global route 0 overflows (its netlist was synthesised again after the keep was dropped and its global route differs from top_grt_column_sides: 1773102 against 1772993 resources and -0.38 against +0.16 ns before repair, so commit 6d4e8c2's 'the netlist is that of top_grt_column_sides' was not borne out); 3384 diodes in global route and 612 in three route rounds; first detailed route and every round after 0 violations and 0 antenna nets; figures from the flow's extraction of the routed database; cell area from top_signoff_5"
 top_signoff_5,vdsp_top,sign-off,0.5042,0.000,0.0590,,0,261460,"FAIL on clocks alone apart from stale pending rows and levels: 15 of 4664 register clock pins over 150 ps at tt (worst 189.03 ps on u_port0.write_data[24], a 1.2 mm south leaf, and a gated program-store leaf); routing, antenna, DRC, LVS, parasitics, slack, electrical, IR, power (183.35 mW) pass; levels failed because the partition's record predates the top's RTL changes"
 quad_record3,vdsp_quad,sign-off,0.051,0.000,0.032,,0,161450,SIGNOFF PASS (29 checks) on the partition of quad_ring_east after the top's RTL changes; the same figures as quad_record2
 top_eco_clock_first,vdsp_top,ECO (replaced),,,,,0,,first clock-leaf split on the routed database of top_route_sides: buffers placed at the far sinks and no sink moved (get_pins read the names' brackets as patterns); sign-off read the same 189.03 ps and was stopped
 top_eco_clock,vdsp_top,ECO,,,,,0,,clock-leaf split made in the database: 5 leaves over 0.24 ns at ss split by a clkbuf_16 half way to their far sinks; 86 nets rerouted; router 0 violations and 0 antenna nets after one antenna round
 top_signoff_6,vdsp_top,sign-off (stopped),,,,,,,on top_eco_clock: clocks pass (10 of 10) and every check run before it was stopped passes apart from the stale pending rows; stopped to rerun with the rows removed and --record
 top_record6,vdsp_top,sign-off (recorded),0.495,0.000,0.039,,0,261966,"SIGNOFF PASS: 30 checks, --record; on top_route_sides with top_eco_clock; clock-pin slew 147.1 ps at tt; IR 0.350%; 183.39 mW; port skew 0.409 ns"
-flat_r5,flat,flat timing (quad_ring_east with its flow extraction; top of top_signoff_5),0.486,0.000,0.059,,,,"PASS: skew 0.575 ns at ss and 0.151 ns at ff; 4 of 96 boundary rows over their budget split (ring hop 1 to 2) with +1.797 ns of slack"
-flat_sides,flat,flat timing (quad_ring_east with its flow extraction; top of top_record6),0.486,0.000,0.039,,,,"FAIL on skew alone: 0.891 ns at ss (0.274 ns at ff) against 0.8; the latest flops are program-store sinks behind the series clock split of top_eco_clock; no setup or hold violation; 4 of 96 boundary rows over their budget split with +1.797 ns of slack"
+flat_r5,flat,flat timing (quad_ring_east with its flow extraction; top of top_signoff_5),0.486,0.000,0.059,,,,PASS: skew 0.575 ns at ss and 0.151 ns at ff; 4 of 96 boundary rows over their budget split (ring hop 1 to 2) with +1.797 ns of slack
+flat_sides,flat,flat timing (quad_ring_east with its flow extraction; top of top_record6),0.486,0.000,0.039,,,,FAIL on skew alone: 0.891 ns at ss (0.274 ns at ff) against 0.8; the latest flops are program-store sinks behind the series clock split of top_eco_clock; no setup or hold violation; 4 of 96 boundary rows over their budget split with +1.797 ns of slack
 top_eco_clock_copy,vdsp_top,ECO trial (not taken),0.495,0.000,-0.101,,0,,"trial of the clock-leaf split with a copy of the leaf driver beside the far sinks, fed from the driver's input: sign-off run top_record7 (stopped after timing) passed clocks, but one scan path missed hold by 0.101 ns at ss (u_port2.write_data[29] to write_data[28]/SCD), which the ECO's own hold repair did not see; flat run flat_clone read skew 0.784 ns at ss (limit 0.8) with the same hold miss; the flow keeps the series split of top_eco_clock"
 top_eco_two_round,vdsp_top,ECO (two rounds),0.506,0.000,0.059,,0,,"on the routed database of top_route_sides: round 1 copies the driver of each of the 5 slow clock leaves to its far sinks, fed from the driver's input, and sizes the 5 clkbuf_2 feeds to clkbuf_16; 20 nets routed again, 0 router violations, 0 antenna nets; round 2 on its extraction: nothing to repair (0 leaves over 0.24 ns at ss); make top-final at 36d22a4 gave the same DEF and netlist byte for byte"
-flat_two_round_flow,flat,flat timing (quad_ring_east with its flow extraction; top of top_eco_two_round with its flow extraction),0.486,0.000,0.059,,,,"PASS: skew 0.492 ns at ss and 0.149 ns at ff; estimate ahead of sign-off's extraction"
+flat_two_round_flow,flat,flat timing (quad_ring_east with its flow extraction; top of top_eco_two_round with its flow extraction),0.486,0.000,0.059,,,,PASS: skew 0.492 ns at ss and 0.149 ns at ff; estimate ahead of sign-off's extraction
 top_record8,vdsp_top,sign-off (recorded),0.506,0.000,0.059,,0,261683,"SIGNOFF PASS: 30 checks, --record, 17 min on 6 cores; on top_eco_two_round; clock-pin slew 147.12 ps at tt; port skew 0.259 ns at ss; IR 0.350% VDD, 0.337% VSS; 183.41 mW"
-flat_record8,flat,flat timing (quad_record3 and top_record8),0.486,0.000,0.059,,,,"PASS: skew 0.492 ns at ss and 0.149 ns at ff (limit 0.8); hold +0.264 ns at ss; 4 of 96 boundary rows over their budget split (ring hop 1 to 2) with +1.797 ns of slack"
+flat_record8,flat,flat timing (quad_record3 and top_record8),0.486,0.000,0.059,,,,PASS: skew 0.492 ns at ss and 0.149 ns at ff (limit 0.8); hold +0.264 ns at ss; 4 of 96 boundary rows over their budget split (ring hop 1 to 2) with +1.797 ns of slack
 release_b,both,make signoff from a clean checkout of 36d22a4 (stopped),,,,,,,"the partition rebuilt byte for byte equal to quad_ring_east (final DEF and netlist) and signed off (SIGNOFF PASS, 28 checks); the top stopped at its floorplan on vdsp_quad_slow.lib, since the top make passed on the role names of views that did not exist when it read its rules; fixed in 02dfd1c"
 release_c,both,make signoff from a clean checkout of 02dfd1c (stopped at the ECO),0.17,,0.06,0,,,"partition again equal byte for byte to quad_ring_east; the top's floorplan placed 58 cells apart from top_route_sides (network cells sorted by handle; fixed in a034b7e), global route 0 overflows, setup +0.19 ns before repair and +0.17 after; the ECO's round 1 wrote the final database in place of eco_1.odb after two antenna passes (the loop reused the round number; fixed in eda6dfc); the ECO of eda6dfc run by hand on its routed database: round 1 split 2 clock leaves and repaired 1 antenna net, round 2 on its extraction inserted 14 hold buffers, 0 router violations and 0 antenna nets"
 release_d,both,make signoff from a clean checkout of a034b7e (stopped in detailed route),-3.03,,0.04,0,,,"partition equal byte for byte to quad_ring_east again; the top's floorplan equal to a second run of the same script (name order); global route 0 overflows but broadcast_data[11] into u_quad1 and u_quad2 went round the south of the die (about 3.5 mm for a hop of 60 um, six repair buffers along it): setup -3.15 ns before repair and -3.03 ns after; stopped, and the global route gives the worst 5% of nets preference from 16600e1"
@@ -86,8 +86,8 @@ top_grt_strip20,vdsp_top,global route trial (stopped in repair),-4.20,-71.39,0.0
 top_grt_strip22,vdsp_top,global route trial (stopped in repair),-4.51,-12.09,-0.06,285,,,"as top_grt_strip20 with 22 rows (59.84 um): 285 overflows (241 on met4), setup before repair -4.51 ns on u_port5.write_address"
 top_grt_spread,vdsp_top,global route trial (stopped in repair),-2.05,-2.83,-0.07,280,,,"commit 6794dae with the network packed at 30% of its rows' area (5 columns from x 1330.85, against 3 at 50%), from release_d's synthesis and partition, 6 threads: all 60 congestion iterations, 280 overflows (249 on met4), 33 of 44 congested edges at x 1300-1400 um and y 1000-1100 um (26 of them capacity 0 over the upper partitions beside their corner pins); setup before repair -2.05 ns on u_network.sample_stage[7]"
 release_e,both,make signoff from a clean checkout of e9bccc1 (release 1.0),0.506,0.000,0.059,0,0,261683,"160 min on 6 threads, exit 0; partition final DEF and netlist equal byte for byte to quad_ring_east; top floorplan to tree databases equal byte for byte to top_route_sides (network cells from the committed table), global route reports equal (0 overflows), detailed route 0 violations and 0 antenna nets, final DEF and netlist equal byte for byte to top_eco_two_round; record in runs/vdsp_top/release_1_0.rst"
-release_e/quad_full,vdsp_quad,sign-off (in release_e),0.051,0.000,0.032,,0,161447,"SIGNOFF PASS: 28 checks; figures equal to quad_record3"
-release_e/top_full,vdsp_top,sign-off (in release_e),0.506,0.000,0.059,,0,261683,"SIGNOFF PASS: 30 checks (record check against runs/signoff.csv passed); clock-pin slew 147.12 ps at tt; port skew 0.259 ns at ss; flop skew 0.492 ns; IR 0.350% (6.29 mV); 183.41 mW"
+release_e/quad_full,vdsp_quad,sign-off (in release_e),0.051,0.000,0.032,,0,161447,SIGNOFF PASS: 28 checks; figures equal to quad_record3
+release_e/top_full,vdsp_top,sign-off (in release_e),0.506,0.000,0.059,,0,261683,SIGNOFF PASS: 30 checks (record check against runs/signoff.csv passed); clock-pin slew 147.12 ps at tt; port skew 0.259 ns at ss; flop skew 0.492 ns; IR 0.350% (6.29 mV); 183.41 mW
 release_e/flat,flat,flat timing (in release_e),0.486,0.000,0.059,,,,"FLAT TIMING PASS: skew 0.492 ns at ss and 0.149 ns at ff; 4 of 96 boundary rows over their budget split (ring hop 1 to 2, +1.797 ns); runs/flat/release_e_summary.rpt and release_e_boundary.rpt; make flat-views afterwards: 19 of 22 groups at ss off by more than 0.1 ns (runs/flat/release_e_views.rpt)"
 release_e/quad_release,vdsp_quad,sign-off --release (after release_e),0.051,0.000,0.032,,0,161447,"SIGNOFF PASS: 28 checks, on the build folder of release_e"
 release_e/top_release,vdsp_top,sign-off --release (after release_e),0.506,0.000,0.059,,0,261683,"SIGNOFF PASS: 30 checks, on the build folder of release_e"
