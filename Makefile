@@ -90,8 +90,9 @@ ci-top-early: ci-top-flow
 
 # SIGN-OFF
 # Every level from a clean checkout, then the sign-off command and the
-# project's own checks, the floorplan checks of both levels last (run
-# release_e ran those by hand after make signoff). It takes hours and runs
+# project's own checks: flat timing, both timing-view comparisons, the
+# keep-out, the network's net lengths, and the floorplan checks of both
+# levels last. It takes hours and runs
 # outside CI. Each step runs in its own make. The view names are given,
 # since this make read the views' folder before they existed and would pass
 # the role names on (run release_b stopped at the top's floorplan on
@@ -108,7 +109,8 @@ signoff:
 	tests/scan_shift_top.sh --fault
 	tests/four_state.sh
 	$(MAKE) --no-print-directory flat-timing $(SIGNOFF_QUAD_VIEWS)
-	$(MAKE) --no-print-directory top-keepout top-keepout-fault $(SIGNOFF_QUAD_VIEWS)
+	$(MAKE) --no-print-directory flat-views flat-views-fault $(SIGNOFF_QUAD_VIEWS)
+	$(MAKE) --no-print-directory top-keepout top-keepout-fault top-network $(SIGNOFF_QUAD_VIEWS)
 	openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb --require-scan
 	$(MAKE) --no-print-directory top-place $(SIGNOFF_QUAD_VIEWS)
 

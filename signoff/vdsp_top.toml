@@ -23,11 +23,16 @@ sdc = ["constraints/vdsp_top.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/vdsp_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# Sign-off reads one Liberty view a corner, and the partition has a setup
+# view and a hold view at each. The slow and typical corners take the setup
+# view and the fast corner the hold view, since those checks bind there.
+# Hold at ss and tt and setup at ff through the partition's outputs come
+# from flat timing and from make flat-views, whose sessions read both views.
 [[macro]]
 name = "vdsp_quad"
 lef = "build/vdsp_top/views/vdsp_quad.lef"
 gds = "build/vdsp_quad/final/vdsp_quad.gds"
-lib = { slow = "build/vdsp_quad/views/vdsp_quad_ss_100C_1v60.lib", typical = "build/vdsp_quad/views/vdsp_quad_tt_025C_1v80.lib", fast = "build/vdsp_quad/views/vdsp_quad_ff_n40C_1v95.lib" }
+lib = { slow = "build/vdsp_quad/views/vdsp_quad_ss_100C_1v60.lib", typical = "build/vdsp_quad/views/vdsp_quad_tt_025C_1v80.lib", fast = "build/vdsp_quad/views/vdsp_quad_ff_n40C_1v95_hold.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

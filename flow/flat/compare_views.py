@@ -7,9 +7,9 @@ from pathlib import Path
 SESSIONS = [(mode, corner) for mode in ("func", "shift") for corner in ("slow", "fast")]
 
 
-def worst_by_group(folder):
-    """Worst slack over the four copies for each check and group of one session."""
-    path = folder / "boundary.tsv"
+def worst_by_group(folder, table):
+    """Worst slack over the rows of each check and group of one session."""
+    path = folder / table
     if not (folder / "session.tsv").exists() or not path.exists():
         raise RuntimeError(f"{folder} has no whole session")
     worst = {}
@@ -21,6 +21,8 @@ def worst_by_group(folder):
                 worst[key] = slack
             elif slack is not None and (worst[key] is None or slack < worst[key]):
                 worst[key] = slack
+    if not worst:
+        raise RuntimeError(f"{path} has no groups")
     return worst
 
 
@@ -29,14 +31,19 @@ def main():
     parser.add_argument("flat", type=Path)
     parser.add_argument("views", type=Path)
     parser.add_argument("--tolerance", type=float, default=0.1)
+    parser.add_argument("--table", default="boundary.tsv", help="the table that each session folder holds")
+    parser.add_argument("--names", nargs=2, default=["flat", "views"], metavar=("REFERENCE", "VIEWS"))
+    parser.add_argument("--title", default="VIEWS AGAINST FLAT")
     arguments = parser.parse_args()
+    reference, view = arguments.names
+    difference_name = f"{view}-{reference}"
 
-    lines = [f"{'mode':<5}  {'corner':<5}  {'check':<5}  {'group':<14}  {'flat':>8}  {'views':>8}  {'views-flat':>10}  agrees"]
+    lines = [f"{'mode':<5}  {'corner':<5}  {'check':<5}  {'group':<14}  {reference:>8}  {view:>8}  {difference_name:>10}  agrees"]
     failures = []
     for mode, corner in SESSIONS:
         try:
-            flat = worst_by_group(arguments.flat / mode / corner)
-            views = worst_by_group(arguments.views / mode / corner)
+            flat = worst_by_group(arguments.flat / mode / corner, arguments.table)
+            views = worst_by_group(arguments.views / mode / corner, arguments.table)
         except RuntimeError as error:
             failures.append(str(error))
             continue
@@ -54,7 +61,7 @@ def main():
             difference = view_slack - flat_slack
             agrees = abs(difference) <= arguments.tolerance
             if not agrees:
-                failures.append(f"{mode} {corner} {check} {group}: views {view_slack:+.3f} against flat {flat_slack:+.3f} ns")
+                failures.append(f"{mode} {corner} {check} {group}: {view} {view_slack:+.3f} against {reference} {flat_slack:+.3f} ns")
             lines.append(f"{mode:<5}  {corner:<5}  {check:<5}  {group:<14}  {flat_slack:>8.3f}  {view_slack:>8.3f}  "
                          f"{difference:>+10.3f}  {'yes' if agrees else 'NO'}")
 
@@ -63,7 +70,7 @@ def main():
     print(table)
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"VIEWS AGAINST FLAT (within {arguments.tolerance} ns) " + ("FAIL" if failures else "PASS"))
+    print(f"{arguments.title} (within {arguments.tolerance} ns) " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 
 

@@ -17,12 +17,15 @@ if {[info exists ::env(FLAT_SKEW_LIMIT)]} {
 set copies {u_quad0 u_quad1 u_quad2 u_quad3}
 set corner [dict get {slow ss_100C_1v60 fast ff_n40C_1v95} $role]
 
-# With FLAT_VIEW set to the partition's Liberty view, each copy is timed by
-# that view, as the top's sign-off times it, and only the boundary table
-# counts. Its slacks are then compared with the flat run's.
+# With FLAT_VIEW set to the partition's setup view and FLAT_VIEW_HOLD to its
+# hold view, each copy is timed by the views, the first for late and the
+# second for early arrival, and only the boundary table counts. Its slacks
+# are then compared with the flat run's.
 set view ""
+set view_hold ""
 if {[info exists ::env(FLAT_VIEW)]} {
   set view $::env(FLAT_VIEW)
+  set view_hold $::env(FLAT_VIEW_HOLD)
 }
 file delete -force $reports
 file mkdir $reports
@@ -43,7 +46,7 @@ if {$view eq ""} {
   set quad_spef [find_spef $quad_out]
   lappend inputs $quad_out/layout/final.v
 } else {
-  lappend inputs $view
+  lappend inputs $view $view_hold
 }
 foreach file $inputs {
   if {![file exists $file]} {
@@ -56,7 +59,8 @@ set kit $::env(PDK_ROOT)/sky130A/libs.ref
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 read_liberty $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 if {$view ne ""} {
-  read_liberty $view
+  read_liberty -max $view
+  read_liberty -min $view_hold
 }
 
 # NETLISTS
@@ -302,6 +306,42 @@ foreach copy $copies {
     }
   }
 }
+close $file
+
+# TOP PORTS
+# With the partitions as views, this session times the top's ports as the
+# top's sign-off does, and the top's own view is judged against it. The
+# register that the port delays count from goes with it, with its clock
+# arrival early and late counted from the clock port's load: a port delay
+# without a reference pin counts from there, after the port's driving cell.
+source flow/flat/top_ports.tcl
+write_top_ports $reports/ports.tsv $mode $corner
+set at [lsearch -exact $outside -reference_pin]
+if {$at < 0} {
+  error "the top's port delays have no reference register"
+}
+set reference [lindex $outside $at+1]
+set entries {}
+set pins [[sta::find_pin clk] connected_pin_iterator]
+while {[$pins has_next]} {
+  set pin [$pins next]
+  if {![$pin is_top_level_port] && [$pin is_load]} {
+    lappend entries $pin
+  }
+}
+$pins finish
+if {[llength $entries] != 1} {
+  error "the clock port drives [llength $entries] pins, not one"
+}
+set offsets {}
+foreach side {min max} {
+  set register [sta::vertex_worst_arrival_path_rf [lindex [$reference vertices] 0] rise $side]
+  set entry [sta::vertex_worst_arrival_path_rf [lindex [[lindex $entries 0] vertices] 0] rise $side]
+  lappend offsets [format %.5f [expr {([$register arrival] - [$entry arrival]) * 1e9}]]
+}
+set file [open $reports/reference.tsv w]
+puts $file [join {pin early late} \t]
+puts $file [join [list [get_full_name $reference] {*}$offsets] \t]
 close $file
 
 # The session table comes last, so that it stands only for a whole run.

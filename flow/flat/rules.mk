@@ -8,7 +8,7 @@ FLAT_TOP_OUT ?= build/signoff/top_full
 FLAT_SKEW_LIMIT ?= 0.8
 FLAT_STA = sta -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: flat-timing flat-views flat-trial-views flat-trial flat-fault
+.PHONY: flat-timing flat-views flat-views-partition flat-views-top flat-views-fault flat-trial-views flat-trial flat-fault
 
 # Every session runs even when one fails, so that the summary shows them all.
 # A session that stops leaves no table, which the summary counts as a failure.
@@ -24,25 +24,73 @@ flat-timing:
 	python3 flow/flat/summary.py $(FLAT_BUILD)
 
 # VIEWS AGAINST FLAT
-# The top's sign-off times each copy by the partition's Liberty view. The same
-# sessions with the view in place of the partition's netlist give each
-# boundary group's worst slack, which must lie within 0.1 ns of flat timing's.
-# It reads the flat run in FLAT_BUILD, so flat-timing goes first. It is not
-# part of make signoff: sign-off does not judge the views against the layout.
+# The top's sign-off times each copy by the partition's Liberty views. The
+# same sessions with the views in place of the partition's netlist (the
+# setup view for late and the hold view for early arrival) give each
+# boundary group's worst slack, which must lie within 0.1 ns of flat
+# timing's. They also time the top's own ports as its sign-off does, and the
+# top's hand-off views, in a wrapper under the top's SDC, must give each
+# port group's worst slack within 0.1 ns of that. It reads the flat run in
+# FLAT_BUILD, so flat-timing goes first. Sign-off does not judge the views
+# against the layout, so make signoff runs this after it.
+# In a build folder whose top was laid out on earlier partition views, the
+# top's hand-off views call for a new top; make -o with the top's final
+# database keeps the layout that the views are compared on.
 FLAT_VIEW_SLOW ?= $(FLAT_QUAD_VIEWS)/vdsp_quad_ss_100C_1v60.lib
 FLAT_VIEW_FAST ?= $(FLAT_QUAD_VIEWS)/vdsp_quad_ff_n40C_1v95.lib
 FLAT_VIEWS_OUT ?= $(FLAT_BUILD)/views
-flat-views:
+FLAT_TOP_VIEWS ?= build/handoff/vdsp_top
+FLAT_TOP_VIEWS_OUT ?= $(FLAT_BUILD)/top_views
+FLAT_TOP_VIEW_FILES := $(foreach pvt,ss_100C_1v60 ff_n40C_1v95,$(FLAT_TOP_VIEWS)/vdsp_top_$(pvt).lib $(FLAT_TOP_VIEWS)/vdsp_top_$(pvt)_hold.lib)
+
+# Both comparisons run, and either failing fails the target.
+flat-views: quad-views $(FLAT_TOP_VIEW_FILES)
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-views-partition || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-views-top || status=1; \
+	exit $$status
+
+flat-views-partition:
 	@mkdir -p $(FLAT_VIEWS_OUT)
 	@for mode in func shift; do for corner in slow fast; do \
 	  echo "views against flat: $$mode $$corner"; \
 	  view=$(FLAT_VIEW_SLOW); [ $$corner = fast ] && view=$(FLAT_VIEW_FAST); \
-	  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_VIEW=$$view \
+	  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_VIEW=$$view FLAT_VIEW_HOLD=$${view%.lib}_hold.lib \
 	    FLAT_REPORTS=$(FLAT_VIEWS_OUT)/$$mode/$$corner \
 	    $(FLAT_STA) flow/flat/flat.tcl > $(FLAT_VIEWS_OUT)/$$mode-$$corner.log 2>&1 \
 	    || grep -m3 "^Error" $(FLAT_VIEWS_OUT)/$$mode-$$corner.log; \
 	done; done
 	python3 flow/flat/compare_views.py $(FLAT_BUILD) $(FLAT_VIEWS_OUT)
+
+# The reference is the partition sessions above, so this goes second.
+flat-views-top:
+	@mkdir -p $(FLAT_TOP_VIEWS_OUT)
+	@for mode in func shift; do for corner in slow fast; do \
+	  echo "top view against top: $$mode $$corner"; \
+	  view=$(FLAT_TOP_VIEWS)/vdsp_top_ss_100C_1v60; [ $$corner = fast ] && view=$(FLAT_TOP_VIEWS)/vdsp_top_ff_n40C_1v95; \
+	  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_VIEW=$$view.lib FLAT_TOP_VIEW_HOLD=$${view}_hold.lib \
+	    FLAT_TOP_REFERENCE=$(FLAT_VIEWS_OUT)/$$mode/$$corner FLAT_REPORTS=$(FLAT_TOP_VIEWS_OUT)/$$mode/$$corner \
+	    $(FLAT_STA) flow/flat/top_view.tcl > $(FLAT_TOP_VIEWS_OUT)/$$mode-$$corner.log 2>&1 \
+	    || grep -m3 "^Error" $(FLAT_TOP_VIEWS_OUT)/$$mode-$$corner.log; \
+	done; done
+	python3 flow/flat/compare_views.py --table ports.tsv --names top view --title "TOP VIEW AGAINST TOP" \
+	  $(FLAT_VIEWS_OUT) $(FLAT_TOP_VIEWS_OUT)
+
+# PLANTED FAULT
+# A copy of the slow setup view with the setup arc of reset_n 0.3 ns later
+# must fail the partition comparison on that group, and on no other.
+FLAT_VIEWS_FAULT := $(FLAT_BUILD)/views_fault
+flat-views-fault:
+	rm -rf $(FLAT_VIEWS_FAULT)
+	mkdir -p $(FLAT_VIEWS_FAULT)/views
+	cp $(FLAT_VIEW_FAST) $(FLAT_VIEW_FAST:.lib=_hold.lib) $(FLAT_VIEW_SLOW:.lib=_hold.lib) $(FLAT_VIEWS_FAULT)/views/
+	python3 flow/flat/move_arc.py $(FLAT_VIEW_SLOW) reset_n setup_rising 0.3 $(FLAT_VIEWS_FAULT)/views/$(notdir $(FLAT_VIEW_SLOW))
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-views-partition FLAT_VIEWS_OUT=$(FLAT_VIEWS_FAULT)/out \
+	  FLAT_VIEW_SLOW=$(FLAT_VIEWS_FAULT)/views/$(notdir $(FLAT_VIEW_SLOW)) FLAT_VIEW_FAST=$(FLAT_VIEWS_FAULT)/views/$(notdir $(FLAT_VIEW_FAST)) \
+	  > $(FLAT_VIEWS_FAULT)/compare.log 2>&1
+	grep "^FAIL" $(FLAT_VIEWS_FAULT)/compare.log | cut -d: -f1 > $(FLAT_VIEWS_FAULT)/failures.txt
+	printf "FAIL func slow max reset_n\nFAIL shift slow max reset_n\n" | diff - $(FLAT_VIEWS_FAULT)/failures.txt
+	@echo "flat-views-fault: the moved arc fails the comparison as it must"
 
 # TRIAL INPUTS
 # Until the sign-off runs exist, the flow databases give a netlist of each

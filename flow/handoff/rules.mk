@@ -10,7 +10,7 @@ HANDOFF_TOP_DB := $(TOP_BUILD)/final/vdsp_top.odb
 
 HANDOFF_PVT := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_RC := slow typical fast
-handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(HANDOFF_PVT:%=_%.lib) $(HANDOFF_RC:%=_%.spef) _func.sdc _shift.sdc)
+handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(HANDOFF_PVT:%=_%.lib) $(HANDOFF_PVT:%=_%_hold.lib) $(HANDOFF_RC:%=_%.spef) _func.sdc _shift.sdc)
 PIN_TABLES := doc/pins_vdsp_quad.rst doc/pins_vdsp_top.rst
 
 .PHONY: handoff pin-tables
@@ -55,21 +55,29 @@ $(HANDOFF)/vdsp_top/vdsp_top_typical.spef: $(HANDOFF_TOP_DB) flow/vdsp_quad/extr
 # TIMING VIEWS
 # One corner a session, because with several loaded the fast view gets the
 # slow corner's clock-to-output. The top reads the partition's and the
-# SRAM's Liberty at each corner, as its flow does.
+# SRAM's Liberty at each corner, as its flow does. Each session writes the
+# setup view and, beside it, the hold view.
 HANDOFF_SCRIPTS := flow/handoff/libraries.tcl
+HANDOFF_VIEW_SCRIPTS := flow/handoff/timing_view.tcl flow/handoff/timing_model.tcl flow/handoff/liberty_view.py
 HANDOFF_QUAD_INPUTS = $(HANDOFF_QUAD_DB) $(HANDOFF_RC:%=$(HANDOFF)/vdsp_quad/vdsp_quad_%.spef) $(HANDOFF_CONSTRAINTS)/vdsp_quad.sdc $(HANDOFF_SCRIPTS)
 HANDOFF_TOP_INPUTS = $(HANDOFF_TOP_DB) $(HANDOFF_RC:%=$(HANDOFF)/vdsp_top/vdsp_top_%.spef) $(HANDOFF_CONSTRAINTS)/vdsp_top.sdc $(HANDOFF_SCRIPTS) \
-  $(QUAD_SLOW_LIB) $(QUAD_TYPICAL_LIB) $(QUAD_FAST_LIB) $(TOP_BUILD)/views/$(TOP_SRAM).lib
+  $(QUAD_SLOW_LIB) $(QUAD_TYPICAL_LIB) $(QUAD_FAST_LIB) $(patsubst %.lib,%_hold.lib,$(QUAD_SLOW_LIB) $(QUAD_TYPICAL_LIB) $(QUAD_FAST_LIB)) \
+  $(TOP_BUILD)/views/$(TOP_SRAM).lib
+HANDOFF_QUAD_LIBS := $(HANDOFF_PVT:%=$(HANDOFF)/vdsp_quad/vdsp_quad_%.lib)
+HANDOFF_TOP_LIBS := $(HANDOFF_PVT:%=$(HANDOFF)/vdsp_top/vdsp_top_%.lib)
 
-$(HANDOFF)/vdsp_quad/vdsp_quad_%.lib: $(HANDOFF_QUAD_INPUTS) flow/handoff/timing_view.tcl
+$(HANDOFF_QUAD_LIBS): $(HANDOFF)/vdsp_quad/vdsp_quad_%.lib: $(HANDOFF_QUAD_INPUTS) $(HANDOFF_VIEW_SCRIPTS)
 	mkdir -p $(HANDOFF)/logs
 	HANDOFF_LEVEL=vdsp_quad HANDOFF_DB=$(HANDOFF_QUAD_DB) HANDOFF_PVT=$* HANDOFF_OUT=$(@D) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
 	  $(HANDOFF_OPENROAD) flow/handoff/timing_view.tcl $(call HANDOFF_LOG,vdsp_quad_view_$*)
 
-$(HANDOFF)/vdsp_top/vdsp_top_%.lib: $(HANDOFF_TOP_INPUTS) flow/handoff/timing_view.tcl
+$(HANDOFF_TOP_LIBS): $(HANDOFF)/vdsp_top/vdsp_top_%.lib: $(HANDOFF_TOP_INPUTS) $(HANDOFF_VIEW_SCRIPTS)
 	mkdir -p $(HANDOFF)/logs
 	HANDOFF_LEVEL=vdsp_top HANDOFF_DB=$(HANDOFF_TOP_DB) HANDOFF_PVT=$* HANDOFF_OUT=$(@D) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
 	  QUAD_TYPICAL_LIB=$(QUAD_TYPICAL_LIB) $(HANDOFF_OPENROAD) flow/handoff/timing_view.tcl $(call HANDOFF_LOG,vdsp_top_view_$*)
+
+$(HANDOFF_QUAD_LIBS:.lib=_hold.lib) $(HANDOFF_TOP_LIBS:.lib=_hold.lib): %_hold.lib: %.lib
+	test -f $@
 
 # CONSTRAINTS
 # Each mode with SIGNOFF_MODE set, after the slow and fast extractions, since

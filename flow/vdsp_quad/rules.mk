@@ -101,10 +101,13 @@ $(QUAD_FINAL)/vdsp_quad.gds: $(QUAD_FINAL)/vdsp_quad.odb $(QUAD_FINAL)/klayout.l
 	! grep -qi "warn\|error" $(QUAD_BUILD)/logs/6_gds.log
 
 # PARTITION VIEWS
-# The LEF comes with the typical corner, so it is written after every Liberty,
-# and gets its pins' antenna areas last.
+# Each corner gives a setup view (vdsp_quad_PVT.lib, which the top's flow
+# reads) and a hold view beside it (vdsp_quad_PVT_hold.lib). The LEF comes
+# with the typical corner, so it is written after every Liberty, and gets
+# its pins' antenna areas last.
+QUAD_VIEW_SCRIPTS := flow/vdsp_quad/views.tcl flow/handoff/timing_model.tcl flow/handoff/liberty_view.py flow/vdsp_quad/lef_antenna.py
 $(QUAD_BUILD)/views/vdsp_quad.lef: $(QUAD_FINAL)/vdsp_quad_slow.spef $(QUAD_FINAL)/vdsp_quad_typical.spef $(QUAD_FINAL)/vdsp_quad_fast.spef \
-    $(call stamp,quad-views,$(QUAD_SCRIPTS) flow/vdsp_quad/views.tcl flow/vdsp_quad/lef_antenna.py)
+    $(call stamp,quad-views,$(QUAD_SCRIPTS) $(QUAD_VIEW_SCRIPTS))
 	mkdir -p $(QUAD_BUILD)/logs
 	set -o pipefail; for corner in slow fast typical; do \
 	  QUAD_CORNER=$$corner $(QUAD_OPENROAD) flow/vdsp_quad/views.tcl 2>&1 | tee $(QUAD_BUILD)/logs/7_views_$$corner.log || exit 1; \

@@ -6,17 +6,24 @@ source flow/vdsp_quad/setup.tcl
 
 read_db $build/final/vdsp_quad.odb
 read_spef $build/final/vdsp_quad_$corner.spef
+
+# The view is written with scan_en free, so that it holds the paths of both
+# modes.
+unset -nocomplain ::env(SIGNOFF_MODE)
 set ::quad_timing_view 1
-set ::clock_tree_built 1
 read_sdc constraints/vdsp_quad.sdc
 
-# TIMING VIEW
-# write_timing_model puts the source latency into the model. The tree's own
-# insertion delay stays in every arc, since the clock is propagated.
-set_clock_latency -source 0 [all_clocks]
-set library vdsp_quad_[file rootname [string map {sky130_fd_sc_hd__ ""} [dict get $corner_libs $corner]]]
-file mkdir $build/views
-write_timing_model -library_name $library -cell_name vdsp_quad $build/views/$library.lib
+# TIMING VIEWS
+# A setup view with the longest clock-to-output paths and a hold view with
+# the shortest, both with the same checks and insertion delay.
+set view_pvt [file rootname [string map {sky130_fd_sc_hd__ ""} [dict get $corner_libs $corner]]]
+set view_cell vdsp_quad
+set view_library vdsp_quad_$view_pvt
+set view_spef $build/final/vdsp_quad_$corner.spef
+set view_tables $build/logs/7_views_$corner.tsv
+set view_files [list $build/views/$view_library.lib $build/views/${view_library}_hold.lib]
+file mkdir $build/views $build/logs
+source flow/handoff/timing_model.tcl
 
 # ABSTRACT
 if {$corner eq "typical"} {

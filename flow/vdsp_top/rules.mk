@@ -20,7 +20,7 @@ export TOP_BUILD QUAD_VIEWS QUAD_SLOW_LIB QUAD_FAST_LIB TOP_SRAM TOP_SRAM_VIEWS
 TOP_OPENROAD = openroad -exit -no_init -threads $(THREADS)
 TOP_LOG = 2>&1 | tee $(TOP_BUILD)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: top-synth top-floorplan top-place top-route top-final top-ci top-keepout top-keepout-fault top-clean
+.PHONY: top-synth top-floorplan top-place top-route top-final top-ci top-keepout top-keepout-fault top-network top-clean
 
 top-synth: $(TOP_BUILD)/synth/vdsp_top.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -144,6 +144,12 @@ $(TOP_BUILD)/reports/floorplan.rpt: $(TOP_BUILD)/placed.odb $(call stamp,top-rep
 # it, in a copy, and must fail.
 top-keepout: $(TOP_BUILD)/final/vdsp_top.gds
 	$(PYTHON_EXE) $(TOP_FLOW)/check_keepout.py $< $(TOP_BUILD)/final/vdsp_top.def
+
+# Broadcast and move nets against the spanning tree of their pins. A limit
+# below the layout's own ratio must fail.
+top-network: $(TOP_BUILD)/final/vdsp_top.odb
+	openroad -python -exit $(TOP_FLOW)/check_network.py $< | tee $(TOP_BUILD)/reports/network.rpt; test $${PIPESTATUS[0]} -eq 0
+	! openroad -python -exit $(TOP_FLOW)/check_network.py $< --factor 0.8 > $(TOP_BUILD)/reports/network_fault.rpt
 
 top-keepout-fault: $(TOP_BUILD)/final/vdsp_top.gds
 	$(PYTHON_EXE) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
