@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before the RTL was written, by reading it against the
 requirements from three sides: ordinary operation, limits and mode changes,
 and budgets. A second reading of the plan gave four more cases (R1 to R4),
-and unit tests of the RTL two more (R5, R6). Each
+and unit tests of the RTL two more (R5, R6). After release 1.0 the plan was
+read again, against the requirements only, by a reviewer who had no part in
+it (R16 to R24). Each
 row gives the failing case, its severity, the fix now in the specification and
 the test or run that covers it. Test names are case files of tests/cases,
 listed with their bench runs in tests/cases/CASES.rst.
@@ -267,6 +269,87 @@ and working cases by hand. The findings and what was done:
      - the bench's load_sample case (it fails with the column decode off by
        one); global routes of trials top_grt_column_select and
        top_grt_column_sides
+
+   * - R16
+     - The upper mouth of the vertical channel, where it meets the strip, has
+       about 40 upright tracks (three full routing cells of 13; the cells on
+       the partitions' edges have 0 or 1). It carries the ring hops from 1
+       to 2 and from 3 to 0 (32), the band's wires into the network (32),
+       the select registers' inputs (7) and the clock trunk (1), 72 in all,
+       and the operation bus reaches the four copies most briefly through it
+       and the strip. Every global route needed 37 to 60 congestion
+       iterations.
+     - high
+     - None adopted. Five changes were tried at global route (bit slots for
+       the network pins, one source register, the ring in the slots, the
+       operation bus buffered per side, and a vertical channel of 42 um);
+       see runs/vdsp_top/centre_trials.rst. The arrangement of release 1.0
+       stays, with the committed table of network places.
+     - trials r11_A to r11_wide; the global route of every release run
+       (iterations in its log)
+   * - R17
+     - The floorplan section gave the strip as 9 rows (24.48 um) with rows
+       only in a 280 um box, and the network section as 18 rows along its
+       whole length. A script built from the first is the one that
+       overflowed 918 times (top_grt_ring_east).
+     - medium
+     - The floorplan section now gives 18 rows along the whole length, as
+       built; the strip holds the network region, so it is not a plain
+       channel.
+     - flow/check_floorplan.py on the placed top (plain channel 23.83 um,
+       strip 49.22 um as the network region)
+   * - R18
+     - The plan said no clock trunk wire is longer than about 800 um. The
+       root at the south pin drives the centre stage about 1.0 mm away and
+       the gap feet about 0.55 mm across, on one net.
+     - medium
+     - The statement is corrected. The root and stages are clkbuf_16, and
+       the clock pins meet the slew limit.
+     - sign-off's clock-slew check in every top sign-off (147.12 ps at tt in
+       release_e)
+   * - R19
+     - Sign-off limits clock-pin slew to 150 ps at tt, and the clock-leaf
+       ECO looks for pins over 0.24 ns at ss, a ratio taken from one run. A
+       wire-dominated leaf could pass the ECO's filter and fail sign-off.
+     - medium
+     - None; the ratio and the 2.9 ps of margin are listed as an open item.
+     - sign-off's clock-slew check at tt in every top sign-off
+   * - R20
+     - The requirements share the 3% drop between the levels, and the plan
+       gave no split, so a partition at 2.5% and a top at 1% would pass on
+       their own and fail together.
+     - medium
+     - The plan states the split (2% top, 1% partition, 6 mW for each SRAM),
+       as the limits files already held.
+     - sign-off's drop check at each level (0.350% top, 0.017% partition in
+       release_e)
+   * - R21
+     - The ring pins run about 65 um from the corner, so the hop from 1 to 2
+       for bit 15 is about 173 um, not 60, and its load about 70 fF against
+       the 30 fF in the partition's constraints.
+     - low
+     - None in this release; the partition is unchanged. The hop's outside
+       share is over its budget split with +1.797 ns of slack, and is
+       listed.
+     - flat timing's boundary table (runs/flat/release_e_boundary.rpt)
+   * - R22
+     - The unit table gave the program store as 32 x 80 bits of flops,
+       and 70 bits are stored.
+     - low
+     - Corrected to 32 x 70.
+     - none needed
+   * - R23
+     - The SRAM column's size gave its top edge (2006.16 um) as its height.
+     - low
+     - Corrected.
+     - none needed
+   * - R24
+     - The keep-out gets routing blockages on met1 to met5, and li1 is also
+       a routing layer.
+     - low
+     - None; the placement blockage keeps cells, and so li1, out.
+     - ``make top-keepout`` on the GDS (55 drawn layers, li1 among them),
+       whose planted shape fails
 
 Surviving mutants
 -----------------

@@ -58,10 +58,12 @@ is written from the level's final database.
      - none
      - final netlist, without fill and tap cells
    * - Liberty
-     - ``LEVEL_ss_100C_1v60.lib``, ``LEVEL_tt_025C_1v80.lib``,
-       ``LEVEL_ff_n40C_1v95.lib``
+     - ``LEVEL_PVT.lib`` (setup view) and ``LEVEL_PVT_hold.lib`` (hold
+       view), where PVT is ``ss_100C_1v60``, ``tt_025C_1v80`` or
+       ``ff_n40C_1v95``
      - ss, tt, ff
-     - ``write_timing_model``, one corner per session
+     - ``flow/handoff/timing_model.tcl``, one corner per session (see
+       `Timing views`_)
    * - SPEF
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - max, nominal and min calibre rules
@@ -81,15 +83,13 @@ Notes on the views:
   Liberty view only. Every level reads it at all three corners with 10% early
   and late derates on its arcs. Every path through an SRAM is therefore an
   estimate at ss and ff.
-- The Liberty views are written with a source latency of zero. The insertion
-  delay of the level's own tree stays in every arc, and a chip-level analysis
-  with these views sees the budgets at the pins.
-- The top's Liberty view is built on the partition's and the SRAM's Liberty
-  views and models the ports only. Paths inside the partitions show only in
-  a flat analysis with both levels' netlists and SPEF, as in run
-  flat_record8 (``make flat-timing``). The partition's own view gives each
-  output a single clock-to-output arc from its longest path (see `Partition
-  budgets`_), so hold at its outputs must be taken from flat timing.
+- The Liberty views count from the level's clock pin with no source
+  latency. The insertion delay of the level's own tree is inside every arc,
+  so a chip-level analysis with these views sees the budgets at the pins.
+- The top's Liberty views are built on the partition's and the SRAM's
+  Liberty views and model the ports only. Paths inside the partitions show
+  only in a flat analysis with both levels' netlists and SPEF, as in run
+  flat_record8 (``make flat-timing``).
 - The written SDC holds the case analysis of its mode. Port delays refer to a
   register at the level's mean clock arrival. The flow's multicycle on
   ``scan_en`` is not part of it (see `Scan and modes`_).
@@ -99,6 +99,74 @@ Notes on the views:
 - ``make handoff`` wrote every view above from the final databases of
   quad_ring_east and top_eco_two_round (run handoff_record8, 2 min 19 s on
   4 threads). The pin tables it wrote again equal the committed ones.
+
+Timing views
+------------
+
+We write the Liberty views of both levels with our own writer
+(``flow/handoff/timing_model.tcl``, with ``flow/handoff/liberty_view.py``
+for the file format), one corner a session, from the level's final database
+and its extraction at that corner. The session reads the level's SDC
+without driving cells and with every input delay at zero, and reads the
+timing off the layout:
+
+- each input gets ``setup_rising`` and ``hold_rising`` arcs from its worst
+  path each way, as tables over clock slew and data slew;
+- each output gets a clock-to-output arc as a table over clock slew and
+  load, from its longest path in the setup view and from its shortest in
+  the hold view;
+- ``clk`` carries the tree's insertion delay (``max_clock_tree_path`` and
+  ``min_clock_tree_path``), which the top's clock tree script reads from
+  the partition's ss view.
+
+So each corner has two files, ``LEVEL_PVT.lib`` and ``LEVEL_PVT_hold.lib``,
+which differ only in their clock-to-output arcs. Delay arcs are written
+without derate, because the parent's 5% cell derate then scales them as
+flat timing scales the paths inside. Check arcs carry the level's own 5%
+derates, because OpenSTA does not apply a ``-cell_delay`` derate to timing
+checks. In trials on release_e's layouts (``func`` at ss), check arcs
+without derate left 6 of the partition's 22 groups within 0.1 ns (input
+setup 0.15 to 0.28 ns optimistic), and delay arcs with derate left 9 (up to
+0.346 ns off).
+
+Which checks read which arcs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - analysis
+     - views read
+   * - our own STA (``make flat-views`` and the hand-off view sessions)
+     - the setup view with ``read_liberty -max`` and the hold view with
+       ``-min`` at each corner, so setup reads the longest and hold the
+       shortest paths
+   * - sign-off of the top
+     - one view a corner: the setup view at ss and tt, the hold view at ff
+   * - the top's flow
+     - the setup view at ss and ff
+
+Sign-off's hold at ss and tt through a partition output therefore reads the
+longest clock-to-output arc, and its setup at ff the shortest. Those two
+checks are taken from flat timing and from ``make flat-views``, which read
+the layout and both views; the pending row ``views_one_per_corner`` says so.
+The top's flow repairs hold at ff against the setup view, as it did with
+the earlier views.
+
+``make flat-views`` compares every timed boundary group of the partition
+(its views in place of its netlist, against flat timing of both levels) and
+every port group of the top (its hand-off views in a wrapper under the
+top's SDC, against the top's own timing of its ports) at ss and ff in
+``func`` and ``shift``. It fails when any group differs by more than
+0.1 ns, and ``make flat-views-fault`` moves the ``reset_n`` setup arc of a
+copy of the partition's ss view by 0.3 ns and passes only if that group,
+and no other, then fails. ``make signoff`` runs both.
+
+On the layouts of release_e (runs/flat/views_writer_release_e.rpt), all 22
+partition groups agree within 0.040 ns and all 14 top groups within
+0.022 ns, at both corners in both modes. With ``write_timing_model``, 19 of
+the 22 partition groups at ss were off by more than 0.1 ns
+(runs/flat/release_e_views.rpt), mostly on the unsafe side.
 
 Clock
 -----
@@ -384,19 +452,8 @@ edges of the top's wires (up to 0.98 ns at ``load_data`` in top_signoff_2)
 show in flat timing only, and the input budgets keep margin for them.
 
 The partition's Liberty views are written without input drivers, because
-``write_timing_model`` would otherwise add the clock driver's delay to every
-arc. The loads stay in the views.
-
-The views do not agree with flat timing within 0.1 ns on every boundary
-group (``make flat-views`` on flat_record8, runs/flat/record8_views.rpt).
-``write_timing_model`` gives each output one clock-to-output arc, from its
-longest path, so hold through ``send_data`` reads up to 1.203 ns better
-with the views than flat (5.17 ns for ``send_data[23]`` at ss in the view,
-3.90 ns on the shortest path). It also sets the SDC's 5% derates aside, so
-setup through the inputs reads 0.20 to 0.43 ns better at ss. The top's
-sign-off times the partitions by these views, so hold at the partition's
-outputs must be judged by flat timing, which passes with +0.601 ns through
-``send_data`` at ff.
+a driving cell on ``clk`` would add its delay to every arc. The loads stay in
+the views. How they compare with flat timing is in `Timing views`_.
 
 Power
 -----

@@ -35,7 +35,7 @@ unit                  work
 ===================== ===============================================================
 ``vdsp_stream_in``    skid buffer at the west pins, configuration decoder, window
                       write and release pointers, stream writes onto the write bus
-``vdsp_sequencer``    program store (32 x 80 bits in flops), fetch with zero-overhead
+``vdsp_sequencer``    program store (32 x 70 bits in flops), fetch with zero-overhead
                       loops, decode, hazard checks, issue and the field delay lines
 ``vdsp_address_gen``  two instances, AG0 (load address) and AG1 (store address)
 ``vdsp_memory_port``  one per SRAM: read and RW address registers, write-data mux,
@@ -483,9 +483,9 @@ the partition's synthesis.
 - The four partitions form a 2 x 2 cluster, placed R0, MY, R180 and MX, so
   every partition's north and east edges face the cluster's centre lines. The
   vertical channel between them is a plain channel of 24 um. The horizontal
-  channel is 24.48 um (9 rows) high and has rows only in a 280 um box at the
-  centre, which holds the network (see `Network region`_); the rest of it is
-  plain. ``clk``, ``broadcast_data`` and ``move_data`` sit on each
+  channel (the strip) is 48.96 um (18 rows) high with rows along its whole
+  length, which form the network region (see `Network region`_), so it
+  holds logic and is not a plain channel. ``clk``, ``broadcast_data`` and ``move_data`` sit on each
   partition's own north edge at its north-east corner, ``ring_in`` and
   ``ring_out`` on its own east edge at the same corner; the other pins sit on
   its own west edge.
@@ -504,7 +504,7 @@ item                      first estimate                            first synthe
 SRAM                      683.1 x 416.5 um                          683.1 x 416.54 um
 partition                 18,000 cells, 0.43 mm2 at 50% utilization 18,119 cells at ``REGISTER_COUNT`` 4 (19,163 at
                                                                     8), 0.14 mm2 of cells, core 398 x 745 um at 50%
-SRAM column               about 703 x 1990 um                       705.18 x 2006.16 um
+SRAM column               about 703 x 1990 um                       705.18 um wide, top edge at 2006.16 um
 gap between column and    about 150 um                              155 um needed, 230.6 um given by the die
 cluster
 die side S                about 2750 um                             2711.70 um
@@ -624,6 +624,34 @@ vertical channel at their own height, where every 6.9 um of channel has about
 beside the network's inputs from the band (about 48 upright tracks in a
 channel of 24 um).
 
+The congestion reports of later runs correct two of these figures.
+
+- The routing cells that straddle the partitions' edges have an upright
+  capacity of 0 or 1, so each mouth of the vertical channel, where it meets
+  the strip, has about 40 upright tracks (three full cells of 13), not 48.
+  The upper mouth carries the hops from 1 to 2 and from 3 to 0 (32 wires),
+  the band's 32 wires into the network and the select registers' inputs
+  (about 5), some 70 wires in all.
+- The strip is the shortest path between the two gaps at the die's
+  mid-height, and the partitions' operation pins sit at the north ends of
+  their west edges, beside it. So the operation bus from the band reaches
+  all four copies most briefly down the vertical channel and along the
+  strip. In one global route of a trial (r11_B), 67 nets had pins in both
+  gaps at the strip's height, 56 of them the bus or its repair buffers.
+
+Four changes to the centre were tried against these causes: the network's
+pins in a slot of their own for each bit along the north edge with the
+network placed per bit, one source register for the immediate and the
+sample (16 band wires in place of 32), the ring pins in the bit slots so
+that no hop runs through the mouths, and the operation bus buffered once
+for each side at the top of its gap; a fifth widened the vertical channel
+to 42 um. Each still needed 57 to 60 congestion iterations. With the
+operation bus per side the centre's overflow after 10 iterations fell from
+about 300 to about 100, and to none with the wider channel, but overflow
+then appeared over the east SRAM column, whose cause was not found
+(runs/vdsp_top/centre_trials.rst). None is adopted, and the arrangement
+above, with the committed table, stays.
+
 The broadcast budget follows from this arrangement. The top part is the wire
 from a partition pin to the network box (at most about 100 um), the AND-OR of
 six sources (about 0.6 ns at ss), and the wire and fanout back to the four
@@ -647,7 +675,9 @@ tree from its structure.
   buffers: one at the cluster's centre in the strip, one at the foot of each
   gap, and one for the area south of the cluster. The centre stage also feeds
   a band stage just north of the cluster, through the upper half of the
-  vertical channel. No trunk wire is longer than about 800 um.
+  vertical channel. The root's net is the longest: about 1.0 mm up the
+  vertical channel to the centre stage and about 0.55 mm across to each gap
+  foot, on one clkbuf_16, which sign-off's clock-slew check covers.
 - Each region has one tap buffer at the centroid of its sinks: the centre
   (the network's flip-flops), the top band, the west column with its gap, the
   east column with its gap (with the output registers beside the ``m_axis``
@@ -672,6 +702,17 @@ tree from its structure.
   small delay buffer that feeds such a leaf goes to clkbuf_16, because it now
   drives that wire too. Timing is repaired in a second ECO round, on a new
   extraction, since the wires of the split leaves have changed.
+
+Power grid
+~~~~~~~~~~
+
+The partition has met1 rails and met4 straps, and its supply pins are those
+straps. The top has met1 rails, met4 straps outside the partitions and
+SRAMs, and met5 straps across the die that join the partitions' met4 pins
+and the SRAMs' rings. The supply enters at the strap ends on the die edges.
+The specification's 3% of static drop per rail is shared out between the
+levels, since their drops add: 2% for the top and 1% for the partition, with
+6 mW counted for each SRAM.
 
 Partition port budgets
 ----------------------

@@ -91,3 +91,11 @@ release_e/top_full,vdsp_top,sign-off (in release_e),0.506,0.000,0.059,,0,261683,
 release_e/flat,flat,flat timing (in release_e),0.486,0.000,0.059,,,,"FLAT TIMING PASS: skew 0.492 ns at ss and 0.149 ns at ff; 4 of 96 boundary rows over their budget split (ring hop 1 to 2, +1.797 ns); runs/flat/release_e_summary.rpt and release_e_boundary.rpt; make flat-views afterwards: 19 of 22 groups at ss off by more than 0.1 ns (runs/flat/release_e_views.rpt)"
 release_e/quad_release,vdsp_quad,sign-off --release (after release_e),0.051,0.000,0.032,,0,161447,"SIGNOFF PASS: 28 checks, on the build folder of release_e"
 release_e/top_release,vdsp_top,sign-off --release (after release_e),0.506,0.000,0.059,,0,261683,"SIGNOFF PASS: 30 checks, on the build folder of release_e"
+release_e_rerun,both,make signoff from a clean checkout of 235032d on a second machine,0.290,0.000,0.054,0,0,262437,"111 min on 6 threads, exit 0; SIGNOFF PASS with 29 and 31 checks (lock applied); partition and top floorplan repeated release_e, global placement did not; global route used 56 of 60 congestion iterations; broadcast into u_quad1 and u_quad2 through six repeaters; flat setup +0.113 ns at ss, 8 of 96 boundary rows over their split; runs/vdsp_top/release_e_rerun.rst"
+r11_A,vdsp_top,global route trial (stopped in repair),-0.85,-1.22,-0.15,305,,,"network bit slots on the partition's north edge, ring on the east edge, network per bit placed by name; 4 threads; all 60 congestion iterations; overflow left at the vertical channel's upper mouth; runs/vdsp_top/centre_trials.rst"
+r11_A2,vdsp_top,global route trial (stopped in repair),-0.43,-1.55,,269,,,as r11_A with one source register for immediate and sample; 6 threads; all 60 congestion iterations
+r11_B,vdsp_top,global route trial (stopped in repair),-0.50,-3.82,,118,,,"as r11_A2 with the ring pins in the bit slots; 4 threads; all 60 congestion iterations; 957 overflows after 10, about 600 at the centre"
+r11_B_op,vdsp_top,global route trial (stopped in repair),-1.81,-10.42,,173,,,"as r11_B with the operation bus buffered per side at the tops of the gaps; 4 threads; all 60 congestion iterations; 982 overflows after 10, about 95 at the centre and 580 over the east SRAM column"
+r11_A2_op,vdsp_top,global route trial (stopped in repair),-1.76,-8.89,,377,,,as r11_A2 with the operation bus buffered per side; 6 threads; all 60 congestion iterations
+views_release_e,both,"make flat-views with the project's view writer, on release_e's layouts",,,,,,,"partition views against flat timing: 22 of 22 groups within 0.1 ns at ss and ff in func and shift (worst -0.040 ns, scan_in setup at ss); top hand-off views against the top's port timing: 14 of 14 groups within (worst -0.022 ns, m_axis_tready setup at ss); planted fault (reset_n setup arc +0.3 ns) fails on that group alone; runs/flat/views_writer_release_e.rpt"
+r11_wide,vdsp_top,global route trial (stopped in repair),-0.76,-7.61,,294,,,"as r11_A2_op with the vertical channel widened to 42 um (gaps 221.6 um), no rows in it; 6 threads; all 60 congestion iterations; after 10: 1067 overflows, none at the centre, all east of x = 2000 um over and beside the east SRAM column"
