@@ -21,12 +21,18 @@ What repeated
   +0.051 ns at ss, hold +0.032 ns at ff, 161,447 um2).
 - The top's floorplan database (acb1e65f..., as top_route_sides and
   release_e), so the committed table of network places was applied.
+- The top's global placement database (78cb18d7...). The run's notes say
+  that global placement did not repeat, but its checksum is the one that
+  release_e's build folder gives for the same file.
 
 What did not
 ------------
 
-The top's global placement database differs (78cb18d7...), and so does every
-later stage. The global route then needed 56 of its 60 congestion iterations
+The top's final DEF (25ceabda...) and netlist (67386ec8...) differ from
+release_e's (200f8a30..., caa5015d...). No checksum was taken of the stages
+between global placement and the final database, so the first stage that
+differs (repair, detailed placement, the tree or global route) is not
+known. The global route needed 56 of its 60 congestion iterations
 (release_e: 37), with setup -0.80 ns on ``m_axis_tlast`` before repair
 (release_e: -0.38 ns). The overflows along the way sat at the cluster's
 centre beside the network and the partitions' corner pins.
@@ -80,7 +86,8 @@ against 7.4 ns), ``move_data`` from u_quad3 (7.661 ns) and the ring hop from
 partition 1 to 2.
 
 So the byte-for-byte repeats that release 1.0 quoted hold on one machine
-only. The table pins the floorplan; global placement, the global router's
-congestion iterations and repair still decide the centre, and on this draw
+only. The table pins the floorplan, and global placement repeated too; the
+later stages, the global router's congestion iterations among them, still
+decide the centre, and on this draw
 the centre's margin was a few hundred picoseconds. Trials of a new centre
 follow in centre_trials.rst.
