@@ -22,7 +22,12 @@ the specification's 0.8 ns. The top's static IR drop in top_record8 is
 workload and 6 mW counted for each SRAM. Release 1.0 is commit e9bccc1:
 ``make signoff`` on a clean clone of it (run release_e) rebuilt both levels
 equal byte for byte to those layouts and gave SIGNOFF PASS at both, with
-every own check passing (see `Runs`_).
+every own check passing (see `Runs`_). Release 1.1 is commit 86cd7d4, whose
+clean run release_h rebuilt the same partition and, on the new timing views
+(see `Timing views`_), a new top: SIGNOFF PASS at both levels, top setup
++0.063 ns at ss and hold +0.070 ns at ff, flat timing without violation
+(skew 0.619 ns at ss and 0.218 ns at ff), and both view comparisons within
+0.1 ns. Where a figure below names a run of release 1.0, it is that run's.
 Figures below that name top_signoff_2 come from the earlier routed top on
 the previous partition.
 
@@ -672,6 +677,22 @@ Runs
    * - run
      - what was run
      - result
+   * - release_h
+     - ``make signoff`` on a clean clone of commit 86cd7d4 (release 1.1), 6
+       threads: both levels from the RTL, sign-off runs quad_full and
+       top_full, both scan shifts with their fault runs, the four-state
+       check, flat timing, both view comparisons with their planted fault,
+       the keep-out and network checks and the floorplan checks;
+       ``make handoff`` followed in its build folder
+       (runs/vdsp_top/release_1_1.rst)
+     - SIGNOFF PASS for both levels (28 and 30 checks), and every own check
+       passes
+   * - release_g
+     - the same on commit 7580e0d, which differs in the sign-off record
+       only
+     - top_full failed ``record`` alone (setup +0.063 ns against +0.506 ns
+       recorded); the record was renewed from it, and the rest passed when
+       run by hand in its build folder
    * - release_e
      - ``make signoff`` on a clean clone of commit e9bccc1 (release 1.0),
        6 threads, 160 min: both levels from the RTL to GDS, sign-off runs
@@ -730,10 +751,10 @@ flat            ``shift``       +22.14 / +0.264 not run         +23.41 / +0.059 
 Pending items
 ~~~~~~~~~~~~~
 
-Every sign-off check of both levels passes in the clean run release_e (as
-in quad_record3 and top_record8), and flat timing passes with skew within
-0.8 ns at both corners. One item of the pending list (``signoff/pending``)
-is open.
+Every sign-off check of both levels passes in the clean run release_h, and
+flat timing passes with skew within 0.8 ns at both corners. One item of the
+pending list (``signoff/pending``) is open, and its reason is the sign-off
+command's.
 
 .. list-table::
    :header-rows: 1
@@ -742,27 +763,30 @@ is open.
    * - item
      - figure
      - run
-   * - ``views_against_flat``
-     - 19 of 22 timed boundary groups at ss differ from flat timing by more
-       than 0.1 ns (see `Partition budgets`_).
-     - release_e, flat_record8
+   * - ``views_one_per_corner``
+     - The command takes one Liberty view a corner for the partition, so the
+       top's sign-off reads hold at ss and tt through the partition's
+       outputs from the setup view. Flat timing (hold +0.070 ns at ff) and
+       ``make flat-views`` (22 of 22 groups within 0.1 ns) stand in.
+     - release_h
 
-4 of 96 boundary rows of flat timing exceed their budget split (the ring hop
-from partition 1 to 2, 7.205 ns outside the partitions against 6.4 ns) with
-+1.797 ns of slack; a budget split is not a limit, so the row is listed here
-and not as a miss.
+8 of 96 boundary rows of flat timing in release_h exceed their budget split
+(the ring hops from partition 1 to 2 and from 3 to 0, up to 8.023 ns outside
+the partitions against 6.4 ns) with +1.088 ns of slack. The hop is about
+173 um for bit 15 and its load about 70 fF, against the 60 um and 30 fF that
+the budget assumed (review finding R21). A budget split is not a limit, so
+the rows are listed here and not as misses.
 
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - Routing margin at the cluster's centre. Every global route of it needed
-  37 to 60 congestion iterations, and the floorplan applies the network
-  cells' places of run top_route_sides from a committed table, because the
-  name order (release_d) detoured a broadcast bit round the die. Three
-  changes meant to widen the margin (a preference for critical nets, a
-  taller strip, a wider network) overflowed 267 to 314 times at global
-  route (runs/vdsp_top/release_runs.rst). A netlist change that moves the
-  network needs a new table.
+  37 to 60 congestion iterations (47 in release_h), against a target of at
+  most 10, and the floorplan applies the network cells' places of run
+  top_route_sides from a committed table. Three changes before release 1.0
+  and six after it failed to bring the route under 10 iterations
+  (runs/vdsp_top/release_runs.rst, runs/vdsp_top/centre_trials.rst). A
+  netlist change that moves the network needs a new table.
 - Hand-off views of quad_signoff_3, and a top abstract with the real shapes.
 - The partition's clock skew at tt and ff, which quad_signoff_3 does not
   report.
@@ -778,5 +802,5 @@ Not run or not checked
   31.974 ns at every change but use unit cell delays and no clock latency.
 - Chains 1, 3, 5 and 7 at their real length inside the top, since the top's
   shift simulation gives both partition chains 665 flops.
-- A comparison of the hand-off Liberty views and SPEF with sign-off's own
-  timing.
+- A comparison of the hand-off SPEF with sign-off's own extraction. The
+  hand-off Liberty views are compared by ``make flat-views``.

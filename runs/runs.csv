@@ -99,3 +99,5 @@ r11_B_op,vdsp_top,global route trial (stopped in repair),-1.81,-10.42,,173,,,"as
 r11_A2_op,vdsp_top,global route trial (stopped in repair),-1.76,-8.89,,377,,,as r11_A2 with the operation bus buffered per side; 6 threads; all 60 congestion iterations
 views_release_e,both,"make flat-views with the project's view writer, on release_e's layouts",,,,,,,"partition views against flat timing: 22 of 22 groups within 0.1 ns at ss and ff in func and shift (worst -0.040 ns, scan_in setup at ss); top hand-off views against the top's port timing: 14 of 14 groups within (worst -0.022 ns, m_axis_tready setup at ss); planted fault (reset_n setup arc +0.3 ns) fails on that group alone; runs/flat/views_writer_release_e.rpt"
 r11_wide,vdsp_top,global route trial (stopped in repair),-0.76,-7.61,,294,,,"as r11_A2_op with the vertical channel widened to 42 um (gaps 221.6 um), no rows in it; 6 threads; all 60 congestion iterations; after 10: 1067 overflows, none at the centre, all east of x = 2000 um over and beside the east SRAM column"
+release_g,both,make signoff from a clean checkout of 7580e0d,0.063,0.000,0.070,0,0,260970,"6 threads, 20:16 to 22:00, stopped at top_full: SIGNOFF PASS vdsp_quad (28, final DEF and netlist equal to release_e's), vdsp_top 29 checks passed and record failed (setup_slack_ns 0.0626 against 0.506 recorded); top global place changed with the new views, global route 47 of 60 iterations; the later steps run by hand in its folder all passed (flat setup +0.063 ns, skew 0.619/0.218 ns, views within 0.073 and 0.013 ns); make handoff 244 s; runs/vdsp_top/release_1_1.rst"
+release_h,both,make signoff from a clean checkout of 86cd7d4 (release 1.1),0.063,0.000,0.070,0,0,260970,"6 threads, 22:00 to 00:10, exit 0; SIGNOFF PASS vdsp_quad (28) and vdsp_top (30); scan, four-state, flat timing (skew 0.619/0.218 ns), both view comparisons (worst 0.073 and 0.013 ns) with planted fault, keep-out, network and floorplan checks pass; every top database equal to release_g's; runs/vdsp_top/release_1_1.rst"

@@ -9,72 +9,91 @@ filtered samples and status words leave on another. The top level `vdsp_top`
 holds four copies of the hardened partition `vdsp_quad` (four slices each) and
 eight 512 x 32 1RW+1R SRAM macros.
 
-<img src="runs/vdsp_top/routed.png" width="480" alt="Routed top level">
+<img src="runs/vdsp_top/release_1_1.png" width="480" alt="Routed top level of release 1.1">
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `e9bccc1`. One `make signoff` from a clean clone of
-that commit (run `release_e`, 6 threads, 160 min) rebuilt both levels
-from the RTL and gave **SIGNOFF PASS** at both: the partition `vdsp_quad`
-(sign-off run `quad_full`, 28 checks) and the top `vdsp_top` (sign-off run
-`top_full`, 30 checks). In the same run, flat timing of
-both levels had no setup or hold violation at ss or ff in either mode, with
-flop skew of 0.492 ns at ss and 0.149 ns at ff; the scan chains shifted
-through the routed top and the planted fault failed as it must; the
-four-state check passed; and the keep-out was clean on the routed GDS, with
-its planted fault failing. The floorplan checks of both levels, which
-`make signoff` at that commit does not run, passed on the run's build
-folder afterwards, and so did `signoff run --release` on each level
-(`quad_release`, `top_release`). The partition's final DEF and netlist are equal
-byte for byte to those of run `quad_ring_east`, and the top's to those of
-`top_eco_two_round`, which earlier sign-off runs recorded (`quad_record3`,
-`top_record8`). Later commits on main change records, documents and the
-checks that `make signoff` runs, not the design or its flow.
-The record of the run is runs/vdsp_top/release_1_0.rst.
+Release 1.1 is commit `86cd7d4`. One `make signoff` from a clean clone of
+that commit (run `release_h`, 6 threads, 2 h 10 min) gave **SIGNOFF PASS** for the
+partition `vdsp_quad` (28 checks) and the top `vdsp_top` (30 checks), and
+every check of the project's own passed: scan shift of both levels with
+their fault runs failing, the four-state check, flat timing (no setup or
+hold violation at ss or ff in either mode, flop skew 0.619 ns at ss and
+0.218 ns at ff), both comparisons of the timing views (every boundary group
+of the partition within 0.073 ns of flat timing, every port group of the
+top within 0.013 ns of its own timing, and the planted arc failing), the
+keep-out on the GDS, the network's net lengths and the floorplan checks of
+both levels. `make handoff`, run on the build folder of `release_g`, whose
+layouts are equal byte for byte, wrote the new views. The record is
+runs/vdsp_top/release_1_1.rst.
 
-Both levels are signed off. What stays open is listed under Open items and
-in signoff/pending: the partition's Liberty views differ from flat timing by
-more than 0.1 ns on most boundary groups, and the cluster's centre has
-routed cleanly only with the network's cells in the committed places (three
-changes meant to widen its margin did not).
+What changed from release 1.0 is the timing views. Both levels' Liberty
+views now come from the project's own writer: a setup view with the
+longest clock-to-output paths and a hold view with the shortest at each
+corner, check arcs with the derates (doc/integration.rst, section Timing
+views). The top's flow reads them, so its placement changed, and the top's
+setup slack at ss is +0.063 ns (release 1.0: +0.506 ns), on a path inside
+the top from a column select register to the network's sample stage.
+
+Release history:
+
+| release | commit | run | result |
+|---|---|---|---|
+| 1.0 | `e9bccc1` | `release_e`, this machine, 160 min | SIGNOFF PASS at both levels; views off flat timing on 19 of 22 groups |
+| (1.0 again) | `235032d` | `release_e_rerun`, a second machine, 111 min | every check passes; flat setup +0.113 ns against +0.486 ns (runs/vdsp_top/release_e_rerun.rst) |
+| 1.1 | `86cd7d4` | `release_h`, this machine, 130 min | SIGNOFF PASS at both levels; views agree with flat timing |
+
+What repeats across machines and what does not: the partition's final DEF
+and netlist were the same in `release_e`, `release_e_rerun` and the runs of
+release 1.1, and so were the top's floorplan and global placement databases
+in the two runs of release 1.0. The top's later stages differed between the
+machines, so the top's timing, its global route's congestion iterations
+(37 and 56) and flat setup (+0.486 and +0.113 ns) are figures of one
+machine. Two clean runs on this machine (`release_g` of `7580e0d`,
+`release_h` of `86cd7d4`, which differ in the sign-off record only) gave
+the same top.
+
+Still open (Open items below, and signoff/pending): the routing margin at
+the cluster's centre, where six more trials did not bring the global route
+under 10 congestion iterations (runs/vdsp_top/centre_trials.rst), and the
+sign-off command's one view a corner for the partition.
 
 ## Targets and results
 
-Figures are from run `release_e` (`make signoff` on a clean clone of commit
-`e9bccc1`), whose layouts equal those of the runs named in the last column:
-the partition of `quad_ring_east` and the top of `top_route_sides` with the
-ECO of `top_eco_two_round`. A run named there was read from its own build
-folder before release 1.0; `release_e` gave the same figures where it
-reports them.
+Figures are from run `release_h` (`make signoff` on a clean clone of
+`86cd7d4`) unless another run is named.
 
 | target | limit | result | run |
 |---|---|---|---|
-| FIR throughput, 32 taps | 16 outputs in at most 34 cycles | 34 cycles | `top_record8` (`bench_fir_block_cycles`) |
-| load latency, issue to register file | at most 6 cycles | 5 cycles | `top_record8` (`bench_load_latency_cycles`) |
-| partition setup at ss, 12.658 ns | no violation | +0.051 ns (func), +25.15 ns (shift) | `quad_ring_east`, `quad_record3` |
-| partition hold at ss and ff | no violation | +0.206 ns at ss, +0.032 ns at ff | `quad_ring_east`, `quad_record3` |
-| partition skew and port-register skew | 0.8 ns; 0.3 ns | 0.303 ns; 0.150 ns | `quad_ring_east` |
-| partition DRC, LVS, antennas, IR | clean; 1% | clean; 0.017% | `quad_ring_east` |
-| partition outline | rectangle, at most 2:1, 50% start | 408.065 x 756.37 um (1.85:1), 308,648 um2 against the goal of 308,700 | `quad_ring_east` |
-| top global route | no overflow | 0 overflows (520 in `top_route_centre`; 280 to 314 in the trials of the centre, `top_grt_strip20`, `top_grt_strip22`, `top_grt_spread`) | `top_route_sides`, `release_e` |
-| top detailed route, DRC, LVS, antennas | clean | clean (0 router violations, 0 antenna nets) | `release_e` (`top_full`), as `top_record8` |
-| top setup and hold | no violation | +0.506 ns setup at ss, +0.059 ns hold at ff (both modes) | `release_e` (`top_full`), as `top_record8` |
-| top clock-pin slew at tt | at most 150 ps | 147.12 ps (189.0 ps before the clock-leaf ECO, `top_signoff_5`) | `release_e` (`top_full`), as `top_record8` |
-| top port-register skew at ss | at most 0.5 ns | 0.259 ns | `release_e` (`top_full`), as `top_record8` |
-| top IR drop, power | 2% | 0.350% (6.29 mV) on VDD, 0.337% on VSS; 183.41 mW at tt (6 mW for each SRAM assumed, estimate) | `release_e` (`top_full`), as `top_record8` |
-| flat timing, both levels routed | no violation | setup +0.486 ns at ss, hold +0.059 ns at ff; 4 of 96 boundary rows over their budget split (ring hop 1 to 2, +1.797 ns of slack) | `release_e`, as `flat_record8` |
-| skew, all flops of both levels | at most 0.8 ns | 0.492 ns at ss, 0.149 ns at ff (0.891 ns at ss with the earlier series split, run `flat_sides`) | `release_e`, as `flat_record8` |
-| one `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | met: SIGNOFF PASS for both levels (28 and 30 checks), scan shift, four-state, flat timing and keep-out pass, and the floorplan checks pass on its build folder; 160 min on 6 threads (earlier clean runs `release_b` to `release_d` stopped or missed) | `release_e` (commit `e9bccc1`) |
-| partition views against flat timing | within 0.1 ns on every boundary group | **not met**: 19 of 22 groups at ss, 7 of 22 at ff (up to 1.203 ns, hold through `send_data`) | `make flat-views` on `release_e`, as on `flat_record8` |
-| partition size | about 18,000 cells | 18,135 synthesised at `REGISTER_COUNT` 4; 19,084 placed with taps and buffers | `quad_ring_east` |
-| top's own logic | about 13,000 cells | 15,298 synthesised | `top_record8` |
-| top outline | square | 2711.70 um side, 7.353 mm2 | `top_record8` |
-| keep-out | NE quarter plus 20 um, nothing inside | 697.93 um square, clean at placement and on the routed GDS (no drawn shape on 55 layers) | flow/check_floorplan.py and `make top-keepout` in `release_e` |
+| FIR throughput, 32 taps | 16 outputs in at most 34 cycles | 34 cycles | `release_h` (`bench_fir_block_cycles`) |
+| load latency, issue to register file | at most 6 cycles | 5 cycles | `release_h` (`bench_load_latency_cycles`) |
+| partition setup at ss, 12.658 ns | no violation | +0.051 ns (func), +25.15 ns (shift) | `release_h` (`quad_full`) |
+| partition hold at ss and ff | no violation | +0.206 ns at ss, +0.032 ns at ff | `release_h` (`quad_full`) |
+| partition skew and port-register skew | 0.8 ns; 0.3 ns | 0.303 ns; 0.150 ns | `release_h` (`quad_full`) |
+| partition DRC, LVS, antennas, IR | clean; 1% | clean; 0.017% | `release_h` (`quad_full`) |
+| partition outline | rectangle, at most 2:1, 50% start | 408.065 x 756.37 um (1.85:1), 308,648 um2 against the goal of 308,700 | `release_h` |
+| top global route | no overflow | 0 overflows after 47 congestion iterations | `release_h` |
+| top global route within 10 congestion iterations, three draws | no overflow | **not met**: 37 to 60 iterations in every route of the centre; six trials in `centre_trials.rst` all used 60 | `release_h`, `r11_A` to `r11_wide` |
+| top detailed route, DRC, LVS, antennas | clean | clean (0 router violations, 0 antenna nets) | `release_h` (`top_full`) |
+| top setup and hold | no violation | +0.063 ns setup at ss, +0.070 ns hold at ff (both modes) | `release_h` (`top_full`) |
+| top clock-pin slew at tt | at most 150 ps | 145.40 ps | `release_h` (`top_full`) |
+| top port-register skew at ss | at most 0.5 ns | 0.226 ns | `release_h` (`top_full`) |
+| top IR drop, power | 2% | 0.349% (6.29 mV); 182.90 mW at tt (6 mW for each SRAM assumed, estimate) | `release_h` (`top_full`) |
+| flat timing, both levels routed | no violation | setup +0.063 ns at ss, hold +0.070 ns at ff; broadcast +2.306 ns at ss; 8 of 96 boundary rows over their budget split (ring hops 1 to 2 and 3 to 0, +1.088 ns and +1.980 ns of slack) | `release_h` |
+| skew, all flops of both levels | at most 0.8 ns | 0.619 ns at ss, 0.218 ns at ff | `release_h` |
+| partition views against flat timing | within 0.1 ns on every boundary group | met: 22 of 22 groups at ss and ff in both modes, worst -0.073 ns (`scan_in` setup at ss) | `release_h` (`make flat-views`) |
+| top hand-off views against the top's timing | within 0.1 ns on every port group | met: 14 of 14 groups, worst -0.013 ns (`m_axis_tready` setup at ss) | `release_h` (`make flat-views`) |
+| broadcast and move nets | no longer than their pins' spread needs | 80 net trees within 1.25 times their pins' spanning tree plus 50 um | `release_h` (`make top-network`) |
+| one `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | met | `release_h` |
+| partition size | about 18,000 cells | 18,135 synthesised at `REGISTER_COUNT` 4; 19,084 placed with taps and buffers | `release_h` |
+| top's own logic | about 13,000 cells | 15,298 synthesised | `release_h` |
+| top outline | square | 2711.70 um side, 7.353 mm2 | `release_h` |
+| keep-out | NE quarter plus 20 um, nothing inside | 697.93 um square, clean at placement and on the routed GDS (no drawn shape on 55 layers) | flow/check_floorplan.py and `make top-keepout` in `release_h` |
 | plain channels | at most 25 um | 23.83 um (vertical); the horizontal channel (49.22 um) is the network region | flow/check_floorplan.py |
-| function | bench against the model | every run passes, at `REGISTER_COUNT` 4, 8 and 16, and on both netlists of each level (gatesim) | CI, `quad_record3`, `top_record8` |
+| function | bench against the model | every run passes, at `REGISTER_COUNT` 4, 8 and 16, and on both netlists of each level (gatesim) | CI, `release_h` |
 | coverage | 90% lines and branches | 100% and 100% (partition), 99.8% and 99.6% (top) | CI |
 | mutants | 85% of 30, 70% of 20 control | partition 30/30 and 18/20, top 30/30 and 20/20 | CI |
-| scan | full scan, 12 chains at the top | 12 chains shift through the routed top (1166 flops in each top chain, 665 in each partition chain), and the fault runs fail as they must | tests/scan_shift_top.sh in `release_e` |
+| scan | full scan, 12 chains at the top | 12 chains shift through the routed top (1166 flops in each top chain, 665 in each partition chain), and the fault runs fail as they must | tests/scan_shift_top.sh in `release_h` |
 
 ## RTL freeze
 
@@ -107,7 +126,9 @@ sky130A kit under `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
     make flat-timing   # flat timing and skew from both levels' sign-off runs
     make flat-trial-views flat-trial   # the same on flow databases (estimates)
     make signoff       # both levels to GDS, sign-off of each, scan, four-state, flat timing,
-                       # keep-out on the GDS, floorplan checks
+                       # timing views against flat timing, keep-out on the GDS, network net
+                       # lengths, floorplan checks
+    make flat-views    # both levels' timing views against flat and top timing (after flat-timing)
     make handoff       # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, pin tables
     make help
 
@@ -119,7 +140,12 @@ sign-off on the placed partition and on the placed top, and the floorplan
 check at both levels. `make signoff` runs for hours and
 is the one command that rebuilds every result from the checkout. Only
 SIGNOFF PASS from `signoff run` counts as signed off; the project's own
-scripts cover the scan shift, the four-state check and flat timing with skew.
+scripts cover the scan shift, the four-state check, flat timing with skew,
+the timing views against flat timing and the network's net lengths. The
+sign-off command takes one Liberty view a corner for the partition, so its
+hold at ss and tt through the partition's outputs reads the setup view;
+flat timing and `make flat-views` stand in for those checks (pending row
+`views_one_per_corner`).
 Every target runs on 6 threads unless `THREADS` is given, because placement
 and routing results depend on the thread count.
 
@@ -140,35 +166,37 @@ and routing results depend on the thread count.
 
 ## Open items
 
-- The clock-pin slew passes with 2.9 ps to spare (147.12 ps, on a
-  program-store sink that no leaf split reaches), and the flow's ECO limit
+- The clock-pin slew passes with 4.6 ps to spare (145.40 ps), and the flow's ECO limit
   (0.24 ns at ss) is set from the ratio of the slow to the typical corner in
   one run.
 - The cluster's centre has little routing margin. Every global route of it
-  needed 37 to 60 congestion iterations beside the network. With the
-  network's cells packed in name order (run `release_d`), the iterations
-  sent `broadcast_data[11]` round the south of the die and the routed top
-  missed setup by 0.398 ns (sign-off run `top_cont_d`). The floorplan now
-  applies the places of run `top_route_sides` from a committed table
-  (flow/vdsp_top/network_cells.txt), which routes without overflow and
-  signs off (`release_e`). Three changes meant to widen the margin failed
-  at global route: a preference for critical nets (`top_grt_critical`, 267
-  overflows at 5%), a strip of 20 or 22 rows (`top_grt_strip20`,
-  `top_grt_strip22`, 314 and 285) and the network spread over five columns
-  (`top_grt_spread`, 280). A netlist change that moves the network needs a
-  new table and a global route without overflow
-  (runs/vdsp_top/release_runs.rst).
-- The partition's Liberty views do not agree with flat timing within
-  0.1 ns on every boundary group (`make flat-views`, runs/flat/record8_views.rpt):
-  19 of 22 timed groups at ss and 7 at ff are off. OpenSTA's model writer
-  gives each output one clock-to-output arc from its longest path, so the
-  views read hold through `send_data` up to 1.203 ns better than flat timing,
-  and it sets the SDC's 5% derates aside, so setup through the inputs reads
-  0.20 to 0.43 ns better at ss. The top's sign-off times the partitions by
-  these views; flat timing, which times every cell, passes.
-- Four boundary rows exceed their budget split in flat timing: the ring
-  hop from partition 1 to 2 runs along the vertical channel with 7.205 ns
-  outside the partitions against 6.4 ns, with +1.797 ns of slack.
+  needed 37 to 60 congestion iterations, against a target of at most 10 on
+  three placement draws, and the floorplan applies the network cells'
+  places of run `top_route_sides` from a committed table
+  (flow/vdsp_top/network_cells.txt), since the name order sent a broadcast
+  bit round the die (`release_d`). Three earlier changes failed at global
+  route (`top_grt_critical`, `top_grt_strip20` and `top_grt_strip22`,
+  `top_grt_spread`), and six more after release 1.0, aimed at the causes that
+  the reports show (bit slots for the network pins, one source register,
+  the ring pins in the slots, the operation bus buffered per side, a 42 um
+  vertical channel): all used 60 iterations. With the operation bus kept
+  out of the strip, the centre's overflow after 10 iterations fell from
+  about 300 to about 100, and to none with the wider channel, but overflow
+  then rose over the east SRAM column, whose cause was not found
+  (runs/vdsp_top/centre_trials.rst; code on the local branch
+  `centre-trials`). The top's setup margin depends on the draw: +0.506 ns
+  in `release_e`, +0.290 ns in `release_e_rerun`, +0.063 ns in release 1.1.
+- The sign-off command takes one Liberty view a corner for the partition,
+  so the top's sign-off reads the setup view at ss and tt and the hold view
+  at ff; hold at ss and tt through the partition's outputs is judged by flat
+  timing and `make flat-views` (pending row `views_one_per_corner`). The
+  top's flow also reads the setup views only, at both corners.
+- Eight boundary rows exceed their budget split in flat timing: the ring
+  hops from partition 1 to 2 and from 3 to 0 run along the vertical channel
+  with up to 8.023 ns outside the partitions against 6.4 ns, with +1.088 ns
+  of slack. The hop is about 173 um for bit 15, not the 60 um that the
+  budget assumed, with about 70 fF of load against the 30 fF in the
+  partition's constraints (review finding R21).
 - The partition's inputs are driven by a buf_4 (a buf_2 on `ring_in`) in its
   constraints, since sign-off asks for a driving cell and a driving cell sees
   only the partition's own pin load; the top's slower edges are seen in flat
