@@ -25,11 +25,12 @@ help:
 -include flow/vdsp_top/rules.mk
 -include flow/flat/rules.mk
 -include flow/handoff/rules.mk
+-include flow/eco/rules.mk
 
 # CONTINUOUS INTEGRATION
 # Every check writes build/ci/NAME.log and, when it passes, build/ci/NAME.ok.
 CI_CHECKS := cases register-count top-function quad-function four-state four-state-fault \
-  quad-flow quad-early quad-floorplan top-flow top-early
+  quad-flow quad-early quad-floorplan top-flow top-early eco-function eco-fault
 CI_LOG = > build/ci/$(1).log 2>&1 && touch build/ci/$(1).ok
 
 test:
@@ -53,6 +54,16 @@ ci-top-function:
 
 ci-quad-function:
 	signoff run signoff/vdsp_quad.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_quad -j $(THREADS) $(call CI_LOG,quad-function)
+
+# The release 1.2 change: its patched sources, model cases and bench.
+ci-eco-function:
+	{ $(MAKE) --no-print-directory eco-src && (cd $(ECO_SRC) && python3 model/make_cases.py --check) && \
+	  signoff run signoff/vdsp_top_eco.toml --only lock,design,bench,mutants --out build/signoff/ci_eco -j $(THREADS); } \
+	  $(call CI_LOG,eco-function)
+
+# Planted faults of the read-and-clear change must fail its bench run.
+ci-eco-fault: ci-eco-function
+	tests/read_clear_fault.sh $(call CI_LOG,eco-fault)
 
 ci-four-state:
 	tests/four_state.sh $(call CI_LOG,four-state)
@@ -89,7 +100,7 @@ ci-top-early: ci-top-flow
 	signoff run signoff/vdsp_top.toml --early $(CI_TOP_BUILD)/placed.odb --out build/signoff/ci_top_early -j $(THREADS) $(call CI_LOG,top-early)
 
 # SIGN-OFF
-# Every level from a clean checkout, then the sign-off command and the
+# Every level from a clean checkout, the release 1.2 ECO on the top, then the sign-off command and the
 # project's own checks: flat timing, both timing-view comparisons, the
 # keep-out, the network's net lengths, and the floorplan checks of both
 # levels last. It takes hours and runs
@@ -113,5 +124,6 @@ signoff:
 	$(MAKE) --no-print-directory top-keepout top-keepout-fault top-network $(SIGNOFF_QUAD_VIEWS)
 	openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb --require-scan
 	$(MAKE) --no-print-directory top-place $(SIGNOFF_QUAD_VIEWS)
+	$(MAKE) --no-print-directory eco-signoff $(SIGNOFF_QUAD_VIEWS)
 
 .PHONY: help test signoff $(addprefix ci-,$(CI_CHECKS))

@@ -6,7 +6,9 @@ requirements from three sides: ordinary operation, limits and mode changes,
 and budgets. A second reading of the plan gave four more cases (R1 to R4),
 and unit tests of the RTL two more (R5, R6). After release 1.0 the plan was
 read again, against the requirements only, by a reviewer who had no part in
-it (R16 to R24). Each
+it (R16 to R24). The read-and-clear action of release 1.2 was read in the
+same way, against the requirements and the changed sections only (R25 to
+R31); its cases live in the ECO's patched copy of tests/cases. Each
 row gives the failing case, its severity, the fix now in the specification and
 the test or run that covers it. Test names are case files of tests/cases,
 listed with their bench runs in tests/cases/CASES.rst.
@@ -350,6 +352,72 @@ and working cases by hand. The findings and what was done:
      - None; the placement blockage keeps cells, and so li1, out.
      - ``make top-keepout`` on the GDS (55 drawn layers, li1 among them),
        whose planted shape fails
+   * - R25
+     - The plan did not say at which stage a sample is judged full, dropped
+       and counted. Counted at acceptance, a sample accepted behind a CTRL 4
+       word that is held while ``request_full`` is high would join that
+       word's count, which then depends on stream timing; counted at the
+       decoder, the stated drop in the CTRL 4 word's own cycle could not
+       happen.
+     - medium
+     - The plan (Read and clear) states that words are judged at the head of
+       the input stage and that the count is taken in the hand-over cycle
+       after the CTRL 4 word leaves the head, in which the next sample is at
+       the head. The RTL already worked so; no RTL change.
+     - ``read_clear_drops`` (drop directly ahead and directly behind),
+       ``read_clear_queue`` (samples behind held CTRL 4 words)
+   * - R26
+     - A drop in the cycle in which a CTRL 3 or CTRL 0 word leaves the
+       decoder had no stated outcome.
+     - medium
+     - With R25's rule, CTRL 3 empties the window at its own head cycle, so
+       the sample behind it is judged against the empty window. A start takes
+       effect one edge after its hand-over cycle, so the one sample directly
+       behind it can still drop; the plan (Input stream) states this.
+     - ``read_clear_order`` (CTRL 3 and CTRL 4 in both orders, with a drop
+       between); no case puts a sample at a full window directly behind a
+       start
+   * - R27
+     - The plan said that the running bit and the count at a halted
+       sequencer do not depend on timing, but a kind 2 word that waits for
+       credit can show a count that a later CTRL 4 cleared, and a word that
+       waits across a start shows running 1.
+     - medium
+     - Reworded (Status words): only the kind and the count of a kind 4 word
+       are independent of timing.
+     - ``read_clear_order`` and ``read_clear_drops`` compare every kind 4
+       count; their kind 2 words sit where no race is possible
+   * - R28
+     - With one to three configuration status words waiting, a program that
+       takes credit in every cycle keeps them waiting until it stops or a
+       fourth request arrives, so a polling CTRL 4 may get no answer.
+     - medium
+     - None in release 1.2, which keeps release 1.1's request handling; the
+       plan (Output stream) states the behaviour. Listed under the README's
+       open items for a later base release.
+     - Not covered by a test
+   * - R29
+     - The reset list left out the configuration status request queue, so a
+       checker had no reset value for it or for its kind 4 counts.
+     - low
+     - The plan's reset list and the interface's register table name the
+       queue (four entries, empty after reset).
+     - ``read_clear_reset`` (reset with CTRL 4 words in the buffer, the queue
+       and the decoder)
+   * - R30
+     - The plan said that configuration words behind a dropped sample always
+       reach the decoder, which a CTRL 4 word held while ``request_full`` is
+       high prevents.
+     - low
+     - The exception is stated (Input stream).
+     - ``read_clear_queue``
+   * - R31
+     - Status bits 15:10 of kinds 1, 2 and 4 and the unused fields of a CTRL
+       word were not specified.
+     - low
+     - The plan gives them: status bits 15:10 read 0, and CTRL bits 28:19
+       and, except for CTRL 0, the data field are ignored.
+     - Not covered: the bench compares status bits 31:28 and 22:16 only
 
 Surviving mutants
 -----------------

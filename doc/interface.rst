@@ -109,8 +109,10 @@ AG0, AG1           B, P, S,     REG 0 to 4 and 8 to 12; P and S at D        0
 window length w    4            REG 20                                      0 (read as 3)
 release step       10           REG 21                                      0
 wp, rp             10 each      window writes; release; CTRL 3              0
-dropped count      7            dropped samples; CTRL 3                     0
+dropped count      7            dropped samples; CTRL 3; CTRL 4 (release    0
+                                1.2)
 credits            4            issue; buffer output                        8
+status requests    4 x 14       CTRL 2, refused PROG, CTRL 4 (release 1.2)  empty
 register files     16 x R x 16  load, move and result writes                kept
 accumulators       16 x 40      MUL, MAC, MSU                               kept
 SRAM words         8 x 512 x 32 stores, stream writes                       kept
@@ -139,6 +141,13 @@ two stores                                  Never meet: both write at edge 7 of 
 load of a window sample not yet written     Held at issue until P + 8 <= wp.
 sample word with the window full            Running: waits. Halted: accepted, dropped and
                                             counted.
+CTRL 4 and a drop in the cycle in which     The kind 4 word carries the count without that
+its word leaves the decoder (release 1.2)   drop, and the count restarts at 1, so the drop
+                                            goes to the next kind 4 word. A drop directly
+                                            ahead of the CTRL 4 word is in its own word.
+CTRL 4 with the count saturated (release    The kind 4 word carries 127, which means 127 or
+1.2)                                        more. The count restarts at 0, or at 1 with a
+                                            drop in that cycle.
 send and status word in one instruction     The send words enter the buffer first, then the
                                             status word.
 instruction status and configuration        The instruction's words come first. The
@@ -149,14 +158,22 @@ CTRL 2 or PROG word while four              The decoder holds the word, so
 configuration status words wait             ``s_axis_tready`` falls until one has credit.
                                             Instructions that take credit are held
                                             meanwhile, so the waiting words get it first.
+CTRL 4 word while four configuration        Held like a CTRL 2 word. The samples behind it
+status words wait (release 1.2)             wait too, so the hold changes neither the
+                                            count of its kind 4 word nor the drops that
+                                            the next one reports.
+CTRL 2 or PROG refusal waiting for credit   The kind 2 or kind 3 word shows the count when
+while a later CTRL 4 word leaves the        it reserves credit, which can be the cleared
+decoder (release 1.2)                       count.
 configuration status words and              The order between the two kinds is free,
 instructions that take credit, both         because it depends on when credit returns
 waiting for credit                          (``m_axis_tready``) and when the configuration
                                             words arrive. Every word leaves once, the
                                             instructions' words (sends and program status
                                             words) in issue order and the configuration
-                                            status words (kinds 2 and 3) in the order of
-                                            their configuration words.
+                                            status words (kinds 2 to 4, kind 4 from
+                                            release 1.2) in the order of their
+                                            configuration words.
 loads of the same words in every cycle      The stream write waits at most one cycle: after
 against a waiting stream write              a delayed write, loads are held for one cycle.
 move write and ALU result on one register   The later instruction is held at issue.
@@ -167,6 +184,19 @@ register at one edge                        the later instruction, and within on
 read of a register with an earlier write    Held at issue until the write has landed.
 still in flight
 PROG word while running                     Refused; a status word of kind 3 is queued.
+CTRL 4 directly behind CTRL 3 (release 1.2) The kind 4 word carries 0, since the CTRL 3
+                                            cleared the count without a report.
+CTRL 3 directly behind CTRL 4 (release 1.2) The kind 4 word reports every drop ahead of
+                                            the CTRL 4 word, and the count is zero after
+                                            the CTRL 3.
+CTRL 4 and a halt or start (release 1.2)    The kind 4 word reports the drops ahead of its
+                                            CTRL 4 word. A halt (CTRL 1 or the halt
+                                            instruction) makes later samples at a full
+                                            window drop, and a start makes them wait
+                                            from the second sample behind its word (plan,
+                                            Input stream). The running bit is
+                                            that of the cycle in which the word reserves
+                                            credit.
 PROG halfword for another instruction       The staged halfwords are discarded and the new
                                             one is staged.
 REG word while running                      Takes effect at once, between two issues.
@@ -177,4 +207,8 @@ reset during a configuration packet         Staging empties; the next word after
 reset during a stream transfer              No word is accepted while the region register
                                             is asserted; words already accepted are lost,
                                             and the output stream restarts empty.
+reset while CTRL 4 words wait (release 1.2) A CTRL 4 word whose status word has not left
+                                            is lost like every accepted word, and so are
+                                            the drops that it would have reported. The
+                                            count restarts at 0.
 =========================================== =================================================

@@ -335,7 +335,9 @@ bits      field
   staged and a refusal status word is queued.
 - REG: bits 20:16 register address, table below.
 - CTRL: bits 18:16 action. 0 start at PC = data[4:0], 1 halt, 2 queue a status
-  word, 3 window reset (wp = rp = 0, dropped count cleared).
+  word, 3 window reset (wp = rp = 0, dropped count cleared), 4 read and clear
+  (release 1.2). Actions 5 to 7 have no effect. Bits 28:19 and, except for
+  CTRL 0, the data field are ignored.
 
 ============= ======================= =====================================
 address       register                bits
@@ -351,6 +353,23 @@ address       register                bits
 21            release step            9:0
 ============= ======================= =====================================
 
+Read and clear (release 1.2). Firmware polls the dropped count to detect
+overruns of the front end, and CTRL 3 is no use for that because it also
+empties the window. A CTRL 4 word queues a status word of kind 4 that carries
+the count and clears the count. Words are judged at the head of the input stage,
+one word a cycle: a sample is written or dropped and counted there, and a
+configuration word is decoded there. A configuration word leaves the head at
+an edge and is handed to the sequencer in the next cycle (``config_valid``), in
+which the next word is already at the head. The sequencer copies the count into
+its request queue at the end of that hand-over cycle, and at the same edge the
+count restarts, from 1 if the sample then at the head is dropped and from 0
+otherwise. The head takes the input stream in order, so the count in a kind 4 word is the number of samples dropped ahead of
+its CTRL 4 word in the input stream since the previous CTRL 4, CTRL 3 or reset,
+saturated at 127. It does not depend on stream timing. Every dropped sample is
+reported by exactly one kind 4 word or is still in the count, unless a CTRL 3 or
+a reset clears it first. A saturated word means 127 or more, and the drops above
+127 are not reported.
+
 Status words
 ------------
 
@@ -359,28 +378,48 @@ A word on the output stream with TUSER = 1 is a status word; TLAST is 0 on it.
 ========= ==================================================================
 bits      field
 ========= ==================================================================
-31:29     kind: 1 program (stat flag), 2 requested (CTRL 2), 3 refused PROG
+31:29     kind: 1 program (stat flag), 2 requested (CTRL 2), 3 refused PROG,
+          4 read and clear (CTRL 4, release 1.2)
 28        sequencer running
 27:23     program counter at D
-22:16     dropped samples, saturating at 127
-15:0      kind 1 and 2: bits 9:0 window fill wp - rp; kind 3: bits 12:0 of
+22:16     dropped samples, saturating at 127; kind 4: the count that its
+          CTRL 4 word took and cleared (release 1.2)
+15:0      kind 1, 2 and 4: bits 9:0 window fill wp - rp; kind 3: bits 12:0 of
           the refused word's command fields
 ========= ==================================================================
 
-The program counter and window fill are snapshots taken when the word reserves
-credit, so they depend on stream timing; the kind, the running bit and the
-dropped count at a halted sequencer do not.
+The running bit, the program counter and the window fill are snapshots taken
+when the word reserves credit, so they depend on stream timing. So does the
+count in kinds 1 to 3, which a CTRL 4 can clear while such a word waits
+(release 1.2; in release 1.1 the count at a halted sequencer did not depend on
+timing). The kind and the count of a kind 4 word do not. Bits 15:10 read 0 in
+kinds 1, 2 and 4, and bits 15:13 in kind 3.
+
+Kind 4 (release 1.2) is a configuration status word, like kinds 2 and 3. Its
+count is taken when its CTRL 4 word leaves the decoder and never depends on
+timing. In kinds 1 to 3 the count is read when the word reserves credit, so a
+kind 2 or kind 3 word that waits for credit while a later CTRL 4 word leaves the
+decoder can show the cleared count.
 
 Input stream
 ------------
 
-A sample word (TUSER = 0) is written into the window when the window is not
-full. When it is full:
+A sample word (TUSER = 0) is written into the window when it reaches the head
+of the input stage and the window is not full. When it is full:
 
 - while the sequencer runs, the word waits and ``s_axis_tready`` falls;
 - while the sequencer is halted, the word is accepted and dropped, and the
   dropped count increments. Configuration words behind it, such as the start
-  command, therefore always reach the decoder.
+  command, therefore reach the decoder, unless the decoder holds a CTRL 2,
+  PROG or CTRL 4 word while ``request_full`` is high; the input then waits for
+  ``m_axis_tready`` (release 1.2 adds CTRL 4 to that hold).
+
+The running state is that of the cycle in which the sample is at the head. A
+CTRL 0 word sets it one edge after its hand-over cycle, so the one sample
+directly behind a start can still be dropped.
+
+CTRL 3 and reset clear the count without a report. CTRL 4 reports it in a
+status word and clears it (release 1.2).
 
 ``s_axis_tready`` comes from a register and is low during reset. TLAST on sample
 words is not used.
@@ -392,13 +431,18 @@ Sends and status words enter an eight-entry buffer in the order in which they
 reserved credit: at one issue, the instruction's send words first, then its
 status word, then a configuration status word. A configuration status word
 reserves in a cycle in which no instruction takes credit. Up to four
-configuration status words (CTRL 2 requests and PROG refusals) can wait for
-credit. While ``request_full`` is high, the decoder holds every CTRL 2 and PROG
-word (a PROG word even while halted, because a start just ahead of it can make
-it a refusal), so ``s_axis_tready`` falls and no status word is lost. Output words leave
-through a two-entry register stage at the east pins. TLAST is 1 on the last
-word of every SENDP (the partition 3 word) and on every SEND1 word, and 0 on
-status words.
+configuration status words can wait for credit: CTRL 2 requests, PROG refusals
+and CTRL 4 requests (release 1.2). While ``request_full`` is high, the decoder
+holds every CTRL 2, PROG and CTRL 4 word (a PROG word even while halted, because
+a start just ahead of it can make it a refusal), so ``s_axis_tready`` falls and
+no status word is lost. Instructions that take credit are held only while
+``request_full`` is high, so while a program takes credit in every cycle, one to
+three waiting configuration status words wait until it stops or until a fourth
+arrives. This is release 1.1 behaviour, which release 1.2 keeps; firmware that
+polls with CTRL 4 gets its word in such a stretch only after three more
+requests. Output words leave through a two-entry register stage
+at the east pins. TLAST is 1 on the last word of every SENDP (the partition 3
+word) and on every SEND1 word, and 0 on status words.
 
 Inter-slice network
 -------------------
@@ -432,7 +476,12 @@ clears:
 - the sequencer to halted, PC 0, no instruction in flight, full credit;
 - the staging of program words (a packet cut by reset restarts cleanly);
 - the configuration registers, window pointers and dropped count to zero;
-- the input skid buffer and the output buffer and stage.
+- the input skid buffer and the output buffer and stage;
+- the configuration status request queue, with ``request_full`` low.
+
+A CTRL 4 word that has not yet left as a status word when reset comes is lost,
+like every other accepted word, and so are the drops that it would have
+reported (release 1.2).
 
 Reset keeps the program store, the register files, the accumulators and the
 SRAM contents. No port accepts a transfer while its region register is
@@ -853,11 +902,14 @@ Input stream and sequencer:
 signal                  meaning
 ======================= ========================================================
 config_valid,           a configuration word leaves the decoder this cycle; the
-config_word[31:0]       sequencer takes PROG, REG 0 to 18 and CTRL 0 to 2
+config_word[31:0]       sequencer takes PROG, REG 0 to 18, CTRL 0 to 2 and
+                        CTRL 4 (release 1.2)
 write_pointer[9:0]      wp, incremented at the edge that puts a window write on
                         the write bus
-window_fill[9:0],       for status words
-dropped[6:0]
+window_fill[9:0],       for status words. A CTRL 4 request takes dropped in the
+dropped[6:0]            cycle in which its word leaves the decoder, and
+                        ``vdsp_stream_in`` restarts the count at the end of
+                        that cycle (release 1.2)
 running                 sequencer started and not halted
 release                 an instruction with ``rel`` issues
 store_next              ``store_write`` is high in the next cycle

@@ -134,14 +134,22 @@ def keepout_box(block):
     return (edge, edge, die[2], die[3])
 
 
-def wire_shapes(wire):
+# The Python API has no shape iterator for routed wires (dbWireShapeItr),
+# so the shapes are read path by path.
+def wire_path_shapes(wire):
     shapes = []
-    shape = odb.dbShape()
-    iterator = odb.dbWireShapeItr()
+    iterator = odb.dbWirePathItr()
     iterator.begin(wire)
-    while iterator.next(shape):
-        shapes.append(box(shape))
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while iterator.getNextPath(path):
+        while iterator.getNextShape(shape):
+            shapes.append(shape.shape)
     return shapes
+
+
+def wire_shapes(wire):
+    return [box(shape) for shape in wire_path_shapes(wire)]
 
 
 def check_keepout(block):
@@ -320,10 +328,7 @@ def check_layers(block, allowed, source):
                     above.add(shape.getTechLayer().getName())
         wire = net.getWire()
         if wire is not None:
-            iterator = odb.dbWireShapeItr()
-            shape = odb.dbShape()
-            iterator.begin(wire)
-            while iterator.next(shape):
+            for shape in wire_path_shapes(wire):
                 if not shape.isVia() and LAYER_ORDER.index(shape.getTechLayer().getName()) > high:
                     above.add(shape.getTechLayer().getName())
     for bterm in block.getBTerms():

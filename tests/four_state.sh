@@ -5,17 +5,20 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/four_state
+# FOUR_STATE_DESIGN names another design file, such as the patched RTL of
+# an ECO.
+design=${FOUR_STATE_DESIGN:-design.json}
+out=${FOUR_STATE_OUT:-build/four_state}
 fault=0
 if [ "${1:-}" = "--fault" ]; then
   fault=1
-  out=build/four_state_fault
+  out=${out}_fault
 fi
 mkdir -p "$out/rtl"
 
 # RTL COPY
 rtl=()
-for file in $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"); do
+for file in $(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design"); do
   cp "$file" "$out/rtl/"
   rtl+=("$out/rtl/$(basename "$file")")
 done
