@@ -20,6 +20,8 @@ help:
 	@echo "make flat-timing flat timing and skew of both levels from their sign-off runs"
 	@echo "make signoff     every level from a clean checkout, then sign-off"
 	@echo "make handoff     GDS, LEF, Liberty, SPEF, SDC and netlists of both levels, and the pin tables"
+	@echo "make eco-final   the release 1.2 ECO on the top's final database"
+	@echo "make eco-signoff sign-off and own checks of the ECO'd top, and its hand-off views"
 
 -include flow/vdsp_quad/rules.mk
 -include flow/vdsp_top/rules.mk

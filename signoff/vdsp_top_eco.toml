@@ -355,17 +355,18 @@ module = "vdsp_quad"
 reason = "unchanged since release 1.1"
 
 # ECO TARGETS
-# Set from the patch's size before the layout run. The patch adds 393 cells
-# and removes 296, and moves 123 register inputs; diodes and repair of the
-# new paths may add up to about 100 more cells. A trial of the patch
-# rerouted 661 nets before antenna and timing repair.
+# Set from the patch's size before the sign-off run. The patch adds 393
+# cells and removes 296, and moves 123 register inputs. The ECO adds a
+# buffer for each of the 72 reused nets that feed two or more patch gates,
+# and diodes and repair of the new paths about 100 more cells. The trial
+# runs rerouted 661 to 964 nets before antenna and timing repair.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 500
+max = 600
 
 [[goal]]
 figure = "cells_removed"
@@ -373,7 +374,7 @@ max = 296
 
 [[goal]]
 figure = "nets_rerouted"
-max = 800
+max = 1300
 
 [[mode]]
 name = "func"

@@ -64,17 +64,25 @@ $(ECO_BUILD)/spef/frozen_%.spef: $(ECO_BASE)
 	mkdir -p $(@D) $(ECO_BUILD)/logs
 	TOP_DB=$(TOP_BUILD)/final/vdsp_top.odb TOP_CORNER=$* TOP_SPEF=$@ $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl $(call ECO_LOG,extract_frozen_$*)
 
-$(ECO_BUILD)/eco_1.odb: $(ECO_BASE) $(ECO_BUILD)/patch/patch.json $(ECO_BUILD)/spef/frozen_slow.spef $(ECO_BUILD)/spef/frozen_fast.spef $(call stamp,eco-round-1,$(TOP_COMMON) flow/eco/eco.tcl)
-	ECO_ROUND=1 $(ECO_OPENROAD) flow/eco/eco.tcl $(call ECO_LOG,eco_1)
-	ECO_ROUND=finish ECO_NAME=eco_1 $(ECO_OPENROAD) flow/eco/eco.tcl $(call ECO_LOG,eco_1_finish)
+ECO_COMMON := $(TOP_COMMON) flow/eco/common.tcl
+
+$(ECO_BUILD)/eco_1_routed.odb: $(ECO_BASE) $(ECO_BUILD)/patch/patch.json $(ECO_BUILD)/spef/frozen_slow.spef $(ECO_BUILD)/spef/frozen_fast.spef \
+    $(call stamp,eco-patch-round,$(ECO_COMMON) flow/eco/patch.tcl)
+	$(ECO_OPENROAD) flow/eco/patch.tcl $(call ECO_LOG,eco_1)
+
+$(ECO_BUILD)/eco_1.odb: $(ECO_BUILD)/eco_1_routed.odb $(call stamp,eco-finish,$(ECO_COMMON) flow/eco/finish.tcl)
+	ECO_NAME=eco_1 $(ECO_OPENROAD) flow/eco/finish.tcl $(call ECO_LOG,eco_1_finish)
 
 $(ECO_BUILD)/spef/eco_1_%.spef: $(ECO_BUILD)/eco_1.odb
 	mkdir -p $(@D)
 	TOP_DB=$< TOP_CORNER=$* TOP_SPEF=$@ $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl $(call ECO_LOG,extract_eco_1_$*)
 
-$(ECO_BUILD)/final/vdsp_top.odb: $(ECO_BUILD)/eco_1.odb $(ECO_BUILD)/spef/eco_1_slow.spef $(ECO_BUILD)/spef/eco_1_fast.spef
-	ECO_ROUND=2 $(ECO_OPENROAD) flow/eco/eco.tcl $(call ECO_LOG,eco_2)
-	ECO_ROUND=finish ECO_NAME=eco_2 $(ECO_OPENROAD) flow/eco/eco.tcl $(call ECO_LOG,eco_2_finish)
+$(ECO_BUILD)/eco_2_routed.odb: $(ECO_BUILD)/eco_1.odb $(ECO_BUILD)/spef/eco_1_slow.spef $(ECO_BUILD)/spef/eco_1_fast.spef \
+    $(call stamp,eco-repair,$(ECO_COMMON) flow/eco/repair.tcl)
+	$(ECO_OPENROAD) flow/eco/repair.tcl $(call ECO_LOG,eco_2)
+
+$(ECO_BUILD)/final/vdsp_top.odb: $(ECO_BUILD)/eco_2_routed.odb $(call stamp,eco-finish,$(ECO_COMMON) flow/eco/finish.tcl)
+	ECO_NAME=eco_2 $(ECO_OPENROAD) flow/eco/finish.tcl $(call ECO_LOG,eco_2_finish)
 
 $(ECO_BUILD)/final/klayout.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(call stamp,eco-macro-lefs,$(TOP_MACRO_LEFS))
 	mkdir -p $(@D)
@@ -113,6 +121,9 @@ eco-signoff: $(ECO_BUILD)/final/vdsp_top.gds
 	$(MAKE) --no-print-directory flat-views $(ECO_FLAT)
 	$(MAKE) --no-print-directory eco-keepout eco-network
 	openroad -python -exit flow/check_floorplan.py $(ECO_BUILD)/final/vdsp_top.odb
+	openroad -python -exit tests/keepout_wire_fault.py $(ECO_BUILD)/final/vdsp_top.odb $(ECO_BUILD)/keepout_wire_fault.odb
+	! openroad -python -exit flow/check_floorplan.py $(ECO_BUILD)/keepout_wire_fault.odb
+	rm -f $(ECO_BUILD)/keepout_wire_fault.odb
 
 eco-handoff: $(ECO_BUILD)/final/vdsp_top.gds
 	mkdir -p $(ECO_HANDOFF)/vdsp_top
