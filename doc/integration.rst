@@ -31,6 +31,63 @@ clean run release_h rebuilt the same partition and, on the new timing views
 Figures below that name top_signoff_2 come from the earlier routed top on
 the previous partition.
 
+Release 1.2
+-----------
+
+Release 1.2 adds one configuration action, CTRL 4 (read and clear of the
+dropped-sample count, with a status word of kind 4), to the top's own logic.
+It is made as an ECO on the routed top of release 1.1, so the partition, its
+views, the top's outline, pins, pin order, ports, clock tree and every
+existing cell's place are those of release 1.1. The specification of the
+action is in the plan (Configuration words, Read and clear) and in
+interface.rst, marked as added in release 1.2.
+
+The frozen RTL and bench stay as they are. eco/release_1_2.patch holds the
+change to the RTL, the model, the cases and the bench, and ``make eco-src``
+applies it to a copy in ``build/eco/src``. ``make eco-final`` then runs the
+ECO on the top's final database (flow/eco):
+
+- synthesis of the patched RTL with the top's own settings;
+- the netlist patch (flow/eco/patch_netlist.py): both netlists are
+  simulated on common start points, the changed register inputs found, their
+  new fan-in cones copied down to nets that the database already has, and the
+  result proven against the new netlist with ABC at every end point; dead
+  cells are listed;
+- the patch round: new cells at the median of their pins with every old cell
+  locked, a buffer for each reused net that feeds two or more patch gates or
+  one far from its driver, the new register stitched into the scan chain
+  ahead of the nearest flop on its clock and hung on that clock's leaf with
+  the least slew, electrical repair of the new nets, incremental global
+  route and detailed route of the changed nets;
+- antennas and fill in a session of their own, with the ECO's own diode
+  step;
+- the repair round on the extraction, limited to the patch's cells and the
+  nets that they drive (the partition's hold view at ff), and a second
+  antenna and fill stage, in which the dead cells are destroyed.
+
+``make eco-signoff`` signs off signoff/vdsp_top_eco.toml, which includes the
+top's locked limits, proves the ECO's netlist against the resynthesized
+patched RTL, and holds the layout to release 1.1's final database in its
+[frozen] table. It then runs the scan shift of every chain, the four-state
+check on the patched RTL, flat timing with the release 1.1 partitions, the
+comparison of the ECO'd top's hand-off views with its own timing, the
+keep-out, network and floorplan checks, and writes the ECO'd top's views to
+``build/handoff_eco/vdsp_top``.
+
+What integration receives in release 1.2 is the ECO'd top's GDS, netlist,
+LEF, setup and hold Liberty views at each corner, SPEF and SDC, and the
+release 1.1 partition views unchanged. The pin tables do not change.
+
+Release 1.2 is not yet signed off. On the rebuilt release 1.1 top, sign-off
+run eco_signoff_2 of the ECO's configuration passed every check but
+electrical: eleven pins of one frozen net that the patch reuses
+(``u_stream_in.config_word[28]``) are over their slew and capacitance limits
+at ss, by 0.099 ns and 11.9 fF (runs/vdsp_top_eco/eco_signoff.rst). The ECO
+added 548 cells and removed 295 and a diode, moved and resized none, and its
+new register hangs on a clock leaf, and the clock-pin slew is 145.37 ps at
+tt (145.40 ps in release 1.1). Flat timing with the release 1.1 partitions gives setup
++0.046 ns at ss and hold +0.072 ns at ff, skew 0.638 and 0.224 ns.
+
 Hand-off views
 --------------
 
@@ -677,6 +734,13 @@ Runs
    * - run
      - what was run
      - result
+   * - eco_signoff_2
+     - ``make eco-final`` (run eco_make_12) on the build folder of release_h,
+       then sign-off of signoff/vdsp_top_eco.toml and the ECO's own checks
+       (runs/vdsp_top_eco/eco_signoff.rst)
+     - SIGNOFF FAIL on electrical (eleven pins of one reused frozen net at
+       ss, now pending) and record (no row yet, now added); 30 checks and
+       the own checks pass
    * - release_h
      - ``make signoff`` on a clean clone of commit 86cd7d4 (release 1.1), 6
        threads: both levels from the RTL, sign-off runs quad_full and
@@ -752,9 +816,9 @@ Pending items
 ~~~~~~~~~~~~~
 
 Every sign-off check of both levels passes in the clean run release_h, and
-flat timing passes with skew within 0.8 ns at both corners. One item of the
-pending list (``signoff/pending``) is open, and its reason is the sign-off
-command's.
+flat timing passes with skew within 0.8 ns at both corners. Two items of the
+pending list (``signoff/pending``) are open: the release 1.2 ECO's electrical
+check, and one whose reason is the sign-off command's.
 
 .. list-table::
    :header-rows: 1
@@ -763,6 +827,11 @@ command's.
    * - item
      - figure
      - run
+   * - ``vdsp_top_eco:electrical``
+     - 10 pins at 1.599 ns against 1.5 ns of slew and one output at 206 fF
+       against 194.1 fF at ss, on the frozen net of
+       ``u_stream_in.config_word[28]``, which the ECO's repair does not touch.
+     - eco_signoff_2
    * - ``views_one_per_corner``
      - The command takes one Liberty view a corner for the partition, so the
        top's sign-off reads hold at ss and tt through the partition's

@@ -101,3 +101,9 @@ views_release_e,both,"make flat-views with the project's view writer, on release
 r11_wide,vdsp_top,global route trial (stopped in repair),-0.76,-7.61,,294,,,"as r11_A2_op with the vertical channel widened to 42 um (gaps 221.6 um), no rows in it; 6 threads; all 60 congestion iterations; after 10: 1067 overflows, none at the centre, all east of x = 2000 um over and beside the east SRAM column"
 release_g,both,make signoff from a clean checkout of 7580e0d,0.063,0.000,0.070,0,0,260970,"6 threads, 20:16 to 22:00, stopped at top_full: SIGNOFF PASS vdsp_quad (28, final DEF and netlist equal to release_e's), vdsp_top 29 checks passed and record failed (setup_slack_ns 0.0626 against 0.506 recorded); top global place changed with the new views, global route 47 of 60 iterations; the later steps run by hand in its folder all passed (flat setup +0.063 ns, skew 0.619/0.218 ns, views within 0.073 and 0.013 ns); make handoff 244 s; runs/vdsp_top/release_1_1.rst"
 release_h,both,make signoff from a clean checkout of 86cd7d4 (release 1.1),0.063,0.000,0.070,0,0,260970,"6 threads, 22:00 to 00:10, exit 0; SIGNOFF PASS vdsp_quad (28) and vdsp_top (30); scan, four-state, flat timing (skew 0.619/0.218 ns), both view comparisons (worst 0.073 and 0.013 ns) with planted fault, keep-out, network and floorplan checks pass; every top database equal to release_g's; runs/vdsp_top/release_1_1.rst"
+eco_trial1,vdsp_top_eco,ECO patch round (stopped in antenna repair),,,,,0,,"release 1.2 patch (first, unproven) on release_h's final top; 661 nets rerouted, detailed route 0 violations in 17 min; signal 11 in repair_antennas; runs/vdsp_top_eco/eco_first_runs.rst"
+eco_make_1,vdsp_top_eco,ECO antenna stage (stopped),,,,,0,,"proven patch; signal 11 in repair_antennas again in a fresh session, then DRT-0106 on a diode that took a removed cell's number"
+eco_make_2,vdsp_top_eco,ECO repair round (stopped),-6.390,,0.070,,0,,"dead cells kept until the end; 24 diodes; setup before repair -6.390 ns (an o21ai_0 on 40 loads); Tcl error in the dont_touch list"
+eco_make_5,vdsp_top_eco,ECO repair round (stopped),-0.241,,0.070,,0,,"after repair s_axis_tready -0.241 ns through an old inverter with nine new loads; DPL-0033 on two repair buffers"
+eco_make_11,vdsp_top_eco,ECO to GDS,-0.032,,0.071,0,,262060,"72 reused nets isolated at their loads' median; 6 threads, 26 min from the patch round; eco_signoff_1: 27 checks pass, electrical (87 slew pins), slack, drc (nwell at removed cells' sites), frozen (diode in except) and record fail"
+eco_make_12,vdsp_top_eco,ECO to GDS,0.046,0.000,0.072,0,0,262428,"146 reused nets isolated at their drivers; 6 threads, 40 min in a fresh folder; eco_signoff_2 (21 min, 8 threads): 30 checks pass, electrical (11 pins of config_word[28]'s frozen net at ss) and record fail; 548 cells added, 295 removed, 0 moved, 1334 nets rerouted; flat +0.046/+0.072 ns, skew 0.638/0.224 ns; runs/vdsp_top_eco/eco_signoff.rst"

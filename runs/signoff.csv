@@ -27,3 +27,17 @@ vdsp_top,setup_slack_ns,0.062585
 vdsp_top,synth_cells,15298
 vdsp_top,timed_endpoints,20832
 vdsp_top,wire_length_um,2.91431e+06
+vdsp_top_eco,bench_fir_block_cycles,34
+vdsp_top_eco,bench_load_latency_cycles,5
+vdsp_top_eco,cell_area_um2,262428
+vdsp_top_eco,core_area_um2,7.28703e+06
+vdsp_top_eco,die_area_um2,7.35332e+06
+vdsp_top_eco,excepted_endpoints,0
+vdsp_top_eco,exceptions,1
+vdsp_top_eco,hold_slack_ns,0.071559
+vdsp_top_eco,period_ns,12.658
+vdsp_top_eco,power_mw,183.002
+vdsp_top_eco,setup_slack_ns,0.046375
+vdsp_top_eco,synth_cells,15221
+vdsp_top_eco,timed_endpoints,20836
+vdsp_top_eco,wire_length_um,2.96918e+06

@@ -18,7 +18,6 @@ keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 # BEGIN PATCH EXCEPTIONS (flow/eco/frozen_except.py writes this block)
 except = [
   "u_stream_out.slot_status[31]$_DFF_P_",
-  "ANTENNA_333",
   "_10210_",
   "_10908_",
   "_11237_",
@@ -315,7 +314,7 @@ except = [
   "place6544",
   "place8047",
 ]
-reason = "the patch adds 1 register(s) to the clock tree and removes 296 cells whose loads all moved to the new cones"
+reason = "the patch adds 1 register(s) to the clock tree and removes 295 cells whose loads all moved to the new cones"
 # END PATCH EXCEPTIONS
 
 # MUTANTS
@@ -356,25 +355,27 @@ reason = "unchanged since release 1.1"
 
 # ECO TARGETS
 # Set from the patch's size before the sign-off run. The patch adds 393
-# cells and removes 296, and moves 123 register inputs. The ECO adds a
-# buffer for each of the 72 reused nets that feed two or more patch gates,
-# and diodes and repair of the new paths about 100 more cells. The trial
-# runs rerouted 661 to 964 nets before antenna and timing repair.
+# cells and removes 296 (295 that the placement check counts, and a diode),
+# and moves 123 register inputs. The layout adds a buffer for each reused
+# net that feeds two or more patch gates or one far from its driver (146),
+# and diodes and repair of the new paths up to about 100 more cells. The
+# patch round reroutes about 1,100 nets, and antenna and timing repair a few
+# hundred more at most.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 600
+max = 650
 
 [[goal]]
 figure = "cells_removed"
-max = 296
+max = 295
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1300
+max = 1500
 
 [[mode]]
 name = "func"

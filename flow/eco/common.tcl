@@ -244,8 +244,23 @@ proc finish_patch {name} {
   if {[check_antennas]} {
     puts "antenna violations are left after three passes"
   }
+  # The legaliser keeps its own map of the rows, and the filler pass left
+  # the sites of the dead cells empty after they were destroyed (nwell and
+  # hvtp errors at 138 places in sign-off's DRC, run eco_make_11). A pass of
+  # the legaliser with every cell locked reads the rows again first.
   if {$name eq "eco_2"} {
     remove_dead_cells
+    set placed {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    legalise_new_cells
+    foreach inst $placed {
+      $inst setPlacementStatus PLACED
+    }
   }
   filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
   check_placement -verbose

@@ -13,7 +13,9 @@ def printed(name):
 
 
 def block(patch):
-    removed = sorted(printed(name) for name in patch["remove"])
+    # Sign-off's placement check does not count antenna diodes, and names
+    # that match no change fail it.
+    removed = sorted(printed(name) for name in patch["remove"] if not name.startswith("ANTENNA_"))
     registers = sorted(printed(cell["name"]) for cell in patch["cells"] if cell.get("clock"))
     lines = [BEGIN, "except = ["]
     lines += [f'  "{name}",' for name in registers + removed]
@@ -45,7 +47,7 @@ def main():
         return
     with open(args.config, "w") as handle:
         handle.write(new_text)
-    print(f"wrote {len(patch['remove'])} removed cells to {args.config}")
+    print(f"wrote the exceptions of {args.patch} to {args.config}")
 
 
 if __name__ == "__main__":

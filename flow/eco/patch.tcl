@@ -99,12 +99,14 @@ foreach inst $new_cells {
 }
 
 # ISOLATION OF REUSED NETS
-# A net of the frozen design that feeds two or more patch gates gets a
-# buffer of its own for them, so that its old loads keep their timing and
-# the repair round can work on the new side alone. Without it the reset's
-# inverter took nine loads and s_axis_tready missed setup by 0.241 ns
-# (run eco_make_5), and the old net can't be buffered, since it is
-# dont_touch in repair.
+# A net of the frozen design that feeds patch gates gets a buffer of its
+# own for them, placed at its driver, when it feeds two or more of them or
+# one more than 50 um from the driver. Its old loads then keep their timing,
+# and the long new wire is on the buffer's side, which the repair round may
+# change. Without it the reset's inverter took nine loads and s_axis_tready
+# missed setup by 0.241 ns (run eco_make_5); with the buffers at their loads'
+# median, the old nets ran out to them and 87 pins broke the slew limit at ss
+# (run eco_make_11).
 set new_names [dict create]
 foreach inst $new_cells {
   dict set new_names [$inst getName] 1
@@ -113,27 +115,37 @@ set isolated 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [string match eco_net_* [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
   set loads {}
+  set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
       lappend loads $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set driver $iterm
     }
   }
-  if {[llength $loads] < 2} continue
+  if {![llength $loads]} continue
+  if {$driver ne ""} {
+    lassign [[$driver getInst] getLocation] dx dy
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set far 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+  }
+  if {[llength $loads] < 2 && $far <= 50000} continue
   set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] eco_isolate_$isolated]
   set isolated_net [odb::dbNet_create $block eco_isolate_net_$isolated]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $isolated_net
-  set xs {}
-  set ys {}
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $isolated_net
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
   }
-  set middle [expr {[llength $xs] / 2}]
-  $buffer setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  $buffer setLocation $dx $dy
   $buffer setPlacementStatus PLACED
   lappend new_cells $buffer
   incr isolated

@@ -95,3 +95,33 @@ numbers also reach other tools. The patch of eco_trial1 was the patcher's
 first, which a later proof with ABC showed wrong on 17 register inputs (a
 false match of two nets by their random signatures); eco_make_1 used the
 proven patch.
+
+First sign-off of the ECO
+-------------------------
+
+Run eco_signoff_1 signed off the database of eco_make_11 with
+signoff/vdsp_top_eco.toml (20 minutes, 8 threads). 27 checks passed, among
+them equiv, rtl, gatesim, bench, mutants, lvs, routing, antenna, clocks
+(clock-pin slew 145.40 ps at tt), ir (0.349%) and goals (475 cells added,
+295 removed, none moved or resized, 1,234 nets rerouted). Five failed:
+
+- electrical: 87 pins over the 1.5 ns slew limit at ss, worst
+  ``eco_isolate_60/A`` at 3.825 ns, and 21 over capacitance, worst an old
+  request entry register's Q at 259.4 fF. The isolation buffers stood at
+  their new loads' median, so the old nets, which repair may not touch, ran
+  out to them. They now stand at the old net's driver, and a reused net
+  with one new load more than 50 um from its driver is isolated too (146
+  nets in eco_make_12).
+- slack: setup -0.032 ns at ss, ``u_sequencer.instruction[57]`` to
+  ``u_stream_in.head_data[31]``, on the same slow nets.
+- drc: nwell.2a at 138 places and hvtp.1, hvtp.2 and nwell.1 at 8, at the
+  sites of removed cells (``place6108``, a buf_2 of the frozen repair, at
+  1151.38 um in row 717). The filler pass ran in the session that had
+  destroyed the dead cells and left their sites empty; a legaliser pass with
+  every cell locked now comes first, and a trial on the database of
+  eco_make_11 filled that site.
+- frozen: the diode ``ANTENNA_333``, which the patch removes, is not a
+  change that the placement check counts, and an exception that matches no
+  change fails. flow/eco/frozen_except.py now leaves diodes out.
+- record: runs/signoff.csv had no row for ``vdsp_top_eco``.
+

@@ -11,6 +11,31 @@ eight 512 x 32 1RW+1R SRAM macros.
 
 <img src="runs/vdsp_top/release_1_1.png" width="480" alt="Routed top level of release 1.1">
 
+## Release 1.2, in progress
+
+Release 1.2 adds CTRL 4, a read and clear of the dropped-sample count with a
+status word of kind 4 (doc/plan.rst, Read and clear), as an ECO on the routed
+top of release 1.1. The frozen RTL, bench, flow and sign-off configurations
+stay as they are; eco/release_1_2.patch changes a copy, and `make eco-final`
+patches the top's final database (flow/eco). The ECO adds 548 cells and
+removes 295 (and one diode), moves none, and leaves the partitions, pins,
+outline and clock tree as they were.
+
+On the rebuilt release 1.1 top (the build folder of `release_h`), run
+`eco_signoff_2` of signoff/vdsp_top_eco.toml passed 30 checks and failed
+two, so release 1.2 is **not signed off**: electrical, where eleven pins of
+one reused frozen net are over their limits at ss (1.599 ns against 1.5 ns
+of slew, 206 against 194.1 fF), now listed in signoff/pending, and record,
+which had no row yet (added from that run). Sign-off setup is +0.046 ns at
+ss and hold +0.072 ns at ff, clock-pin slew 145.37 ps, IR drop 0.349%,
+183.00 mW. Flat timing with the release
+1.1 partitions has no violation (setup +0.046 ns at ss, hold +0.072 ns at
+ff, skew 0.638 and 0.224 ns), and scan, four-state, both view comparisons,
+keep-out, network and floorplan checks pass
+(runs/vdsp_top_eco/eco_signoff.rst). Release 1.2 is not declared: the clean
+`make signoff` with the ECO and `signoff run --release` on the three
+configurations have not run.
+
 ## Release 1.1
 
 Release 1.1 is commit `86cd7d4`. One `make signoff` from a clean clone of
@@ -53,7 +78,7 @@ machine. Two clean runs on this machine (`release_g` of `7580e0d`,
 `release_h` of `86cd7d4`, which differ in the sign-off record only) gave
 the same top.
 
-Still open (Open items below, and signoff/pending): the routing margin at
+Still open for release 1.1 (Open items below, and signoff/pending): the routing margin at
 the cluster's centre, where six more trials did not bring the global route
 under 10 congestion iterations (runs/vdsp_top/centre_trials.rst), and the
 sign-off command's one view a corner for the partition.
@@ -127,14 +152,18 @@ sky130A kit under `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
     make flat-trial-views flat-trial   # the same on flow databases (estimates)
     make signoff       # both levels to GDS, sign-off of each, scan, four-state, flat timing,
                        # timing views against flat timing, keep-out on the GDS, network net
-                       # lengths, floorplan checks
+                       # lengths, floorplan checks, then the release 1.2 ECO and its checks
     make flat-views    # both levels' timing views against flat and top timing (after flat-timing)
     make handoff       # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, pin tables
+    make eco-final     # the release 1.2 ECO on the top's final database
+    make eco-signoff   # its sign-off, own checks and hand-off views (build/handoff_eco)
     make help
 
 `make test` runs, in parallel: the case files against their generator, the
 bench at `REGISTER_COUNT` 8 and 16, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the four-state check (and the same check on a planted fault),
+at both levels and `--only lock,design,bench,mutants` on the release 1.2 ECO's
+configuration (with the planted faults of its read_clear run), the four-state
+check (and the same check on a planted fault),
 the partition flow through global placement with its own checks, early
 sign-off on the placed partition and on the placed top, and the floorplan
 check at both levels. `make signoff` runs for hours and
@@ -213,6 +242,21 @@ and routing results depend on the thread count.
 - OpenROAD's global router stopped with GRT-0183 (heap underflow) after
   diode insertion in trials on the congested floorplan
   (`top_antenna_trials`); the final flow did not meet it.
-- flow/check_floorplan.py stops on a routed database (the odb Python module
-  has no `dbWireShapeItr`), so the routed keep-out is checked on the GDS by
-  flow/vdsp_top/check_keepout.py instead.
+- Release 1.2 keeps release 1.1's request handling: with one to three
+  configuration status words waiting, a program that takes credit in every
+  cycle keeps them waiting until it stops or a fourth request arrives, so a
+  polling CTRL 4 may get no answer meanwhile (review finding R28). A later
+  base release can bound the wait.
+- The netlist patch of release 1.2 works at register inputs: every changed
+  register gets its new cone, so the input stage's 32 `head_data` registers
+  and the 56 request-queue bits each get new hold-path gates (393 new, 296
+  dead). Rewiring the shared enables inside the old logic would be far
+  smaller, but the patcher does not search for such points.
+- The ECO's mutants are drawn from the two changed modules. The draw of
+  record passes (30 of 30, 20 of 20); two other draws (`--seed 2` and `3`)
+  scored 26 and 25 of 30, on release 1.1 logic (a stuck `hazard_request`,
+  and bits that only reach the program counter field, which the bench does
+  not compare).
+- OpenROAD's `repair_antennas` stopped with signal 11 on every patched
+  database, so the ECO places its diodes with its own step
+  (runs/vdsp_top_eco/eco_first_runs.rst).
