@@ -32,7 +32,7 @@ help:
 # CONTINUOUS INTEGRATION
 # Every check writes build/ci/NAME.log and, when it passes, build/ci/NAME.ok.
 CI_CHECKS := cases register-count top-function quad-function four-state four-state-fault \
-  quad-flow quad-early quad-floorplan top-flow top-early eco-function eco-fault
+  quad-flow quad-early quad-floorplan quad-floorplan-fault top-flow top-early eco-function eco-fault
 CI_LOG = > build/ci/$(1).log 2>&1 && touch build/ci/$(1).ok
 
 test:
@@ -80,7 +80,14 @@ ci-quad-early: ci-quad-flow
 	signoff run signoff/vdsp_quad.toml --early build/vdsp_quad/3_1_global_place.odb --out build/signoff/ci_quad_early -j $(THREADS) $(call CI_LOG,quad-early)
 
 ci-quad-floorplan: ci-quad-flow
-	openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb --require-scan $(call CI_LOG,quad-floorplan)
+	openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb --require-scan \
+	  --start build/vdsp_quad/2_floorplan.odb $(call CI_LOG,quad-floorplan)
+
+# A floorplan with a quarter more cells must fail the starting utilization.
+ci-quad-floorplan-fault: ci-quad-flow
+	{ openroad -python -exit tests/starting_utilization_fault.py build/vdsp_quad/2_floorplan.odb build/ci/utilization_fault.odb && \
+	  ! openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb --start build/ci/utilization_fault.odb \
+	    > build/ci/utilization_fault.log 2>&1 && grep "^FAIL  starting utilization" build/ci/utilization_fault.log; } $(call CI_LOG,quad-floorplan-fault)
 
 # The top in CI reads views of the placed partition, written into its own
 # folder, and builds in its own folder too. The views must exist before the
@@ -124,7 +131,7 @@ signoff:
 	$(MAKE) --no-print-directory flat-timing $(SIGNOFF_QUAD_VIEWS)
 	$(MAKE) --no-print-directory flat-views flat-views-fault $(SIGNOFF_QUAD_VIEWS)
 	$(MAKE) --no-print-directory top-keepout top-keepout-fault top-network $(SIGNOFF_QUAD_VIEWS)
-	openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb --require-scan
+	openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb --require-scan --start build/vdsp_quad/2_floorplan.odb
 	$(MAKE) --no-print-directory top-place $(SIGNOFF_QUAD_VIEWS)
 	$(MAKE) --no-print-directory eco-signoff $(SIGNOFF_QUAD_VIEWS)
 

@@ -11,6 +11,8 @@ QUAD_UTILIZATION = 0.50
 # placement repair adds buffers.
 QUAD_UTILIZATION_BELOW = 0.05
 QUAD_UTILIZATION_ABOVE = 0.10
+# The outline is fixed at RTL freeze and rounded to whole rows and sites.
+QUAD_START_TOLERANCE = 0.01
 QUAD_ASPECT = 2.0
 QUAD_LAYERS = ("met1", "met4")
 QUAD_CHAINS = 2
@@ -94,16 +96,30 @@ def cell_area(block):
     return area
 
 
+def core_area(block):
+    core = box(block.getCoreArea())
+    return (core[2] - core[0]) * (core[3] - core[1])
+
+
+# The floorplan database holds the synthesized cells with their scan flops
+# and the taps, before placement adds any buffer.
+def check_quad_start(start):
+    db = odb.dbDatabase.create() if start and Path(start).is_file() else None
+    if db is None or odb.read_db(db, start) is None or db.getChip() is None:
+        report(False, "starting utilization", f"no floorplan database to read ({start})")
+        return
+    block = db.getChip().getBlock()
+    utilization = cell_area(block) / core_area(block)
+    report(abs(utilization - QUAD_UTILIZATION) <= QUAD_START_TOLERANCE, "starting utilization",
+           f"{utilization:.2%} of the core at the floorplan ({um(um(cell_area(block))):,.0f} um2 of cells, taps excluded, "
+           f"in {um(um(core_area(block))):,.0f} um2), target {QUAD_UTILIZATION:.0%} within {QUAD_START_TOLERANCE:.0%}")
+
+
 def check_quad_outline(block):
     die = box(block.getDieArea())
-    core = box(block.getCoreArea())
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    utilization = cell_area(block) / core_area
+    utilization = cell_area(block) / core_area(block)
     low = QUAD_UTILIZATION - QUAD_UTILIZATION_BELOW
     high = QUAD_UTILIZATION + QUAD_UTILIZATION_ABOVE
-    configured = setting(quad_files(), r"^\s*(?:export\s+CORE_UTILIZATION\s*\??=\s*|initialize_floorplan\b.*-utilization\s+|set\s+starting_utilization\s+)([\d.]+)")
-    report(configured is not None and float(configured) == QUAD_UTILIZATION * 100,
-           "starting utilization", f"{configured}% in the flow, target {QUAD_UTILIZATION * 100:.0f}%")
     report(low <= utilization <= high, "utilization",
            f"{utilization:.1%} of the core, allowed {low:.0%} to {high:.0%}")
     width, height = um(die[2] - die[0]), um(die[3] - die[1])
@@ -418,6 +434,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check a placed vdsp_quad or vdsp_top database against its floorplan and scan targets.")
     parser.add_argument("odb")
     parser.add_argument("--require-scan", action="store_true", help="fail a level that has no scan flop yet")
+    parser.add_argument("--start", help="the partition's floorplan database, for its starting utilization")
     args = parser.parse_args()
 
     if not Path(args.odb).is_file():
@@ -432,6 +449,7 @@ def main():
     print(f"{name} from {args.odb}")
 
     if name == "vdsp_quad":
+        check_quad_start(args.start)
         check_quad_outline(block)
         check_quad_pins(block)
         check_layers(block, QUAD_LAYERS, routing_setting(quad_files()))

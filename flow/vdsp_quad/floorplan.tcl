@@ -37,7 +37,6 @@ foreach flop [all_registers -edge_triggered -cells] {
 # gave at 50% utilization with scan flops (aspect 1.875, 5 um margins). Sized
 # from the utilization again, the send port's buffers grew the die by 0.16 um
 # and 0.29 um, over its goal.
-set starting_utilization 50
 initialize_floorplan -die_area {0 0 408.065 756.37} -core_area {5.06 5.44 402.96 750.72} -site unithd
 source $platform_dir/make_tracks.tcl
 
