@@ -112,7 +112,7 @@ def check_quad_start(start):
     utilization = cell_area(block) / core_area(block)
     report(abs(utilization - QUAD_UTILIZATION) <= QUAD_START_TOLERANCE, "starting utilization",
            f"{utilization:.2%} of the core at the floorplan ({um(um(cell_area(block))):,.0f} um2 of cells, taps excluded, "
-           f"in {um(um(core_area(block))):,.0f} um2), target {QUAD_UTILIZATION:.0%} within {QUAD_START_TOLERANCE:.0%}")
+           f"in {um(um(core_area(block))):,.0f} um2), target {QUAD_UTILIZATION:.0%} within {QUAD_START_TOLERANCE * 100:.0f} point")
 
 
 def check_quad_outline(block):
