@@ -129,6 +129,9 @@ case                                        outcome
 store and stream write in one cycle         The store takes the RW port. The stream write
                                             waits one cycle in the input stage, so
                                             ``s_axis_tready`` can stay low one cycle longer.
+store and stream write (addressed or        The later write to take the RW port wins, and
+window) to one SRAM word                    which that is depends on when the stream word
+                                            arrives, so the order is free.
 load and stream write to one SRAM word in   The stream write waits one cycle and the load
 one cycle                                   returns the word before the write.
 load behind a store to the same address     The load is held at issue until the store's
@@ -199,7 +202,9 @@ CTRL 4 and a halt or start (release 1.2)    The kind 4 word reports the drops ah
                                             credit.
 PROG halfword for another instruction       The staged halfwords are discarded and the new
                                             one is staged.
-REG word while running                      Takes effect at once, between two issues.
+REG word while running                      Takes effect at once, between two issues. A loop
+                                            end already at D when its loop count is written
+                                            keeps the decision made at its fetch.
 CTRL start while running                    The program restarts at the given PC; fields
                                             already issued complete.
 reset during a configuration packet         Staging empties; the next word after reset is

@@ -87,8 +87,11 @@ consecutive outputs in partition order (see `Inter-slice network`_).
 The window occupies addresses 0 to W-1, where W = 2^w and w is 3 to 9. Samples
 are counted by two 10-bit pointers in ``vdsp_stream_in``: the write pointer wp
 (the next sample to be written) and the release pointer rp (the oldest sample
-not yet released). The window is full when wp - rp = W. The program advances rp
-by the release step with an instruction's release flag.
+not yet released). The window is full when wp - rp >= W. The program advances
+rp by the release step with an instruction's release flag, and it must never
+move rp past wp. The design does not check this, and a step larger than the
+fill wraps the 10-bit fill to 1024 + fill - step, which counts as full unless
+step - fill is above 1024 - W.
 
 Sequencer and pipeline
 ----------------------
@@ -113,6 +116,8 @@ action                     edge  where
 ========================== ===== ==============================================
 load address into column   1     ``vdsp_memory_port`` read address register
 address register
+release (rp, window fill)  1     ``vdsp_stream_in``; a load in the same
+                                 instruction still reads the released sample
 SRAM read (port 1)         2     macro; data after the falling edge
 load capture register      3     ``vdsp_memory_port``
 partition load register    4     ``vdsp_quad``; network sample stage too
@@ -215,7 +220,7 @@ op name  action
 
 Move operations. Every move first loads each slice's move register with its
 register ``mv_src`` at edge 5; the destination write or the send happens at
-edge 6 or 7.
+edge 6 or 7. A BCAST from ``bsrc`` 1 to 3 never uses that value.
 
 == ====== ====================================================================
 op name   action
@@ -251,12 +256,14 @@ where count_l is a configuration register. An instruction with ctl l (1 to 3)
 ends loop l: if the counter is below count_l, the counter increments and the
 next instruction is ``target``; otherwise the counter clears and the program
 continues at PC + 1. The decision is made at fetch, so loops and jumps cost no
-cycle. A jump goes to ``target``. A halt issues its own instruction and then
-stops the sequencer. After the last instruction (31) the program continues at
-0. CTRL start clears the three loop counters and the instruction held at D,
-and fetches from the given PC. An instruction that issues in the cycle of a
-start completes. The loop 1 counter used by an indexed move is its value when
-that instruction is fetched, before the instruction's own loop update.
+cycle, and a loop end that is already at D when its loop count is written
+keeps the decision made at its fetch. A jump goes to ``target``. A halt issues
+its own instruction and then stops the sequencer. After the last instruction
+(31) the program continues at 0. CTRL start clears the three loop counters
+and the instruction held at D, and fetches from the given PC. An instruction
+that issues in the cycle of a start completes. The loop 1 counter used by an
+indexed move is its value when that instruction is fetched, before the
+instruction's own loop update.
 
 Results never depend on holds. With the register order check, every field sees
 the register file, accumulator and memory as left by all earlier instructions
@@ -295,7 +302,8 @@ hold never stops fields already issued. The checks are:
    credits than the instruction's words (4 for SENDP, 1 for SEND1, 1 for stat).
 4. Result port. A move that writes the register file (BCAST with ``mv_wr``,
    GROUP, RING, ENTRY) at edge 6 is held while an ALU result or RND issued four
-   cycles earlier lands at the same edge.
+   cycles earlier lands at the same edge, whatever the register indices of the
+   move and the result.
 5. Stream write starvation. A read-port load is held for one cycle after a
    stream write was delayed by a load, so a program that loads the same words
    in every cycle cannot keep the input stream waiting.
@@ -305,7 +313,9 @@ hold never stops fields already issued. The checks are:
 7. Register order. An instruction is held while a register that it reads or
    writes has a write from an earlier instruction that lands at or after the
    edge at which this instruction reads or writes it. Results then never depend
-   on when a hold happened.
+   on when a hold happened. Registers at or above ``REGISTER_COUNT`` never
+   cause a hold, and a BCAST from ``bsrc`` 1 to 3 reads ``mv_src`` only when it
+   also stores.
 
 The RW port cycle of a store (edge 7) is reserved when the store issues. Two
 stores never claim one cycle, because every store has the same offset; stream
@@ -327,13 +337,16 @@ bits      field
 
 - MEM: bits 28:25 slice s, bits 24:16 address. Writes data to the slice's half
   (s mod 2) of SRAM s div 2.
-- PROG: bits 28:24 instruction, bits 18:16 halfword (0 to 4). The halfword is
-  staged. A halfword for another instruction than the staged one discards the
-  staged halfwords. When all five halfwords of one instruction are staged, the
-  instruction is written into the program store in one cycle and the staging
-  empties. While the sequencer runs, a PROG word is refused: nothing is
-  staged and a refusal status word is queued.
-- REG: bits 20:16 register address, table below.
+- PROG: bits 28:24 instruction, bits 18:16 halfword (0 to 4), bits 23:19
+  ignored. The halfword is staged. A halfword for another instruction than the
+  staged one discards the staged halfwords. When all five halfwords of one
+  instruction are staged, the instruction is written into the program store in
+  one cycle and the staging empties. While the sequencer runs, a PROG word is
+  refused. It stages nothing, leaves the staging as it is and queues a refusal
+  status word.
+- REG: bits 20:16 register address, table below. Bits 28:21 and the data bits
+  above the register's field are ignored (bit 6 too at address 12), and a REG
+  word to an address that the table does not list has no effect.
 - CTRL: bits 18:16 action. 0 start at PC = data[4:0], 1 halt, 2 queue a status
   word, 3 window reset (wp = rp = 0, dropped count cleared), 4 read and clear
   (release 1.2). Actions 5 to 7 have no effect. Bits 28:19 and, except for
@@ -365,7 +378,10 @@ its request queue at the end of that hand-over cycle, and at the same edge the
 count restarts, from 1 if the sample then at the head is dropped and from 0
 otherwise. The head takes the input stream in order, so the count in a kind 4 word is the number of samples dropped ahead of
 its CTRL 4 word in the input stream since the previous CTRL 4, CTRL 3 or reset,
-saturated at 127. It does not depend on stream timing. Every dropped sample is
+saturated at 127, at any stream timing. Which samples are dropped depends on
+timing only where a start or a halt meets a full window (the sample directly
+behind a start, for example, drops only when it follows the CTRL 0 word back to
+back). Every dropped sample is
 reported by exactly one kind 4 word or is still in the count, unless a CTRL 3 or
 a reset clears it first. A saturated word means 127 or more, and the drops above
 127 are not reported.
@@ -381,7 +397,8 @@ bits      field
 31:29     kind: 1 program (stat flag), 2 requested (CTRL 2), 3 refused PROG,
           4 read and clear (CTRL 4, release 1.2)
 28        sequencer running
-27:23     program counter at D
+27:23     program counter at D, which after a halt instruction holds the
+          halt's own PC
 22:16     dropped samples, saturating at 127; kind 4: the count that its
           CTRL 4 word took and cleared (release 1.2)
 15:0      kind 1, 2 and 4: bits 9:0 window fill wp - rp; kind 3: bits 12:0 of
@@ -392,14 +409,16 @@ The running bit, the program counter and the window fill are snapshots taken
 when the word reserves credit, so they depend on stream timing. So does the
 count in kinds 1 to 3, which a CTRL 4 can clear while such a word waits
 (release 1.2; in release 1.1 the count at a halted sequencer did not depend on
-timing). The kind and the count of a kind 4 word do not. Bits 15:10 read 0 in
-kinds 1, 2 and 4, and bits 15:13 in kind 3.
+timing). The kind and the count of a kind 4 word are not snapshots. The fill
+of a kind 1 word leaves out the releases of its own instruction and of the
+instruction that issued at the edge before. Bits 15:10 read 0 in kinds 1, 2
+and 4, and bits 15:13 in kind 3.
 
 Kind 4 (release 1.2) is a configuration status word, like kinds 2 and 3. Its
-count is taken when its CTRL 4 word leaves the decoder and never depends on
-timing. In kinds 1 to 3 the count is read when the word reserves credit, so a
-kind 2 or kind 3 word that waits for credit while a later CTRL 4 word leaves the
-decoder can show the cleared count.
+count is taken when its CTRL 4 word leaves the decoder. In kinds 1 to 3 the
+count is read when the word reserves credit, so a kind 2 or kind 3 word that
+waits for credit while a later CTRL 4 word leaves the decoder can show the
+cleared count.
 
 Input stream
 ------------
@@ -443,6 +462,14 @@ polls with CTRL 4 gets its word in such a stretch only after three more
 requests. Output words leave through a two-entry register stage
 at the east pins. TLAST is 1 on the last word of every SENDP (the partition 3
 word) and on every SEND1 word, and 0 on status words.
+
+With ``m_axis_tready`` high, a word written into the buffer at edge 7 leaves it
+in cycle 7 and returns its credit in cycle 8, and an instruction that issues
+10 edges after the one that took the credit can take it again. The eight
+credits therefore sustain at most 0.8 words per cycle. A loop of SEND1 reaches
+that rate (400 words in 498 cycles). A SENDP needs its four credits at once,
+and its words leave the buffer one a cycle, so a loop of SENDP sustains 8 words
+in 13 cycles (400 words in 645 cycles).
 
 Inter-slice network
 -------------------

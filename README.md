@@ -100,11 +100,11 @@ Figures are from run `release_h` (`make signoff` on a clean clone of
 | top global route | no overflow | 0 overflows after 47 congestion iterations | `release_h` |
 | top global route within 10 congestion iterations, three draws | no overflow | **not met**: 37 to 60 iterations in every route of the centre; six trials in `centre_trials.rst` all used 60 | `release_h`, `r11_A` to `r11_wide` |
 | top detailed route, DRC, LVS, antennas | clean | clean (0 router violations, 0 antenna nets) | `release_h` (`top_full`) |
-| top setup and hold | no violation | +0.063 ns setup at ss, +0.070 ns hold at ff (both modes) | `release_h` (`top_full`) |
+| top setup and hold | no violation | +0.063 ns setup at ss, +0.070 ns hold at ff (both modes; typical SRAM view with derates, estimate for SRAM paths) | `release_h` (`top_full`) |
 | top clock-pin slew at tt | at most 150 ps | 145.40 ps | `release_h` (`top_full`) |
 | top port-register skew at ss | at most 0.5 ns | 0.226 ns | `release_h` (`top_full`) |
 | top IR drop, power | 2% | 0.349% (6.29 mV); 182.90 mW at tt (6 mW for each SRAM assumed, estimate) | `release_h` (`top_full`) |
-| flat timing, both levels routed | no violation | setup +0.063 ns at ss, hold +0.070 ns at ff; broadcast +2.306 ns at ss; 8 of 96 boundary rows over their budget split (ring hops 1 to 2 and 3 to 0, +1.088 ns and +1.980 ns of slack) | `release_h` |
+| flat timing, both levels routed | no violation | setup +0.063 ns at ss, hold +0.070 ns at ff (typical SRAM view with derates, estimate for SRAM paths); broadcast +2.306 ns at ss; 8 of 96 boundary rows over their budget split (ring hops 1 to 2 and 3 to 0, +1.088 ns and +1.980 ns of slack) | `release_h` |
 | skew, all flops of both levels | at most 0.8 ns | 0.619 ns at ss, 0.218 ns at ff | `release_h` |
 | partition views against flat timing | within 0.1 ns on every boundary group | met: 22 of 22 groups at ss and ff in both modes, worst -0.073 ns (`scan_in` setup at ss) | `release_h` (`make flat-views`) |
 | top hand-off views against the top's timing | within 0.1 ns on every port group | met: 14 of 14 groups, worst -0.013 ns (`m_axis_tready` setup at ss) | `release_h` (`make flat-views`) |
