@@ -8,7 +8,9 @@ and unit tests of the RTL two more (R5, R6). After release 1.0 the plan was
 read again, against the requirements only, by a reviewer who had no part in
 it (R16 to R24). The read-and-clear action of release 1.2 was read in the
 same way, against the requirements and the changed sections only (R25 to
-R31); its cases live in the ECO's patched copy of tests/cases. Each
+R31); its cases live in the ECO's patched copy of tests/cases. R32 and R33
+are faults of the input stream in release 1.2, each shown by a bench case
+that failed before its fix and lives in the same copy. Each
 row gives the failing case, its severity, the fix now in the specification and
 the test or run that covers it. Test names are case files of tests/cases,
 listed with their bench runs in tests/cases/CASES.rst.
@@ -143,7 +145,8 @@ Findings
        waiting stream write, and the configuration words behind it, out for
        good.
      - high
-     - Loads are held for one cycle after a stream write was delayed by a load.
+     - Loads are held after a delayed stream write until it is on the bus,
+       which with loads alone is one cycle (stores too, see R32).
      - case hazard_load_window
    * - R6
      - A fifth configuration status request while four waited for credit was
@@ -418,6 +421,32 @@ and working cases by hand. The findings and what was done:
      - The plan gives them: status bits 15:10 read 0, and CTRL bits 28:19
        and, except for CTRL 0, the data field are ignored.
      - Not covered: the bench compares status bits 31:28 and 22:16 only
+   * - R32
+     - A store at its SRAM write edge in every cycle kept a waiting stream
+       write (MEM word or window sample) out for good, because every store
+       reservation took the RW port first and ``stream_wait`` held only
+       loads. The CTRL 1 behind the samples never reached the decoder, so
+       only ``rst_n`` stopped such a program.
+     - high
+     - A stream write delayed by a store or a load raises ``stream_wait``,
+       which holds loads and stores at issue until the write is on the bus.
+       The write waits at most six cycles (plan, Hazard checks at issue;
+       interface, Requests that meet).
+     - ``hazard_store_spin`` (stores alone and mixed with loads, against
+       window writes and MEM words; the bench fails it when an input word
+       waits more than 7 cycles)
+   * - R33
+     - A windowed AG0 load with P + 8 - rp above W can never issue, and a
+       sample at the full window waited while the sequencer ran, so the
+       CTRL 1 and CTRL 2 behind it never reached the decoder. No document
+       bounded P + 8 - rp.
+     - low
+     - The plan (Hazard checks at issue, FIR mapping) states that a windowed
+       load needs P + 8 - rp at most W and gives the FIR's W = 64. While such
+       a load waits at D, a sample at the full window is dropped and counted
+       as while halted (plan, Input stream).
+     - ``config_window_short`` (a window of 8, the FIR with a window of 32, a
+       REG word that frees the load, a restart with the load still at D)
 
 Surviving mutants
 -----------------

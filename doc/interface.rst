@@ -126,9 +126,13 @@ Requests that meet
 =========================================== =================================================
 case                                        outcome
 =========================================== =================================================
-store and stream write in one cycle         The store takes the RW port. The stream write
-                                            waits one cycle in the input stage, so
-                                            ``s_axis_tready`` can stay low one cycle longer.
+store and stream write in one cycle         The store takes the RW port, and the stream
+                                            write waits in the input stage. From the next
+                                            cycle, loads and stores are held at issue until
+                                            the write is on the bus. With any mix of stores
+                                            and loads the write therefore waits at most six
+                                            cycles, and ``s_axis_tready`` can stay low up to
+                                            six cycles longer (release 1.2).
 store and stream write (addressed or        The later write to take the RW port wins, and
 window) to one SRAM word                    which that is depends on when the stream word
                                             arrives, so the order is free.
@@ -142,8 +146,15 @@ address                                     write edge 7).
 two stores                                  Never meet: both write at edge 7 of their own
                                             issue.
 load of a window sample not yet written     Held at issue until P + 8 <= wp.
-sample word with the window full            Running: waits. Halted: accepted, dropped and
+sample word with the window full            Running: waits, unless a windowed load that needs
+                                            more samples than the window holds waits at
+                                            issue (row below). Halted: accepted, dropped and
                                             counted.
+windowed load with P + 8 - rp above W       The load can never issue. A sample that reaches
+(release 1.2)                               the full window meanwhile is accepted, dropped
+                                            and counted as if halted, so CTRL 1, CTRL 2 and
+                                            the other configuration words behind it reach
+                                            the decoder (plan, Input stream).
 CTRL 4 and a drop in the cycle in which     The kind 4 word carries the count without that
 its word leaves the decoder (release 1.2)   drop, and the count restarts at 1, so the drop
                                             goes to the next kind 4 word. A drop directly
@@ -177,8 +188,9 @@ waiting for credit                          (``m_axis_tready``) and when the con
                                             status words (kinds 2 to 4, kind 4 from
                                             release 1.2) in the order of their
                                             configuration words.
-loads of the same words in every cycle      The stream write waits at most one cycle: after
-against a waiting stream write              a delayed write, loads are held for one cycle.
+loads of the same words in every cycle      The stream write waits at most one cycle,
+against a waiting stream write              because after a delayed write the loads are held
+                                            until it is on the bus.
 move write and ALU result on one register   The later instruction is held at issue.
 file port at one edge
 load write and move or result write to one  Never happens: the register order check holds

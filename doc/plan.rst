@@ -296,6 +296,8 @@ hold never stops fields already issued. The checks are:
 
 1. Window. A load through AG0 with the window flag is held while
    P + 8 > wp (10-bit modular compare), so every SRAM already holds its sample.
+   Such a load therefore needs P + 8 - rp to be at most W. A program must keep
+   it so, because a load that needs more can never issue (see `Input stream`_).
 2. Store in flight. A load is held while a store issued earlier writes the same
    address at or after the load's SRAM read edge.
 3. Credit. A send or status flag is held while the output buffer has fewer free
@@ -304,9 +306,11 @@ hold never stops fields already issued. The checks are:
    GROUP, RING, ENTRY) at edge 6 is held while an ALU result or RND issued four
    cycles earlier lands at the same edge, whatever the register indices of the
    move and the result.
-5. Stream write starvation. A read-port load is held for one cycle after a
-   stream write was delayed by a load, so a program that loads the same words
-   in every cycle cannot keep the input stream waiting.
+5. Stream write starvation. After a stream write was delayed, loads and stores
+   are held until it is on the write bus (``stream_wait``). The stores issued
+   before the hold take the RW port for at most five more cycles, so a stream
+   write waits at most six cycles, whatever mix of loads and stores the program
+   issues in every cycle (release 1.2).
 6. Status requests. An instruction that takes credit is held while
    ``request_full`` is high, so a program that takes credit in every cycle
    cannot keep configuration status words, and the input behind them, waiting.
@@ -426,12 +430,19 @@ Input stream
 A sample word (TUSER = 0) is written into the window when it reaches the head
 of the input stage and the window is not full. When it is full:
 
-- while the sequencer runs, the word waits and ``s_axis_tready`` falls;
+- while the sequencer runs, the word waits and ``s_axis_tready`` falls, except
+  in the last case below;
 - while the sequencer is halted, the word is accepted and dropped, and the
   dropped count increments. Configuration words behind it, such as the start
   command, therefore reach the decoder, unless the decoder holds a CTRL 2,
   PROG or CTRL 4 word while ``request_full`` is high; the input then waits for
-  ``m_axis_tready`` (release 1.2 adds CTRL 4 to that hold).
+  ``m_axis_tready`` (release 1.2 adds CTRL 4 to that hold);
+- while the sequencer runs with a windowed load at D that needs more samples
+  than the window holds (P + 8 - rp > W), nothing can release the window, so
+  the word is dropped and counted as while halted, and the configuration words
+  behind it reach the decoder in the same way (release 1.2). The drop waits
+  while a release is in flight or a configuration word is in its hand-over
+  cycle, because either can still free the window or change the load.
 
 The running state is that of the cycle in which the sample is at the head. A
 CTRL 0 word sets it one edge after its hand-over cycle, so the one sample
@@ -533,7 +544,9 @@ PC   work                                                             ctl
 ==== ================================================================ =========
 
 Loop 1 runs 31 times, so a block is 34 cycles with no hold. AG0 has base 0,
-length W, stride -1, step +8 and level 1, and starts at P = S = 31. The round
+length W, stride -1, step +8 and level 1, and starts at P = S = 31. The release
+step is 8, so the first load of every block needs P + 8 - rp = 39 samples, and
+the window length is W = 64 (w = 6), the smallest that holds them. The round
 sits in the second send: the sends read the result register at edge 5 of their
 own issue, before the round of the same instruction writes it at edge 10, so a
 hold between the two sends cannot change what is sent.
@@ -939,10 +952,12 @@ dropped[6:0]            cycle in which its word leaves the decoder, and
                         that cycle (release 1.2)
 running                 sequencer started and not halted
 release                 an instruction with ``rel`` issues
+window_hold             combinational: the instruction at D is a windowed AG0
+                        load held by the window check (release 1.2)
 store_next              ``store_write`` is high in the next cycle
 load_issue,             combinational: the instruction at D issues a read-port
 load_issue_address      load at the next edge, at this address
-stream_wait             a stream write was delayed by a load at the last edge
+stream_wait             a stream write was delayed at the last edge
 request_full            four configuration status words wait for credit, or
                         three when request_full was low in the cycle before,
                         since a word may then be on its way from the decoder

@@ -318,8 +318,8 @@ reason = "the patch adds 1 register(s) to the clock tree and removes 295 cells w
 # END PATCH EXCEPTIONS
 
 # MUTANTS
-# The ECO's mutants are drawn from the two modules that the patch changes,
-# and from the top's own glue. Every other module is as in release 1.1,
+# The ECO's mutants are drawn from the modules that the patch changes (the
+# input stage, the sequencer and the top's glue). Every other module is as in release 1.1,
 # whose own run drew over them. The partition's modules are kept with it.
 [[mutants.keep]]
 module = "vdsp_address_gen"
