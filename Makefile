@@ -10,8 +10,9 @@ THREADS ?= 6
 
 # CONTENT STAMPS
 # A stamp file is rewritten only when the content of its inputs changes, so a
-# fresh checkout with new file dates reruns no stage.
-stamp = $(shell mkdir -p build/stamps; f=build/stamps/$(1).md5; n=$$(cat $(2) | md5sum); [ -f $$f ] && [ "$$(cat $$f)" = "$$n" ] || echo "$$n" > $$f; echo $$f)
+# fresh checkout with new file dates reruns no stage. A top built from other
+# sources gives its stages' stamps a prefix of its own (TOP_STAMPS).
+stamp = $(shell mkdir -p build/stamps; f=build/stamps/$(if $(filter top-%,$(1)),$(TOP_STAMPS))$(1).md5; n=$$(cat $(2) | md5sum); [ -f $$f ] && [ "$$(cat $$f)" = "$$n" ] || echo "$$n" > $$f; echo $$f)
 
 help:
 	@echo "make test        the checks that CI runs (summary at the end)"
@@ -20,19 +21,20 @@ help:
 	@echo "make flat-timing flat timing and skew of both levels from their sign-off runs"
 	@echo "make signoff     every level from a clean checkout, then sign-off"
 	@echo "make handoff     GDS, LEF, Liberty, SPEF, SDC and netlists of both levels, and the pin tables"
-	@echo "make eco-final   the release 1.2 ECO on the top's final database"
-	@echo "make eco-signoff sign-off and own checks of the ECO'd top, and its hand-off views"
+	@echo "make r12-final   the release 1.2 top from the patched sources"
+	@echo "make r12-signoff sign-off and own checks of the release 1.2 top"
+	@echo "make r12-handoff hand-off views of the release 1.2 top"
 
 -include flow/vdsp_quad/rules.mk
 -include flow/vdsp_top/rules.mk
 -include flow/flat/rules.mk
 -include flow/handoff/rules.mk
--include flow/eco/rules.mk
+-include flow/release_1_2/rules.mk
 
 # CONTINUOUS INTEGRATION
 # Every check writes build/ci/NAME.log and, when it passes, build/ci/NAME.ok.
 CI_CHECKS := cases register-count top-function quad-function four-state four-state-fault \
-  quad-flow quad-early quad-floorplan quad-floorplan-fault top-flow top-early eco-function eco-fault
+  quad-flow quad-early quad-floorplan quad-floorplan-fault top-flow top-early patch-function patch-fault
 CI_LOG = > build/ci/$(1).log 2>&1 && touch build/ci/$(1).ok
 
 test:
@@ -58,14 +60,14 @@ ci-quad-function:
 	signoff run signoff/vdsp_quad.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_quad -j $(THREADS) $(call CI_LOG,quad-function)
 
 # The release 1.2 change: its patched sources, model cases and bench.
-ci-eco-function:
+ci-patch-function:
 	{ $(MAKE) --no-print-directory eco-src && (cd $(ECO_SRC) && python3 model/make_cases.py --check) && \
-	  signoff run signoff/vdsp_top_eco.toml --only lock,design,bench,mutants --out build/signoff/ci_eco -j $(THREADS); } \
-	  $(call CI_LOG,eco-function)
+	  signoff run signoff/vdsp_top_12.toml --only lock,design,bench,mutants --out build/signoff/ci_12 -j $(THREADS); } \
+	  $(call CI_LOG,patch-function)
 
 # Planted faults of the read-and-clear change must fail its bench run.
-ci-eco-fault: ci-eco-function
-	tests/read_clear_fault.sh $(call CI_LOG,eco-fault)
+ci-patch-fault: ci-patch-function
+	tests/read_clear_fault.sh $(call CI_LOG,patch-fault)
 
 ci-four-state:
 	tests/four_state.sh $(call CI_LOG,four-state)
@@ -109,11 +111,10 @@ ci-top-early: ci-top-flow
 	signoff run signoff/vdsp_top.toml --early $(CI_TOP_BUILD)/placed.odb --out build/signoff/ci_top_early -j $(THREADS) $(call CI_LOG,top-early)
 
 # SIGN-OFF
-# Every level from a clean checkout, the release 1.2 ECO on the top, then the sign-off command and the
-# project's own checks: flat timing, both timing-view comparisons, the
-# keep-out, the network's net lengths, and the floorplan checks of both
-# levels last. It takes hours and runs
-# outside CI. Each step runs in its own make. The view names are given,
+# Every level from a clean checkout, release 1.1's top and then release
+# 1.2's, each followed by the sign-off command and the project's own checks:
+# flat timing, both timing-view comparisons, the keep-out, the network's net
+# lengths and the floorplan checks. It takes hours and runs outside CI. Each step runs in its own make. The view names are given,
 # since this make read the views' folder before they existed and would pass
 # the role names on (run release_b stopped at the top's floorplan on
 # vdsp_quad_slow.lib).
@@ -133,6 +134,6 @@ signoff:
 	$(MAKE) --no-print-directory top-keepout top-keepout-fault top-network $(SIGNOFF_QUAD_VIEWS)
 	openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb --require-scan --start build/vdsp_quad/2_floorplan.odb
 	$(MAKE) --no-print-directory top-place $(SIGNOFF_QUAD_VIEWS)
-	$(MAKE) --no-print-directory eco-signoff $(SIGNOFF_QUAD_VIEWS)
+	$(MAKE) --no-print-directory r12-signoff $(SIGNOFF_QUAD_VIEWS)
 
 .PHONY: help test signoff $(addprefix ci-,$(CI_CHECKS))

@@ -260,3 +260,11 @@ and routing results depend on the thread count.
 - OpenROAD's `repair_antennas` stopped with signal 11 on every patched
   database, so the ECO places its diodes with its own step
   (runs/vdsp_top_eco/eco_first_runs.rst).
+- The reference model differs from the RTL in three cases that no bench
+  case reaches, found by reading the two side by side: it takes the window
+  as full at a fill of exactly W, not W or more, so the two part when the
+  window length is written below the fill; it does not hold a windowed load
+  when P + 8 - wp is exactly 512, where the RTL's 10-bit compare holds it;
+  and it stops with an error on a PROG halfword 5 to 7, where the RTL
+  stages nothing and empties the staging if the word is for another
+  instruction.
