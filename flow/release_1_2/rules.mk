@@ -26,8 +26,12 @@ $(ECO_SRC)/.patched: $(call stamp,eco-src,$(ECO_PATCH) $(shell find $(ECO_COPIED
 	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
 	touch $@
 
-# The patched sources must exist before the top's rules are read.
+# The patched sources must exist before the top's rules are read. Synthesis
+# numbers the network's cells otherwise than in release 1.1, so they take
+# the names of the committed network table before the floorplan applies it.
 r12-final: eco-src
+	$(R12_MAKE) top-synth
+	python3 flow/release_1_2/network_names.py flow/vdsp_top/network_cells.txt $(TOP_BUILD)/synth/vdsp_top.v $(R12_BUILD)/synth/vdsp_top.v
 	$(R12_MAKE) top-final
 
 r12-signoff: r12-final
