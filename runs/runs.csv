@@ -107,3 +107,5 @@ eco_make_2,vdsp_top_eco,ECO repair round (stopped),-6.390,,0.070,,0,,"dead cells
 eco_make_5,vdsp_top_eco,ECO repair round (stopped),-0.241,,0.070,,0,,"after repair s_axis_tready -0.241 ns through an old inverter with nine new loads; DPL-0033 on two repair buffers"
 eco_make_11,vdsp_top_eco,ECO to GDS,-0.032,,0.071,0,,262060,"72 reused nets isolated at their loads' median; 6 threads, 26 min from the patch round; eco_signoff_1: 27 checks pass, electrical (87 slew pins), slack, drc (nwell at removed cells' sites), frozen (diode in except) and record fail"
 eco_make_12,vdsp_top_eco,ECO to GDS,0.046,0.000,0.072,0,0,262428,"146 reused nets isolated at their drivers; 6 threads, 40 min in a fresh folder; eco_signoff_2 (21 min, 8 threads): 30 checks pass, electrical (11 pins of config_word[28]'s frozen net at ss) and record fail; 548 cells added, 295 removed, 0 moved, 1334 nets rerouted; flat +0.046/+0.072 ns, skew 0.638/0.224 ns; runs/vdsp_top_eco/eco_signoff.rst"
+eco_make_13,vdsp_top_eco,ECO netlist patch (stopped),,,,,,,"patch with the input-stream repairs on release_i's top; patcher did not converge: about 330 register inputs, 1760 cells added, 1850 dead; runs/vdsp_top_eco/eco_patch_repairs.rst"
+release_i,both,release 1.1 part of make signoff on a clean clone of 83548a2,0.063,0.000,0.070,0,0,260970,"6 threads, new machine, 12:47 to 15:25; SIGNOFF PASS vdsp_quad (28) and vdsp_top (30); scan, four-state, flat timing (skew 0.619/0.218 ns), both view comparisons with planted fault, keep-out, network and floorplan checks pass (starting utilization 50.13%); top's final database differs from release_h's by checksum, every figure equal; runs/vdsp_top/release_1_2.rst"
