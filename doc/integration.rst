@@ -35,58 +35,55 @@ Release 1.2
 -----------
 
 Release 1.2 adds one configuration action, CTRL 4 (read and clear of the
-dropped-sample count, with a status word of kind 4), to the top's own logic.
-It is made as an ECO on the routed top of release 1.1, so the partition, its
-views, the top's outline, pins, pin order, ports, clock tree and every
-existing cell's place are those of release 1.1. The specification of the
-action is in the plan (Configuration words, Read and clear) and in
-interface.rst, marked as added in release 1.2.
+dropped-sample count, with a status word of kind 4), and mends two ways in
+which a legal program could stop the input stream for good: a delayed
+stream write now holds loads and stores at issue, so it waits at most six
+cycles, and a sample at a full window is dropped while a windowed load that
+the window can never satisfy waits at D. The specification is in the plan
+(Configuration words, Read and clear; Hazard checks at issue; Input stream)
+and in interface.rst, marked as release 1.2. The partition and its views are
+those of release 1.1.
 
 The frozen RTL and bench stay as they are. eco/release_1_2.patch holds the
 change to the RTL, the model, the cases and the bench, and ``make eco-src``
-applies it to a copy in ``build/eco/src``. ``make eco-final`` then runs the
-ECO on the top's final database (flow/eco):
+applies it to a copy in ``build/eco/src``. ``make r12-final`` lays the copy
+out with the top's own flow, scripts and floorplan in ``build/vdsp_top_12``.
+Synthesis numbers the network's cells otherwise than in release 1.1, so
+flow/release_1_2/network_names.py first gives them the names of the
+committed network table, matched by their fan-in cones. The outline, pins,
+pin order and ports are those of release 1.1, which the [frozen] table of
+signoff/vdsp_top_12.toml checks against the rebuilt release 1.1 top.
+``make r12-signoff`` signs that configuration off and runs the project's
+own checks on the release 1.2 top (scan shift of every chain, four-state on
+the patched RTL, flat timing with the release 1.1 partitions, both view
+comparisons, keep-out, network and floorplan), and ``make r12-handoff``
+writes its views to ``build/handoff_12/vdsp_top``.
 
-- synthesis of the patched RTL with the top's own settings;
-- the netlist patch (flow/eco/patch_netlist.py): both netlists are
-  simulated on common start points, the changed register inputs found, their
-  new fan-in cones copied down to nets that the database already has, and the
-  result proven against the new netlist with ABC at every end point; dead
-  cells are listed;
-- the patch round: new cells at the median of their pins with every old cell
-  locked, a buffer for each reused net that feeds two or more patch gates or
-  one far from its driver, the new register stitched into the scan chain
-  ahead of the nearest flop on its clock and hung on that clock's leaf with
-  the least slew, electrical repair of the new nets, incremental global
-  route and detailed route of the changed nets;
-- antennas and fill in a session of their own, with the ECO's own diode
-  step;
-- the repair round on the extraction, limited to the patch's cells and the
-  nets that they drive (the partition's hold view at ff), and a second
-  antenna and fill stage, in which the dead cells are destroyed.
+The read-and-clear action alone was first made as an ECO on the routed top
+of release 1.1 (flow/eco, runs eco_make_12 and eco_signoff_2 at commit
+e06a5d4, which passed every sign-off check but electrical on one reused
+frozen net). With the two mends, both of which change the sequencer's issue
+condition, the ECO's netlist patcher did not converge and would have
+rebuilt about 330 register inputs with about 1,760 cells (run eco_make_13,
+runs/vdsp_top_eco/eco_patch_repairs.rst), so release 1.2 is a new layout.
+flow/eco and signoff/vdsp_top_eco.toml stay in the tree as they ran at
+e06a5d4, outside make and CI.
 
-``make eco-signoff`` signs off signoff/vdsp_top_eco.toml, which includes the
-top's locked limits, proves the ECO's netlist against the resynthesized
-patched RTL, and holds the layout to release 1.1's final database in its
-[frozen] table. It then runs the scan shift of every chain, the four-state
-check on the patched RTL, flat timing with the release 1.1 partitions, the
-comparison of the ECO'd top's hand-off views with its own timing, the
-keep-out, network and floorplan checks, and writes the ECO'd top's views to
-``build/handoff_eco/vdsp_top``.
+What integration receives in release 1.2 is the release 1.2 top's GDS,
+netlist, LEF, setup and hold Liberty views at each corner, SPEF and SDC,
+and the release 1.1 partition views unchanged. The pin tables do not change.
 
-What integration receives in release 1.2 is the ECO'd top's GDS, netlist,
-LEF, setup and hold Liberty views at each corner, SPEF and SDC, and the
-release 1.1 partition views unchanged. The pin tables do not change.
-
-Release 1.2 is not yet signed off. On the rebuilt release 1.1 top, sign-off
-run eco_signoff_2 of the ECO's configuration passed every check but
-electrical: eleven pins of one frozen net that the patch reuses
-(``u_stream_in.config_word[28]``) are over their slew and capacitance limits
-at ss, by 0.099 ns and 11.9 fF (runs/vdsp_top_eco/eco_signoff.rst). The ECO
-added 548 cells and removed 295 and a diode, moved and resized none, and its
-new register hangs on a clock leaf, and the clock-pin slew is 145.37 ps at
-tt (145.40 ps in release 1.1). Flat timing with the release 1.1 partitions gives setup
-+0.046 ns at ss and hold +0.072 ns at ff, skew 0.638 and 0.224 ns.
+Release 1.2 is not yet signed off. Run r12 and its sign-off top_12 passed
+every check but electrical: two of the top's repair buffers, at the far end
+of ring[22] and ring[30] from ``u_quad1``, see 1.644 and 1.626 ns of slew at
+ss against 1.5 ns. Setup is +0.134 ns at ss and hold +0.067 ns at ff in
+sign-off and in flat timing, but flat flop skew is 0.993 ns at ss against
+the specification's 0.8 ns, since the top's registers span 4.339 to 5.294
+ns of clock latency. Of the project's own checks, the partition views
+against flat timing miss by 5 ps on scan_in and scan_out, and the network
+check finds broadcast_data[13] routed round the congested centre (3,446 um
+against a 240 um tree). All four misses are in the pending list
+(runs/vdsp_top/release_1_2.rst).
 
 Hand-off views
 --------------
@@ -734,6 +731,23 @@ Runs
    * - run
      - what was run
      - result
+   * - r12, top_12
+     - ``make r12-final`` at commit 941b528 on a clean clone with the
+       release 1.1 partition of release_i, then
+       ``signoff run signoff/vdsp_top_12.toml --record`` and the project's
+       own checks on the release 1.2 top (runs/vdsp_top/release_1_2.rst)
+     - SIGNOFF FAIL on electrical alone (two slew pins at ss, pending); 30
+       checks pass; scan, four-state, keep-out and the floorplan check
+       pass; flat timing fails on skew (0.993 ns at ss), the partition
+       views against flat timing on scan_in and scan_out (0.105 and
+       0.101 ns) and the network check on broadcast_data[13] (pending)
+   * - release_i
+     - the release 1.1 part of ``make signoff`` on a clean clone of commit
+       83548a2, 6 threads, steps in three parallel groups; then
+       ``signoff run --release`` on both levels from the project's root
+       (runs/vdsp_top/release_1_2.rst)
+     - SIGNOFF PASS for both levels (28 and 30 checks), every own check
+       passes, figures equal to release_h's; both release runs pass
    * - eco_signoff_2
      - ``make eco-final`` (run eco_make_12) on the build folder of release_h,
        then sign-off of signoff/vdsp_top_eco.toml and the ECO's own checks
@@ -815,10 +829,11 @@ flat            ``shift``       +22.14 / +0.264 not run         +23.41 / +0.059 
 Pending items
 ~~~~~~~~~~~~~
 
-Every sign-off check of both levels passes in the clean run release_h, and
-flat timing passes with skew within 0.8 ns at both corners. Two items of the
-pending list (``signoff/pending``) are open: the release 1.2 ECO's electrical
-check, and one whose reason is the sign-off command's.
+Every sign-off check of both levels of release 1.1 passes in the clean runs
+release_h and release_i, and flat timing passes with skew within 0.8 ns at
+both corners. Five items of the pending list (``signoff/pending``) are
+open: four misses of the release 1.2 top, and one whose reason is the
+sign-off command's.
 
 .. list-table::
    :header-rows: 1
@@ -827,11 +842,23 @@ check, and one whose reason is the sign-off command's.
    * - item
      - figure
      - run
-   * - ``vdsp_top_eco:electrical``
-     - 10 pins at 1.599 ns against 1.5 ns of slew and one output at 206 fF
-       against 194.1 fF at ss, on the frozen net of
-       ``u_stream_in.config_word[28]``, which the ECO's repair does not touch.
-     - eco_signoff_2
+   * - ``vdsp_top_12:electrical:slew/*/ss_100C_1v60``
+     - wire12557/A at 1.644 ns and wire12561/A at 1.626 ns against 1.5 ns,
+       repair buffers about 1.7 mm from their driver, a ring_out pin of
+       ``u_quad1``
+     - top_12
+   * - ``flat_skew_12``
+     - flop skew 0.993 ns at ss and 0.364 ns at ff against 0.8 ns in flat
+       timing of the release 1.2 top
+     - r12
+   * - ``network_12``
+     - broadcast_data[13] routed 3,445.9 um against a spanning tree of
+       240.0 um, a detour at the congested centre
+     - r12
+   * - ``views_against_flat_12``
+     - partition views against flat timing: scan_in 0.105 ns and scan_out
+       0.101 ns apart at ss, against 0.1 ns
+     - r12
    * - ``views_one_per_corner``
      - The command takes one Liberty view a corner for the partition, so the
        top's sign-off reads hold at ss and tt through the partition's

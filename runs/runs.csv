@@ -109,3 +109,5 @@ eco_make_11,vdsp_top_eco,ECO to GDS,-0.032,,0.071,0,,262060,"72 reused nets isol
 eco_make_12,vdsp_top_eco,ECO to GDS,0.046,0.000,0.072,0,0,262428,"146 reused nets isolated at their drivers; 6 threads, 40 min in a fresh folder; eco_signoff_2 (21 min, 8 threads): 30 checks pass, electrical (11 pins of config_word[28]'s frozen net at ss) and record fail; 548 cells added, 295 removed, 0 moved, 1334 nets rerouted; flat +0.046/+0.072 ns, skew 0.638/0.224 ns; runs/vdsp_top_eco/eco_signoff.rst"
 eco_make_13,vdsp_top_eco,ECO netlist patch (stopped),,,,,,,"patch with the input-stream repairs on release_i's top; patcher did not converge: about 330 register inputs, 1760 cells added, 1850 dead; runs/vdsp_top_eco/eco_patch_repairs.rst"
 release_i,both,release 1.1 part of make signoff on a clean clone of 83548a2,0.063,0.000,0.070,0,0,260970,"6 threads, new machine, 12:47 to 15:25; SIGNOFF PASS vdsp_quad (28) and vdsp_top (30); scan, four-state, flat timing (skew 0.619/0.218 ns), both view comparisons with planted fault, keep-out, network and floorplan checks pass (starting utilization 50.13%); top's final database differs from release_h's by checksum, every figure equal; runs/vdsp_top/release_1_2.rst"
+r12,vdsp_top_12,make r12-final on a clean clone of 941b528 (release 1.2 top),0.134,0.000,0.067,0,0,263787,"6 threads, 15:08 to 16:46, release 1.1 partition of release_i; 43 congestion iterations; network net _08211_ routed 2773 um in detailed route (-5.98 ns), mended by the top's ECO round 1; top_12 (26 min): 30 checks pass, electrical fails (2 slew pins at ss on ring[22], ring[30]); flat skew 0.993 ns at ss against 0.8; runs/vdsp_top/release_1_2.rst"
+eco_3_trial,vdsp_top_12,partition-output buffers on r12's final database (by hand),0.69,,,,0,,"flow/release_1_2/eco.tcl on a copy with its own slow extraction; 0 slew misses after, 1 antenna violation left on net11991 (GRT-0243); not in the flow"

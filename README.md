@@ -14,27 +14,40 @@ eight 512 x 32 1RW+1R SRAM macros.
 ## Release 1.2, in progress
 
 Release 1.2 adds CTRL 4, a read and clear of the dropped-sample count with a
-status word of kind 4 (doc/plan.rst, Read and clear), as an ECO on the routed
-top of release 1.1. The frozen RTL, bench, flow and sign-off configurations
-stay as they are; eco/release_1_2.patch changes a copy, and `make eco-final`
-patches the top's final database (flow/eco). The ECO adds 548 cells and
-removes 295 (and one diode), moves none, and leaves the partitions, pins,
-outline and clock tree as they were.
+status word of kind 4 (doc/plan.rst, Read and clear), and mends two ways in
+which a legal program could stop the input stream for good: a delayed stream
+write now holds loads and stores at issue, so it waits at most six cycles,
+and a sample at a full window drops while a windowed load that the window
+can never satisfy waits at D (doc/design_review.rst, R32 and R33). The frozen
+RTL, bench, flow and sign-off configurations of release 1.1 stay as they
+are. eco/release_1_2.patch changes a copy, and `make r12-final` lays the
+copy out with the top's own flow and floorplan in `build/vdsp_top_12`, with
+the release 1.1 partition. The outline, pins, pin order and ports are held
+to release 1.1's by the [frozen] table of signoff/vdsp_top_12.toml.
 
-On the rebuilt release 1.1 top (the build folder of `release_h`), run
-`eco_signoff_2` of signoff/vdsp_top_eco.toml passed 30 checks and failed
-two, so release 1.2 is **not signed off**: electrical, where eleven pins of
-one reused frozen net are over their limits at ss (1.599 ns against 1.5 ns
-of slew, 206 against 194.1 fF), now listed in signoff/pending, and record,
-which had no row yet (added from that run). Sign-off setup is +0.046 ns at
-ss and hold +0.072 ns at ff, clock-pin slew 145.37 ps, IR drop 0.349%,
-183.00 mW. Flat timing with the release
-1.1 partitions has no violation (setup +0.046 ns at ss, hold +0.072 ns at
-ff, skew 0.638 and 0.224 ns), and scan, four-state, both view comparisons,
-keep-out, network and floorplan checks pass
-(runs/vdsp_top_eco/eco_signoff.rst). Release 1.2 is not declared: the clean
-`make signoff` with the ECO and `signoff run --release` on the three
-configurations have not run.
+Run `r12` (`make r12-final` at commit 941b528 on a clean clone, 6 threads,
+on the release 1.1 build of run `release_i`) and its sign-off `top_12`
+passed 30 checks, DRC, LVS, equivalence, bench (15 of 15), mutants and the
+frozen table among them, and failed electrical: two repair buffers at the
+far end of two ring nets from `u_quad1` see 1.644 and 1.626 ns of slew at ss
+against 1.5 ns. Setup is +0.134 ns at ss and hold +0.067 ns at ff (both
+estimates for SRAM paths), IR drop 0.348%, clock-pin slew 140.40 ps,
+182.55 mW. Scan shift of every chain (with its fault runs failing) and the
+four-state check pass, and flat timing has no setup or hold violation
+(+0.134 ns, +0.067 ns) but a flop skew of 0.993 ns at ss against 0.8 ns.
+The keep-out and floorplan checks pass; the partition views miss flat
+timing by 5 ps on scan_in and scan_out, and the network check finds
+broadcast_data[13] routed round the congested centre (3,446 um against a
+240 um tree). The four misses are listed in signoff/pending, so release 1.2
+is **not signed off** (runs/vdsp_top/release_1_2.rst).
+
+The first layout of release 1.2 was an ECO of the read-and-clear change on
+the routed release 1.1 top (flow/eco, signoff/vdsp_top_eco.toml, runs
+`eco_make_12` and `eco_signoff_2`); `make eco-final` and `make eco-signoff`
+run it at commit e06a5d4. With the two mends, which change the sequencer's
+issue condition, its netlist patcher did not converge at about 330 register
+inputs and 1,760 cells (run `eco_make_13`), so those files are no longer
+part of make or CI.
 
 ## Release 1.1
 
@@ -96,7 +109,7 @@ Figures are from run `release_h` (`make signoff` on a clean clone of
 | partition hold at ss and ff | no violation | +0.206 ns at ss, +0.032 ns at ff | `release_h` (`quad_full`) |
 | partition skew and port-register skew | 0.8 ns; 0.3 ns | 0.303 ns; 0.150 ns | `release_h` (`quad_full`) |
 | partition DRC, LVS, antennas, IR | clean; 1% | clean; 0.017% | `release_h` (`quad_full`) |
-| partition outline | rectangle, at most 2:1, 50% start | 408.065 x 756.37 um (1.85:1), 308,648 um2 against the goal of 308,700 | `release_h` |
+| partition outline | rectangle, at most 2:1, 50% start | 408.065 x 756.37 um (1.85:1), 308,648 um2 against the goal of 308,700; 50.13% of the core at the floorplan (cells with scan flops, taps excluded; pass within 1 point) | `release_h`; utilization `release_i` |
 | top global route | no overflow | 0 overflows after 47 congestion iterations | `release_h` |
 | top global route within 10 congestion iterations, three draws | no overflow | **not met**: 37 to 60 iterations in every route of the centre; six trials in `centre_trials.rst` all used 60 | `release_h`, `r11_A` to `r11_wide` |
 | top detailed route, DRC, LVS, antennas | clean | clean (0 router violations, 0 antenna nets) | `release_h` (`top_full`) |
@@ -152,21 +165,22 @@ sky130A kit under `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
     make flat-trial-views flat-trial   # the same on flow databases (estimates)
     make signoff       # both levels to GDS, sign-off of each, scan, four-state, flat timing,
                        # timing views against flat timing, keep-out on the GDS, network net
-                       # lengths, floorplan checks, then the release 1.2 ECO and its checks
+                       # lengths, floorplan checks, then the release 1.2 top and its checks
     make flat-views    # both levels' timing views against flat and top timing (after flat-timing)
     make handoff       # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, pin tables
-    make eco-final     # the release 1.2 ECO on the top's final database
-    make eco-signoff   # its sign-off, own checks and hand-off views (build/handoff_eco)
+    make r12-final     # the release 1.2 top from the patched sources (build/vdsp_top_12)
+    make r12-signoff   # its sign-off and own checks; r12-handoff writes its views
     make help
 
 `make test` runs, in parallel: the case files against their generator, the
 bench at `REGISTER_COUNT` 8 and 16, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels and `--only lock,design,bench,mutants` on the release 1.2 ECO's
+at both levels and `--only lock,design,bench,mutants` on the release 1.2
 configuration (with the planted faults of its read_clear run), the four-state
 check (and the same check on a planted fault),
 the partition flow through global placement with its own checks, early
 sign-off on the placed partition and on the placed top, and the floorplan
-check at both levels. `make signoff` runs for hours and
+check at both levels, with a planted floorplan whose starting utilization
+must fail. `make signoff` runs for hours and
 is the one command that rebuilds every result from the checkout. Only
 SIGNOFF PASS from `signoff run` counts as signed off; the project's own
 scripts cover the scan shift, the four-state check, flat timing with skew,
@@ -247,19 +261,36 @@ and routing results depend on the thread count.
   cycle keeps them waiting until it stops or a fourth request arrives, so a
   polling CTRL 4 may get no answer meanwhile (review finding R28). A later
   base release can bound the wait.
-- The netlist patch of release 1.2 works at register inputs: every changed
-  register gets its new cone, so the input stage's 32 `head_data` registers
-  and the 56 request-queue bits each get new hold-path gates (393 new, 296
-  dead). Rewiring the shared enables inside the old logic would be far
-  smaller, but the patcher does not search for such points.
-- The ECO's mutants are drawn from the two changed modules. The draw of
-  record passes (30 of 30, 20 of 20); two other draws (`--seed 2` and `3`)
-  scored 26 and 25 of 30, on release 1.1 logic (a stuck `hazard_request`,
-  and bits that only reach the program counter field, which the bench does
-  not compare).
-- OpenROAD's `repair_antennas` stopped with signal 11 on every patched
-  database, so the ECO places its diodes with its own step
+- The ECO's netlist patcher (flow/eco, at commit e06a5d4) works at register
+  inputs: every changed register gets its new cone. For the read-and-clear
+  change alone that was 393 new cells and 296 dead; with the mends of the
+  issue condition it did not converge at about 1,760 (`eco_make_13`).
+  Rewiring at the issue net inside the old logic would be a few gates, but
+  the patcher does not search for such points.
+- Release 1.2's mutants are drawn from the changed modules. The draw of
+  record passes (30 of 30, 20 of 20); two other draws of the read-and-clear
+  patch alone (`--seed 2` and `3`) scored 26 and 25 of 30, on release 1.1
+  logic (a stuck `hazard_request`, and bits that only reach the program
+  counter field, which the bench does not compare).
+- OpenROAD's `repair_antennas` stopped with signal 11 on every database that
+  the ECO patched, so the ECO places its diodes with its own step
   (runs/vdsp_top_eco/eco_first_runs.rst).
+- Release 1.2's top misses four targets (pending rows
+  `vdsp_top_12:electrical:slew/*/ss_100C_1v60`, `flat_skew_12`,
+  `network_12` and `views_against_flat_12`). Two
+  ring nets from `u_quad1` run about 1.7 mm to their repair buffer (1.644
+  ns of slew against 1.5), and the top's registers span 4.339 to 5.294 ns of
+  clock latency at ss, so flat flop skew is 0.993 ns against 0.8. A third
+  ECO round (flow/release_1_2/eco.tcl, not yet part of `r12-final`) that
+  puts a buffer beside each such partition pin cleared both slews in trial
+  `eco_3_trial` and left one antenna violation on a neighbouring network
+  net. The skew, the detour of broadcast_data[13] and the 5 ps of the
+  scan view groups have not been worked on.
+- Some rules still depend on a script's date rather than its content (the
+  extraction, report and hand-off scripts are named as prerequisites), so
+  a fresh checkout beside an older build folder reruns those stages; run
+  `r12` re-extracted and rewrote the partition's final database that way,
+  with the same content.
 - The reference model differs from the RTL in three cases that no bench
   case reaches, found by reading the two side by side: it takes the window
   as full at a fill of exactly W, not W or more, so the two part when the
