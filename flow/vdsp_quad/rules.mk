@@ -54,11 +54,11 @@ $(QUAD_BUILD)/5_route.odb: $(QUAD_BUILD)/5_1_global_route.odb $(call stamp,quad-
 # EXTRACTION
 # Each corner in a session of its own, with the rules that sign-off uses.
 # Extraction drops the router's patches, so it never writes a database.
-$(QUAD_BUILD)/spef/5_route_%.spef: $(QUAD_BUILD)/5_route.odb flow/vdsp_quad/extract.tcl
+$(QUAD_BUILD)/spef/5_route_%.spef: $(QUAD_BUILD)/5_route.odb $(call stamp,quad-extract,flow/vdsp_quad/extract.tcl)
 	mkdir -p $(@D)
 	set -o pipefail; QUAD_DB=$< QUAD_CORNER=$* QUAD_SPEF=$@ $(QUAD_OPENROAD) flow/vdsp_quad/extract.tcl 2>&1 | tee $(QUAD_BUILD)/logs/5_extract_$*.log
 
-$(QUAD_FINAL)/vdsp_quad_%.spef: $(QUAD_FINAL)/vdsp_quad.odb flow/vdsp_quad/extract.tcl
+$(QUAD_FINAL)/vdsp_quad_%.spef: $(QUAD_FINAL)/vdsp_quad.odb $(call stamp,quad-extract,flow/vdsp_quad/extract.tcl)
 	set -o pipefail; QUAD_DB=$< QUAD_CORNER=$* QUAD_SPEF=$@ $(QUAD_OPENROAD) flow/vdsp_quad/extract.tcl 2>&1 | tee $(QUAD_BUILD)/logs/6_extract_$*.log
 
 # ECO
@@ -69,10 +69,10 @@ $(QUAD_FINAL)/vdsp_quad.odb: $(QUAD_BUILD)/5_route.odb $(QUAD_BUILD)/spef/5_rout
 	mkdir -p $(@D)
 	set -o pipefail; $(QUAD_OPENROAD) flow/vdsp_quad/eco.tcl 2>&1 | tee $(QUAD_BUILD)/logs/6_eco.log
 
-$(QUAD_BUILD)/reports/6_final.rpt: $(QUAD_FINAL)/vdsp_quad_slow.spef $(QUAD_FINAL)/vdsp_quad_fast.spef flow/vdsp_quad/report.tcl
+$(QUAD_BUILD)/reports/6_final.rpt: $(QUAD_FINAL)/vdsp_quad_slow.spef $(QUAD_FINAL)/vdsp_quad_fast.spef $(call stamp,quad-report,flow/vdsp_quad/report.tcl)
 	set -o pipefail; $(QUAD_OPENROAD) flow/vdsp_quad/report.tcl 2>&1 | tee $(QUAD_BUILD)/logs/6_report.log
 
-$(QUAD_BUILD)/reports/layout.png: $(QUAD_FINAL)/vdsp_quad.odb flow/vdsp_quad/layout_image.py
+$(QUAD_BUILD)/reports/layout.png: $(QUAD_FINAL)/vdsp_quad.odb $(call stamp,quad-image,flow/vdsp_quad/layout_image.py)
 	openroad -python -exit flow/vdsp_quad/layout_image.py $< $@
 
 # SCAN SHIFT

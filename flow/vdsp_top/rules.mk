@@ -94,11 +94,11 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/global_route.odb $(call stamp,top-route,$(T
 # Each corner is extracted in a session of its own with the rules that
 # sign-off uses. Extraction drops the router's patches, so it writes no
 # database.
-$(TOP_BUILD)/spef/route_%.spef: $(TOP_BUILD)/route.odb $(TOP_FLOW)/extract.tcl
+$(TOP_BUILD)/spef/route_%.spef: $(TOP_BUILD)/route.odb $(call stamp,top-extract,$(TOP_FLOW)/extract.tcl)
 	mkdir -p $(@D)
 	TOP_DB=$< TOP_CORNER=$* TOP_SPEF=$@ $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl $(call TOP_LOG,extract_$*)
 
-$(TOP_BUILD)/spef/eco_1_%.spef: $(TOP_BUILD)/eco_1.odb $(TOP_FLOW)/extract.tcl
+$(TOP_BUILD)/spef/eco_1_%.spef: $(TOP_BUILD)/eco_1.odb $(call stamp,top-extract,$(TOP_FLOW)/extract.tcl)
 	mkdir -p $(@D)
 	TOP_DB=$< TOP_CORNER=$* TOP_SPEF=$@ $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl $(call TOP_LOG,extract_eco_1_$*)
 

@@ -286,11 +286,9 @@ and routing results depend on the thread count.
   `eco_3_trial` and left one antenna violation on a neighbouring network
   net. The skew, the detour of broadcast_data[13] and the 5 ps of the
   scan view groups have not been worked on.
-- Some rules still depend on a script's date rather than its content (the
-  extraction, report and hand-off scripts are named as prerequisites), so
-  a fresh checkout beside an older build folder reruns those stages; run
-  `r12` re-extracted and rewrote the partition's final database that way,
-  with the same content.
+- The hand-off rules still depend on their scripts' dates rather than
+  their content, so a fresh checkout beside an older build folder writes
+  the hand-off views again.
 - The reference model differs from the RTL in three cases that no bench
   case reaches, found by reading the two side by side: it takes the window
   as full at a fill of exactly W, not W or more, so the two part when the
