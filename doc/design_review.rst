@@ -8,7 +8,7 @@ and unit tests of the RTL two more (R5, R6). After release 1.0 the plan was
 read again, against the requirements only, by a reviewer who had no part in
 it (R16 to R24). The read-and-clear action of release 1.2 was read in the
 same way, against the requirements and the changed sections only (R25 to
-R31); its cases live in the ECO's patched copy of tests/cases. R32 and R33
+R31); its cases live in the release 1.2 patched copy of tests/cases. R32 and R33
 are faults of the input stream in release 1.2, each shown by a bench case
 that failed before its fix and lives in the same copy. Each
 row gives the failing case, its severity, the fix now in the specification and
