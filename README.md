@@ -63,7 +63,11 @@ top within 0.013 ns of its own timing, and the planted arc failing), the
 keep-out on the GDS, the network's net lengths and the floorplan checks of
 both levels. `make handoff`, run on the build folder of `release_g`, whose
 layouts are equal byte for byte, wrote the new views. The record is
-runs/vdsp_top/release_1_1.rst.
+runs/vdsp_top/release_1_1.rst. Run `release_i` rebuilt release 1.1 on
+another machine from a clean clone of `83548a2` (which adds only the
+measured starting utilization) with every figure equal, and
+`signoff run --release` then passed at both levels
+(runs/vdsp_top/release_1_2.rst).
 
 What changed from release 1.0 is the timing views. Both levels' Liberty
 views now come from the project's own writer: a setup view with the
