@@ -10,7 +10,7 @@ R12_HANDOFF := build/handoff_12
 
 # The top's rules are run again with the patched sources, the release's own
 # folders and stamps of its own, so that neither top undoes the other's.
-R12 = TOP_BUILD=$(R12_BUILD) TOP_RTL="$(addprefix $(ECO_SRC)/,$(TOP_RTL))" TOP_STAMPS=r12- \
+R12 = TOP_BUILD=$(R12_BUILD) TOP_RTL="$(addprefix $(ECO_SRC)/,$(TOP_RTL))" TOP_STAMPS=r12- TOP_LATE_ROUNDS=flow/release_1_2 \
   HANDOFF=$(R12_HANDOFF) FLAT_BUILD=build/flat_12 FLAT_TOP_OUT=build/signoff/top_12 FLAT_TOP_VIEWS=$(R12_HANDOFF)/vdsp_top
 R12_MAKE = $(MAKE) --no-print-directory -j1 $(R12)
 
@@ -51,5 +51,6 @@ r12-checks:
 	! openroad -python -exit flow/check_floorplan.py $(R12_BUILD)/keepout_wire_fault.odb
 	rm -f $(R12_BUILD)/keepout_wire_fault.odb
 
+# The view list names the release's own hand-off folder.
 r12-handoff: r12-final
-	$(R12_MAKE) $(call handoff_views,vdsp_top)
+	$(R12_MAKE) $(subst $(HANDOFF)/,$(R12_HANDOFF)/,$(call handoff_views,vdsp_top))

@@ -86,6 +86,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
     parser.add_argument("--factor", type=float, default=LENGTH_FACTOR)
+    parser.add_argument("--strays", help="file for the repair buffers (named wire, max_length or rebuffer by the resizer) of each tree over the limit, a line for each tree")
     args = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -111,6 +112,7 @@ def main():
             roots[top.getName()] = (top, source)
 
     failures = 0
+    strays = []
     print(f"{'net':40} {'pins':>4} {'spanning um':>11} {'routed um':>10} {'ratio':>6}")
     for name in sorted(roots):
         top, source = roots[name]
@@ -125,9 +127,16 @@ def main():
             routed += wire.getLength() / dbu
         over = routed > args.factor * spread + LENGTH_MARGIN_UM
         failures += over
+        if over:
+            strays.append(" ".join(driver(net).getInst().getName() for net in nets
+                                   if is_repeater(driver(net).getInst())
+                                   and re.match(r"(wire|max_length|rebuffer)\d+$", driver(net).getInst().getName())))
         print(f"{name:40} {len(points):4d} {spread:11.1f} {routed:10.1f} {routed / max(spread, 1.0):6.2f}"
               + ("  OVER" if over else ""))
 
+    if args.strays:
+        with open(args.strays, "w") as file:
+            file.writelines(f"{name}\n" for name in strays)
     limit = f"{args.factor} x spanning tree + {LENGTH_MARGIN_UM:.0f} um"
     if failures or not roots:
         print(f"NETWORK FAIL: {failures} of {len(roots)} net trees longer than {limit}")
