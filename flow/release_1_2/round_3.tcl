@@ -154,7 +154,9 @@ foreach inst [$block getInsts] {
   }
 }
 set_global_routing_adjustment
-global_route -start_incremental
+# Without a file named, -start_incremental writes its congestion report to
+# a file with an unreadable name in the project's root.
+global_route -start_incremental -congestion_report_file $build/reports/eco_3_start_congestion.rpt
 
 # A pin that faces the network strip's rows from the channel, where there
 # are no rows, gets its buffer at the nearest point of the strip, where

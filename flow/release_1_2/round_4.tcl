@@ -52,7 +52,9 @@ if {!$window} {
     }
   }
   set_global_routing_adjustment
-  global_route -start_incremental
+  # Without a file named, -start_incremental writes its congestion report
+  # to a file with an unreadable name in the project's root.
+  global_route -start_incremental -congestion_report_file $build/reports/eco_4_start_congestion.rpt
   set index 0
   foreach plan $trim_plan {
     lassign $plan inst steps
@@ -140,7 +142,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       $inst setPlacementStatus LOCKED
     }
   }
-  global_route -start_incremental
+  global_route -start_incremental -congestion_report_file $build/reports/eco_4_antenna_${pass}_start_congestion.rpt
   set nets {}
   dict for {pin net_name} $pins {
     regexp {^(.*)/([^/]+)$} $pin -> inst_name term
