@@ -73,17 +73,25 @@ What integration receives in release 1.2 is the release 1.2 top's GDS,
 netlist, LEF, setup and hold Liberty views at each corner, SPEF and SDC,
 and the release 1.1 partition views unchanged. The pin tables do not change.
 
-Release 1.2 is not yet signed off. Run r12 and its sign-off top_12 passed
-every check but electrical: two of the top's repair buffers, at the far end
-of ring[22] and ring[30] from ``u_quad1``, see 1.644 and 1.626 ns of slew at
-ss against 1.5 ns. Setup is +0.134 ns at ss and hold +0.067 ns at ff in
-sign-off and in flat timing, but flat flop skew is 0.993 ns at ss against
-the specification's 0.8 ns, since the top's registers span 4.339 to 5.294
-ns of clock latency. Of the project's own checks, the partition views
-against flat timing miss by 5 ps on scan_in and scan_out, and the network
-check finds broadcast_data[13] routed round the congested centre (3,446 um
-against a 240 um tree). All four misses are in the pending list
-(runs/vdsp_top/release_1_2.rst).
+``make r12-final`` ends with two rounds of the release's own on the routed
+top (flow/release_1_2, round_3.tcl and round_4.tcl): round 3 puts a buffer
+beside each partition output over the slew limit, feeds clock leaves that
+arrive more than 0.4 ns after the top registers' median again from their
+own tap's tree, delays the partitions' clock buffer to the top registers'
+mean arrival, and removes the repair buffers of any broadcast or move net
+tree that the network check finds too long; round 4 delays the new clock
+feeds to the other leaves on round 3's extraction, repairs setup, hold and
+slew where any misses, and places antenna diodes.
+
+Release 1.2 is signed off on run r12_late_3 (rounds 3 and 4 on the top of
+run r12) with sign-off top_12: SIGNOFF PASS, 31 checks, setup
++0.137 ns at ss and hold +0.067 ns at ff (estimates for SRAM paths). Flat
+timing with the release 1.1 partitions has no setup or hold violation and a
+flop skew of 0.677 ns at ss and 0.244 ns at ff; the partition views agree
+with flat timing within 0.017 ns on every boundary group, and scan shift,
+four-state, keep-out, network and floorplan checks pass. ``signoff run
+--release`` on it passes too (run top_12_release, 32 checks;
+runs/vdsp_top/release_1_2.rst).
 
 Hand-off views
 --------------
@@ -731,6 +739,25 @@ Runs
    * - run
      - what was run
      - result
+   * - r12_late_3, top_12
+     - ``make r12-final`` with the committed rounds 3 and 4 on a copy of
+       r12's build folder, then ``signoff run signoff/vdsp_top_12.toml
+       --record`` and every target of ``make r12-checks``
+       (runs/vdsp_top/release_1_2.rst)
+     - SIGNOFF PASS, 31 checks; every own check passes: flat skew
+       0.677 ns at ss, views within 0.017 ns of flat timing, 80 network
+       trees within their limit
+   * - r12_late_2
+     - the same rounds before the clock feeds were taken from the leaves'
+       own tap and trimmed in round 4
+     - SIGNOFF PASS (31 checks); flat timing failed on skew (1.446 ns at
+       ss), since the re-fed leaves came 0.4 ns later than estimated and
+       one feed slowed the south tap's branch
+   * - r12_late_1, r12b
+     - the rounds in one script (r12_late_1), and by hand on a copy (trial
+       r12b)
+     - r12b stopped in global route (GRT-0703) and in repair_antennas
+       (signal 11); r12_late_1 left one antenna violation (net10440)
    * - r12, top_12
      - ``make r12-final`` at commit 941b528 on a clean clone with the
        release 1.1 partition of release_i, then
@@ -830,10 +857,10 @@ Pending items
 ~~~~~~~~~~~~~
 
 Every sign-off check of both levels of release 1.1 passes in the clean runs
-release_h and release_i, and flat timing passes with skew within 0.8 ns at
-both corners. Five items of the pending list (``signoff/pending``) are
-open: four misses of the release 1.2 top, and one whose reason is the
-sign-off command's.
+release_h and release_i, and of the release 1.2 top in r12_late_3, and flat
+timing passes with skew within 0.8 ns at both corners. One item of the
+pending list (``signoff/pending``) is open, whose reason is the sign-off
+command's.
 
 .. list-table::
    :header-rows: 1
@@ -842,23 +869,6 @@ sign-off command's.
    * - item
      - figure
      - run
-   * - ``vdsp_top_12:electrical:slew/*/ss_100C_1v60``
-     - wire12557/A at 1.644 ns and wire12561/A at 1.626 ns against 1.5 ns,
-       repair buffers about 1.7 mm from their driver, a ring_out pin of
-       ``u_quad1``
-     - top_12
-   * - ``flat_skew_12``
-     - flop skew 0.993 ns at ss and 0.364 ns at ff against 0.8 ns in flat
-       timing of the release 1.2 top
-     - r12
-   * - ``network_12``
-     - broadcast_data[13] routed 3,445.9 um against a spanning tree of
-       240.0 um, a detour at the congested centre
-     - r12
-   * - ``views_against_flat_12``
-     - partition views against flat timing: scan_in 0.105 ns and scan_out
-       0.101 ns apart at ss, against 0.1 ns
-     - r12
    * - ``views_one_per_corner``
      - The command takes one Liberty view a corner for the partition, so the
        top's sign-off reads hold at ss and tt through the partition's

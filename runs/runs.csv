@@ -111,3 +111,7 @@ eco_make_13,vdsp_top_eco,ECO netlist patch (stopped),,,,,,,"patch with the input
 release_i,both,release 1.1 part of make signoff on a clean clone of 83548a2,0.063,0.000,0.070,0,0,260970,"6 threads, new machine, 12:47 to 15:25; SIGNOFF PASS vdsp_quad (28) and vdsp_top (30); scan, four-state, flat timing (skew 0.619/0.218 ns), both view comparisons with planted fault, keep-out, network and floorplan checks pass (starting utilization 50.13%); top's final database differs from release_h's by checksum, every figure equal; runs/vdsp_top/release_1_2.rst"
 r12,vdsp_top_12,make r12-final on a clean clone of 941b528 (release 1.2 top),0.134,0.000,0.067,0,0,263787,"6 threads, 15:08 to 16:46, release 1.1 partition of release_i; 43 congestion iterations; network net _08211_ routed 2773 um in detailed route (-5.98 ns), mended by the top's ECO round 1; top_12 (26 min): 30 checks pass, electrical fails (2 slew pins at ss on ring[22], ring[30]); flat skew 0.993 ns at ss against 0.8; runs/vdsp_top/release_1_2.rst"
 eco_3_trial,vdsp_top_12,partition-output buffers on r12's final database (by hand),0.69,,,,0,,"flow/release_1_2/eco.tcl on a copy with its own slow extraction; 0 slew misses after, 1 antenna violation left on net11991 (GRT-0243); not in the flow"
+r12b,vdsp_top_12,rounds 3 and 4 by hand on a copy of r12's final database (trial),,,,,,,"stopped twice in global route (GRT-0703: remove_buffers hung loads on a routed net; a pin taken off a net whose wire was gone), then repair_antennas stopped with signal 11 in setDiodeLoc; runs/vdsp_top/release_1_2.rst"
+r12_late_1,vdsp_top_12,make r12-final with rounds 3 and 4 in one script,,,,,,,"r12's build folder with eco_2 from r12's final database; 6 threads, 19:04 to 19:22; one antenna violation left (net10440, 7300 against 4721 with three diodes); its sign-off, stopped before DRC, passed electrical and failed antenna"
+r12_late_2,vdsp_top_12,make r12-final with the rounds split into three scripts,0.141,0.000,0.067,,0,263890,"round 3's database equal to r12_late_1's; failing buffer upsized, 0 antenna nets; top_12 SIGNOFF PASS (31 checks); flat skew 1.446 ns at ss: re-fed leaves 0.4 ns later than estimated and the south tap's branch slowed by one feed"
+r12_late_3,vdsp_top_12,make r12-final with the committed rounds 3 and 4 (copy of the build folder),0.137,0.000,0.067,,0,263790,"6 threads, 20:07 to 20:20; feeds from the leaves' own tap trimmed by two clkbuf_2 each in round 4; top_12 SIGNOFF PASS (31 checks, --record); flat skew 0.677/0.244 ns, views within 0.017 ns of flat, network 80 of 80 trees, scan, four-state, keep-out and floorplan pass; signoff run --release (top_12_release): SIGNOFF PASS (32 checks)"

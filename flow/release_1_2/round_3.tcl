@@ -20,15 +20,15 @@ puts "partition outputs over the slew limit: [dict size $outputs]"
 
 # LATE CLOCK LEAVES
 # cts.tcl balanced the leaves on placement estimates, and in run r12
-# repair's long-wire buffers on one west branch put 15 registers and two
+# repair's long-wire buffers on one west branch put 13 registers and two
 # SRAM clocks 0.4 to 0.6 ns after the rest at ss (flat skew 0.993 ns). A
 # leaf whose registers arrive more than 0.4 ns after the top's median is fed
 # again, through a new clkbuf_16 beside a tree net of its own region and
 # clock gate whose arrival leaves it early by every estimate; round 4 then
 # measures it on round 3's extraction and delays it to the other leaves.
-# In the first try (run r12_late_1) each new buffer stood at its leaves and
-# drew a long wire from its feed: the leaves came 0.4 ns later than
-# estimated, and the feed's own leaves and one south branch 0.5 ns late.
+# In runs r12_late_1 and r12_late_2 each new buffer stood at its leaves and
+# drew a long wire from its feed: the leaves came about 0.4 ns later than
+# estimated, and a feed on the south tap's tree put that branch 0.5 ns late.
 lassign [clock_leaves] leaves sink_arrivals feeds
 set sorted [lsort -real $sink_arrivals]
 set median [lindex $sorted [expr {[llength $sorted] / 2}]]

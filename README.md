@@ -11,7 +11,7 @@ eight 512 x 32 1RW+1R SRAM macros.
 
 <img src="runs/vdsp_top/release_1_1.png" width="480" alt="Routed top level of release 1.1">
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 adds CTRL 4, a read and clear of the dropped-sample count with a
 status word of kind 4 (doc/plan.rst, Read and clear), and mends two ways in
@@ -22,24 +22,39 @@ can never satisfy waits at D (doc/design_review.rst, R32 and R33). The frozen
 RTL, bench, flow and sign-off configurations of release 1.1 stay as they
 are. eco/release_1_2.patch changes a copy, and `make r12-final` lays the
 copy out with the top's own flow and floorplan in `build/vdsp_top_12`, with
-the release 1.1 partition. The outline, pins, pin order and ports are held
-to release 1.1's by the [frozen] table of signoff/vdsp_top_12.toml.
+the release 1.1 partition, and then runs two rounds of its own on the routed
+top (flow/release_1_2): round 3 buffers partition outputs over the slew
+limit, feeds late clock leaves again, delays the partitions' clock to the
+top registers' mean and removes the repair buffers of network trees that
+stray from their pins; round 4 trims the new clock feeds on round 3's
+extraction, repairs timing where anything misses and places antenna
+diodes. The outline, pins, pin order and ports are held to release 1.1's by
+the [frozen] table of signoff/vdsp_top_12.toml.
 
-Run `r12` (`make r12-final` at commit 941b528 on a clean clone, 6 threads,
-on the release 1.1 build of run `release_i`) and its sign-off `top_12`
-passed 30 checks, DRC, LVS, equivalence, bench (15 of 15), mutants and the
-frozen table among them, and failed electrical: two repair buffers at the
-far end of two ring nets from `u_quad1` see 1.644 and 1.626 ns of slew at ss
-against 1.5 ns. Setup is +0.134 ns at ss and hold +0.067 ns at ff (both
-estimates for SRAM paths), IR drop 0.348%, clock-pin slew 140.40 ps,
-182.55 mW. Scan shift of every chain (with its fault runs failing) and the
-four-state check pass, and flat timing has no setup or hold violation
-(+0.134 ns, +0.067 ns) but a flop skew of 0.993 ns at ss against 0.8 ns.
-The keep-out and floorplan checks pass; the partition views miss flat
-timing by 5 ps on scan_in and scan_out, and the network check finds
-broadcast_data[13] routed round the congested centre (3,446 um against a
-240 um tree). The four misses are listed in signoff/pending, so release 1.2
-is **not signed off** (runs/vdsp_top/release_1_2.rst).
+Run `r12_late_3` (rounds 3 and 4 on the top of run `r12`; `make r12-final`
+at 64fbe33 gives the same final DEF and netlist) and its sign-off `top_12` gave
+**SIGNOFF PASS** for `vdsp_top_12` (31 checks), and every check of the
+project's own passed on it: scan shift of every chain with both fault runs
+failing, the four-state check on the patched RTL, flat timing (no setup or
+hold violation, flop skew 0.677 ns at ss and 0.244 ns at ff), both view
+comparisons (every partition boundary group within 0.017 ns of flat timing,
+the planted arc failing), keep-out, the network's 80 net trees and the
+floorplan checks. From the project's root, so that the lock is compared,
+`signoff run --release` then gave SIGNOFF PASS for `vdsp_top_12` (32
+checks, the record among them; run `top_12_release`). The record is
+runs/vdsp_top/release_1_2.rst.
+
+<img src="runs/vdsp_top/release_1_2.png" width="480" alt="Routed top level of release 1.2">
+
+| figure | release 1.1 (`release_i`) | release 1.2 (`r12_late_3`, `top_12`) |
+|---|---|---|
+| sign-off | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) |
+| setup at ss, hold at ff (estimates for SRAM paths) | +0.063 ns, +0.070 ns | +0.137 ns, +0.067 ns |
+| clock-pin slew at tt, port skew at ss | 145.40 ps, 0.226 ns | 140.40 ps, 0.289 ns |
+| flat flop skew at ss and ff (limit 0.8 ns) | 0.619, 0.218 ns | 0.677, 0.244 ns |
+| partition views against flat timing (limit 0.1 ns) | 0.073 ns | 0.017 ns |
+| IR drop, power at tt (estimate) | 0.349%, 182.90 mW | 0.348%, 182.62 mW |
+| cell area, synthesized top cells | 260,970 um2, 15,298 | 263,790 um2, 15,274 |
 
 The first layout of release 1.2 was an ECO of the read-and-clear change on
 the routed release 1.1 top (flow/eco, signoff/vdsp_top_eco.toml, runs
@@ -84,6 +99,7 @@ Release history:
 | 1.0 | `e9bccc1` | `release_e`, this machine, 160 min | SIGNOFF PASS at both levels; views off flat timing on 19 of 22 groups |
 | (1.0 again) | `235032d` | `release_e_rerun`, a second machine, 111 min | every check passes; flat setup +0.113 ns against +0.486 ns (runs/vdsp_top/release_e_rerun.rst) |
 | 1.1 | `86cd7d4` | `release_h`, this machine, 130 min | SIGNOFF PASS at both levels; views agree with flat timing |
+| 1.2 (top only) | `64fbe33` (layout) | `r12` with rounds 3 and 4 (`r12_late_3`) | SIGNOFF PASS for `vdsp_top_12`; every own check passes |
 
 What repeats across machines and what does not: the partition's final DEF
 and netlist were the same in `release_e`, `release_e_rerun` and the runs of
@@ -277,19 +293,26 @@ and routing results depend on the thread count.
   logic (a stuck `hazard_request`, and bits that only reach the program
   counter field, which the bench does not compare).
 - OpenROAD's `repair_antennas` stopped with signal 11 on every database that
-  the ECO patched, so the ECO places its diodes with its own step
-  (runs/vdsp_top_eco/eco_first_runs.rst).
-- Release 1.2's top misses four targets (pending rows
-  `vdsp_top_12:electrical:slew/*/ss_100C_1v60`, `flat_skew_12`,
-  `network_12` and `views_against_flat_12`). Two
-  ring nets from `u_quad1` run about 1.7 mm to their repair buffer (1.644
-  ns of slew against 1.5), and the top's registers span 4.339 to 5.294 ns of
-  clock latency at ss, so flat flop skew is 0.993 ns against 0.8. A third
-  ECO round (flow/release_1_2/eco.tcl, not yet part of `r12-final`) that
-  puts a buffer beside each such partition pin cleared both slews in trial
-  `eco_3_trial` and left one antenna violation on a neighbouring network
-  net. The skew, the detour of broadcast_data[13] and the 5 ps of the
-  scan view groups have not been worked on.
+  the ECO patched, and again after release 1.2's round 3 had removed cells
+  in its session (trial `r12b`), so the ECO and round 4 place their diodes
+  with their own step (runs/vdsp_top_eco/eco_first_runs.rst,
+  runs/vdsp_top/release_1_2.rst).
+- Release 1.2's rounds 3 and 4 mend what the layout of run `r12` missed
+  (two slew pins, flat skew 0.993 ns, the detour of broadcast_data[13] and
+  the 5 ps of the scan view groups) on that one routed top. Their clock
+  steps rest on estimates that round 4 corrects by measurement: a new clock
+  feed is placed early on purpose and delayed in whole clkbuf_2 steps of
+  about 0.2 ns, so the re-fed leaves land within about 0.1 ns of the other
+  leaves, not on them. A new draw of the top would give other late leaves,
+  which the same rounds find by the same rules; only this draw has been
+  run through them.
+- The views and flat timing place the port budgets at different mean
+  clock arrivals (the views' over the top's registers, flat timing's over
+  the partitions' too), so port paths into a partition differ between them
+  by about half the gap between the two means: 0.105 ns in `r12`, 0.017 ns
+  after round 3 delayed the partitions' clock by one clkbuf_2. The view
+  comparison's margin on the scan groups therefore follows the tree, not
+  the views alone.
 - The hand-off rules still depend on their scripts' dates rather than
   their content, so a fresh checkout beside an older build folder writes
   the hand-off views again.
