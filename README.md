@@ -288,10 +288,17 @@ and routing results depend on the thread count.
   Rewiring at the issue net inside the old logic would be a few gates, but
   the patcher does not search for such points.
 - Release 1.2's mutants are drawn from the changed modules. The draw of
-  record passes (30 of 30, 20 of 20); two other draws of the read-and-clear
-  patch alone (`--seed 2` and `3`) scored 26 and 25 of 30, on release 1.1
-  logic (a stuck `hazard_request`, and bits that only reach the program
-  counter field, which the bench does not compare).
+  record passes (30 of 30, 20 of 20). Two other draws on the present patch
+  (`signoff run signoff/vdsp_top_12.toml --only mutants --seed 2` and
+  `--seed 3`, runs `mut_12_s2` and `mut_12_s3`) catch 26 and 25 of 30, the
+  second under the bar of 26. Every survivor lies in release 1.1 logic of
+  those modules: a stuck `hazard_request`, bits that only reach the program
+  counter field, which the bench does not compare (`decode_pc[3]`,
+  `late_chain`), the conflict check between a load at issue and a stream
+  write (`load_issue` for every issued instruction, one bit of the window
+  match and of the sample offset), the move register's read enable, the
+  `AR_NOP`/`AR_RND` operand case and one SRAM read select. No test has been
+  added for them yet.
 - OpenROAD's `repair_antennas` stopped with signal 11 on every database that
   the ECO patched, and again after release 1.2's round 3 had removed cells
   in its session (trial `r12b`), so the ECO and round 4 place their diodes
