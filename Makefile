@@ -114,26 +114,10 @@ ci-top-early: ci-top-flow
 # Every level from a clean checkout, release 1.1's top and then release
 # 1.2's, each followed by the sign-off command and the project's own checks:
 # flat timing, both timing-view comparisons, the keep-out, the network's net
-# lengths and the floorplan checks. It takes hours and runs outside CI. Each step runs in its own make. The view names are given,
-# since this make read the views' folder before they existed and would pass
-# the role names on (run release_b stopped at the top's floorplan on
-# vdsp_quad_slow.lib).
-SIGNOFF_QUAD_VIEWS := QUAD_SLOW_LIB=build/vdsp_quad/views/vdsp_quad_ss_100C_1v60.lib \
-  QUAD_FAST_LIB=build/vdsp_quad/views/vdsp_quad_ff_n40C_1v95.lib QUAD_TYPICAL_LIB=build/vdsp_quad/views/vdsp_quad_tt_025C_1v80.lib
+# lengths and the floorplan checks. It takes hours and runs outside CI.
+# flow/signoff.sh runs the steps in three groups side by side (the partition,
+# each top), each step in its own make.
 signoff:
-	$(MAKE) --no-print-directory quad-final quad-views
-	signoff run signoff/vdsp_quad.toml --out build/signoff/quad_full -j $(THREADS)
-	$(MAKE) --no-print-directory quad-scan $(SIGNOFF_QUAD_VIEWS)
-	$(MAKE) --no-print-directory -j1 top-final $(SIGNOFF_QUAD_VIEWS)
-	signoff run signoff/vdsp_top.toml --out build/signoff/top_full -j $(THREADS)
-	tests/scan_shift_top.sh
-	tests/scan_shift_top.sh --fault
-	tests/four_state.sh
-	$(MAKE) --no-print-directory flat-timing $(SIGNOFF_QUAD_VIEWS)
-	$(MAKE) --no-print-directory flat-views flat-views-fault $(SIGNOFF_QUAD_VIEWS)
-	$(MAKE) --no-print-directory top-keepout top-keepout-fault top-network $(SIGNOFF_QUAD_VIEWS)
-	openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb --require-scan --start build/vdsp_quad/2_floorplan.odb
-	$(MAKE) --no-print-directory top-place $(SIGNOFF_QUAD_VIEWS)
-	$(MAKE) --no-print-directory r12-signoff $(SIGNOFF_QUAD_VIEWS)
+	THREADS=$(THREADS) flow/signoff.sh
 
 .PHONY: help test signoff $(addprefix ci-,$(CI_CHECKS))
