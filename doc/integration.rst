@@ -83,15 +83,19 @@ tree that the network check finds too long; round 4 delays the new clock
 feeds to the other leaves on round 3's extraction, repairs setup, hold and
 slew where any misses, and places antenna diodes.
 
-Release 1.2 is signed off on run r12_late_3 (rounds 3 and 4 on the top of
-run r12) with sign-off top_12: SIGNOFF PASS, 31 checks, setup
-+0.137 ns at ss and hold +0.067 ns at ff (estimates for SRAM paths). Flat
-timing with the release 1.1 partitions has no setup or hold violation and a
-flop skew of 0.677 ns at ss and 0.244 ns at ff; the partition views agree
-with flat timing within 0.017 ns on every boundary group, and scan shift,
-four-state, keep-out, network and floorplan checks pass. ``signoff run
---release`` on it passes too (run top_12_release, 32 checks;
-runs/vdsp_top/release_1_2.rst).
+Release 1.2 is commit 27cfe5c and is signed off on run release_j, one
+``make signoff`` from a clean clone of it (6 threads, 3 h 33 min):
+SIGNOFF PASS for vdsp_quad (28 checks), vdsp_top (30) and vdsp_top_12 (31),
+and every own check passes at each level. For the release 1.2 top: setup
++0.137 ns at ss and hold +0.067 ns at ff (estimates for SRAM paths); flat
+timing with the release 1.1 partitions has no setup or hold violation and
+a flop skew of 0.677 ns at ss and 0.244 ns at ff; the partition views agree
+with flat timing within 0.019 ns on every boundary group, and the top's
+views with its own timing within 0.034 ns; scan shift, four-state,
+keep-out, network and floorplan checks pass. ``signoff run --release``
+from the project's root passes for each level (quad_release, top_release,
+top_12_release). The release 1.2 top's final DEF and netlist are those of
+run r12_late_3 (runs/vdsp_top/release_j.rst, runs/vdsp_top/release_1_2.rst).
 
 Hand-off views
 --------------
@@ -739,13 +743,23 @@ Runs
    * - run
      - what was run
      - result
+   * - release_j
+     - ``make signoff`` on a clean clone of commit 27cfe5c (release 1.2), 6
+       threads, 3 h 33 min: every level from the RTL, sign-off runs
+       quad_full, top_full and top_12, and every own check of each; then
+       ``signoff run --release`` for each level from the project's root
+       (runs/vdsp_top/release_j.rst)
+     - SIGNOFF PASS for vdsp_quad, vdsp_top and vdsp_top_12 (28, 30 and 31
+       checks), every own check passes; final DEF and netlist equal to
+       release_i's (partition, release 1.1 top) and r12_late_3's (release
+       1.2 top); the three release runs pass
    * - r12_late_3, top_12
      - ``make r12-final`` with the committed rounds 3 and 4 on a copy of
        r12's build folder, then ``signoff run signoff/vdsp_top_12.toml
        --record`` and every target of ``make r12-checks``
        (runs/vdsp_top/release_1_2.rst)
      - SIGNOFF PASS, 31 checks; every own check passes: flat skew
-       0.677 ns at ss, views within 0.017 ns of flat timing, 80 network
+       0.677 ns at ss, views within 0.019 ns of flat timing, 80 network
        trees within their limit
    * - r12_late_2
      - the same rounds before the clock feeds were taken from the leaves'
@@ -857,7 +871,7 @@ Pending items
 ~~~~~~~~~~~~~
 
 Every sign-off check of both levels of release 1.1 passes in the clean runs
-release_h and release_i, and of the release 1.2 top in r12_late_3, and flat
+release_h and release_i, and of every level of release 1.2 in release_j, and flat
 timing passes with skew within 0.8 ns at both corners. One item of the
 pending list (``signoff/pending``) is open, whose reason is the sign-off
 command's.

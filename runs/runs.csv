@@ -114,4 +114,5 @@ eco_3_trial,vdsp_top_12,partition-output buffers on r12's final database (by han
 r12b,vdsp_top_12,rounds 3 and 4 by hand on a copy of r12's final database (trial),,,,,,,"stopped twice in global route (GRT-0703: remove_buffers hung loads on a routed net; a pin taken off a net whose wire was gone), then repair_antennas stopped with signal 11 in setDiodeLoc; runs/vdsp_top/release_1_2.rst"
 r12_late_1,vdsp_top_12,make r12-final with rounds 3 and 4 in one script,,,,,,,"r12's build folder with eco_2 from r12's final database; 6 threads, 19:04 to 19:22; one antenna violation left (net10440, 7300 against 4721 with three diodes); its sign-off, stopped before DRC, passed electrical and failed antenna"
 r12_late_2,vdsp_top_12,make r12-final with the rounds split into three scripts,0.141,0.000,0.067,,0,263890,"round 3's database equal to r12_late_1's; failing buffer upsized, 0 antenna nets; top_12 SIGNOFF PASS (31 checks); flat skew 1.446 ns at ss: re-fed leaves 0.4 ns later than estimated and the south tap's branch slowed by one feed"
-r12_late_3,vdsp_top_12,make r12-final with the committed rounds 3 and 4 (copy of the build folder),0.137,0.000,0.067,,0,263790,"6 threads, 20:07 to 20:20; feeds from the leaves' own tap trimmed by two clkbuf_2 each in round 4; top_12 SIGNOFF PASS (31 checks, --record); flat skew 0.677/0.244 ns, views within 0.017 ns of flat, network 80 of 80 trees, scan, four-state, keep-out and floorplan pass; signoff run --release (top_12_release): SIGNOFF PASS (32 checks)"
+r12_late_3,vdsp_top_12,make r12-final with the committed rounds 3 and 4 (copy of the build folder),0.137,0.000,0.067,,0,263790,"6 threads, 20:07 to 20:20; feeds from the leaves' own tap trimmed by two clkbuf_2 each in round 4; top_12 SIGNOFF PASS (31 checks, --record); flat skew 0.677/0.244 ns, views within 0.019 ns of flat (broadcast_data, move_data), network 80 of 80 trees, scan, four-state, keep-out and floorplan pass; signoff run --release (top_12_release): SIGNOFF PASS (32 checks)"
+release_j,all,make signoff on a clean clone of 27cfe5c (release 1.2),0.137,0.000,0.067,0,0,263792,"6 threads, 22:08 to 01:41, exit 0, steps in three groups (flow/signoff.sh); SIGNOFF PASS vdsp_quad (28), vdsp_top (30), vdsp_top_12 (31); every own check passes at each level (release 1.2: flat skew 0.677/0.244 ns, views within 0.019 ns of flat, top views within 0.034 ns); final DEF and netlist equal to release_i (partition, release 1.1 top) and r12_late_3 (release 1.2 top); signoff run --release passes for each level (quad_release, top_release, top_12_release); runs/vdsp_top/release_j.rst"

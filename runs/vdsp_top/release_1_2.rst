@@ -231,6 +231,7 @@ The project's own checks on r12_late_3, each with the targets of
     shift  ss_100C_1v60     21.315       0.000      0.284      0.000    9997  0.677   0.80   1.144
     shift  ff_n40C_1v95     23.155       0.000      0.067      0.000    9997  0.244   0.80   0.418
     FLAT TIMING PASS
+    func   slow   max    broadcast_data     2.694     2.675      -0.019  yes
     func   slow   max    scan_in            2.305     2.288      -0.017  yes
     func   slow   max    scan_out           2.247     2.260      +0.013  yes
     VIEWS AGAINST FLAT (within 0.1 ns) PASS
@@ -261,7 +262,7 @@ antenna nets                 0                 0                 0
 clock-pin slew at tt         145.40 ps         140.40 ps         140.40 ps
 port skew at ss              0.226 ns          0.291 ns          0.289 ns
 flat skew at ss, ff          0.619, 0.218 ns   0.993, 0.364 ns   0.677, 0.244 ns
-views against flat, worst    0.073 ns          0.105 ns          0.017 ns
+views against flat, worst    0.073 ns          0.105 ns          0.019 ns
 network trees over limit     0                 1                 0
 IR drop                      0.349%            0.348%            0.348%
 power at tt (estimate)       182.90 mW         182.55 mW         182.62 mW

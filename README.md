@@ -31,30 +31,36 @@ extraction, repairs timing where anything misses and places antenna
 diodes. The outline, pins, pin order and ports are held to release 1.1's by
 the [frozen] table of signoff/vdsp_top_12.toml.
 
-Run `r12_late_3` (rounds 3 and 4 on the top of run `r12`; `make r12-final`
-at 64fbe33 gives the same final DEF and netlist) and its sign-off `top_12` gave
-**SIGNOFF PASS** for `vdsp_top_12` (31 checks), and every check of the
-project's own passed on it: scan shift of every chain with both fault runs
-failing, the four-state check on the patched RTL, flat timing (no setup or
-hold violation, flop skew 0.677 ns at ss and 0.244 ns at ff), both view
-comparisons (every partition boundary group within 0.017 ns of flat timing,
-the planted arc failing), keep-out, the network's 80 net trees and the
-floorplan checks. From the project's root, so that the lock is compared,
-`signoff run --release` then gave SIGNOFF PASS for `vdsp_top_12` (32
-checks, the record among them; run `top_12_release`). The record is
-runs/vdsp_top/release_1_2.rst.
+Release 1.2 is commit `27cfe5c`, and it is signed off on run `release_j`:
+one `make signoff` from a clean clone of that commit (6 threads, 3 h 33 min)
+gave **SIGNOFF PASS** at every level, the partition `vdsp_quad` (28 checks),
+release 1.1's top `vdsp_top` (30) and release 1.2's top `vdsp_top_12` (31),
+and every check of the project's own passed at each: scan shift of every
+chain with its fault runs failing, the four-state check (on the patched RTL
+for release 1.2), flat timing with the release 1.1 partitions (no setup or
+hold violation, flop skew 0.677 ns at ss and 0.244 ns at ff for release
+1.2), both view comparisons (for release 1.2, every partition boundary group
+within 0.019 ns of flat timing and every top port group within 0.034 ns of
+the top's own timing; the planted arc failing), keep-out, the network's 80
+net trees and the floorplan checks. From the project's root, so that the
+lock is compared, `signoff run --release` then gave SIGNOFF PASS for each
+level (`quad_release`, 29 checks; `top_release`, 31; `top_12_release`, 32).
+The release 1.2 top's final DEF and netlist are those of run `r12_late_3` by
+checksum, and the partition's and release 1.1's top's are those of
+`release_i`. The record is runs/vdsp_top/release_j.rst; how the release 1.2
+rounds came about is in runs/vdsp_top/release_1_2.rst.
 
 <img src="runs/vdsp_top/release_1_2.png" width="480" alt="Routed top level of release 1.2">
 
-| figure | release 1.1 (`release_i`) | release 1.2 (`r12_late_3`, `top_12`) |
+| figure | release 1.1 (`release_j`, `top_full`) | release 1.2 (`release_j`, `top_12`) |
 |---|---|---|
 | sign-off | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) |
 | setup at ss, hold at ff (estimates for SRAM paths) | +0.063 ns, +0.070 ns | +0.137 ns, +0.067 ns |
 | clock-pin slew at tt, port skew at ss | 145.40 ps, 0.226 ns | 140.40 ps, 0.289 ns |
 | flat flop skew at ss and ff (limit 0.8 ns) | 0.619, 0.218 ns | 0.677, 0.244 ns |
-| partition views against flat timing (limit 0.1 ns) | 0.073 ns | 0.017 ns |
+| partition views against flat timing (limit 0.1 ns) | 0.073 ns | 0.019 ns |
 | IR drop, power at tt (estimate) | 0.349%, 182.90 mW | 0.348%, 182.62 mW |
-| cell area, synthesized top cells | 260,970 um2, 15,298 | 263,790 um2, 15,274 |
+| cell area, synthesized top cells | 260,970 um2, 15,298 | 263,792 um2, 15,274 |
 
 The first layout of release 1.2 was an ECO of the read-and-clear change on
 the routed release 1.1 top (flow/eco, signoff/vdsp_top_eco.toml, runs
@@ -82,7 +88,9 @@ runs/vdsp_top/release_1_1.rst. Run `release_i` rebuilt release 1.1 on
 another machine from a clean clone of `83548a2` (which adds only the
 measured starting utilization) with every figure equal, and
 `signoff run --release` then passed at both levels
-(runs/vdsp_top/release_1_2.rst).
+(runs/vdsp_top/release_1_2.rst). Run `release_j`, the sign-off run of
+release 1.2, rebuilt it again with the same final DEF and netlist at both
+levels.
 
 What changed from release 1.0 is the timing views. Both levels' Liberty
 views now come from the project's own writer: a setup view with the
@@ -99,7 +107,7 @@ Release history:
 | 1.0 | `e9bccc1` | `release_e`, this machine, 160 min | SIGNOFF PASS at both levels; views off flat timing on 19 of 22 groups |
 | (1.0 again) | `235032d` | `release_e_rerun`, a second machine, 111 min | every check passes; flat setup +0.113 ns against +0.486 ns (runs/vdsp_top/release_e_rerun.rst) |
 | 1.1 | `86cd7d4` | `release_h`, this machine, 130 min | SIGNOFF PASS at both levels; views agree with flat timing |
-| 1.2 (top only) | `64fbe33` (layout) | `r12` with rounds 3 and 4 (`r12_late_3`) | SIGNOFF PASS for `vdsp_top_12`; every own check passes |
+| 1.2 (top only) | `27cfe5c` | `release_j`, this machine, 213 min, steps in three groups | SIGNOFF PASS at every level; every own check passes; final layouts equal to `release_i`'s and `r12_late_3`'s |
 
 What repeats across machines and what does not: the partition's final DEF
 and netlist were the same in `release_e`, `release_e_rerun` and the runs of
@@ -142,7 +150,7 @@ Figures are from run `release_h` (`make signoff` on a clean clone of
 | partition views against flat timing | within 0.1 ns on every boundary group | met: 22 of 22 groups at ss and ff in both modes, worst -0.073 ns (`scan_in` setup at ss) | `release_h` (`make flat-views`) |
 | top hand-off views against the top's timing | within 0.1 ns on every port group | met: 14 of 14 groups, worst -0.013 ns (`m_axis_tready` setup at ss) | `release_h` (`make flat-views`) |
 | broadcast and move nets | no longer than their pins' spread needs | 80 net trees within 1.25 times their pins' spanning tree plus 50 um | `release_h` (`make top-network`) |
-| one `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | met | `release_h` |
+| one `make signoff` from a clean checkout | SIGNOFF PASS at every level, own checks pass | met | `release_j` (release 1.2; `release_h` for release 1.1) |
 | partition size | about 18,000 cells | 18,135 synthesised at `REGISTER_COUNT` 4; 19,084 placed with taps and buffers | `release_h` |
 | top's own logic | about 13,000 cells | 15,298 synthesised | `release_h` |
 | top outline | square | 2711.70 um side, 7.353 mm2 | `release_h` |
@@ -200,7 +208,9 @@ check (and the same check on a planted fault),
 the partition flow through global placement with its own checks, early
 sign-off on the placed partition and on the placed top, and the floorplan
 check at both levels, with a planted floorplan whose starting utilization
-must fail. `make signoff` runs for hours and
+must fail. `make signoff` runs for about three and a half hours on 6
+threads (run `release_j`; flow/signoff.sh runs the partition's checks and the two tops side
+by side) and
 is the one command that rebuilds every result from the checkout. Only
 SIGNOFF PASS from `signoff run` counts as signed off; the project's own
 scripts cover the scan shift, the four-state check, flat timing with skew,
