@@ -2,10 +2,12 @@
 # SIGN-OFF FROM A CLEAN CHECKOUT (make signoff)
 # Every level from the RTL to GDS, ECO rounds included, then the sign-off
 # command and the project's own checks at each level: the partition, release
-# 1.1's top and release 1.2's top. One after another the steps take about
-# five hours on 6 threads, so the steps that read different results run side
-# by side in three groups, each of them in the order that make signoff has
-# always used:
+# 1.1's top and release 1.2's top. One after another the steps would take
+# about five hours on 6 threads (release 1.1 alone took 130 min in run
+# release_h, release 1.2's top 98 min in run r12 before its rounds and
+# checks), so the steps that read different results run side by side in
+# three groups, each of them in the order that make signoff has always used
+# (3 h 33 min in run release_j):
 #
 #   partition  quad-final, quad-views and the top's synthesis (first, alone);
 #              then the partition's sign-off, its scan shift and its floorplan
