@@ -34,7 +34,7 @@ help:
 # CONTINUOUS INTEGRATION
 # Every check writes build/ci/NAME.log and, when it passes, build/ci/NAME.ok.
 CI_CHECKS := cases register-count top-function quad-function four-state four-state-fault \
-  quad-flow quad-early quad-floorplan quad-floorplan-fault top-flow top-early patch-function patch-fault
+  quad-flow quad-early quad-floorplan quad-floorplan-fault top-flow top-early patch-function patch-fault antenna-fault
 CI_LOG = > build/ci/$(1).log 2>&1 && touch build/ci/$(1).ok
 
 test:
@@ -74,6 +74,10 @@ ci-four-state:
 
 ci-four-state-fault:
 	tests/four_state.sh --fault $(call CI_LOG,four-state-fault)
+
+# The GDS antenna check on small drawn cases, each against its hand figure.
+ci-antenna-fault:
+	python3 tests/antenna_gds_fault.py build/ci/antenna_cases $(call CI_LOG,antenna-fault)
 
 ci-quad-flow:
 	$(MAKE) --no-print-directory quad-ci $(call CI_LOG,quad-flow)

@@ -10,11 +10,12 @@
 # (3 h 33 min in run release_j):
 #
 #   partition  quad-final, quad-views and the top's synthesis (first, alone);
-#              then the partition's sign-off, its scan shift and its floorplan
-#              check
+#              then the partition's sign-off, its scan shift, its floorplan
+#              check and the antenna check of its GDS
 #   top        release 1.1's top to GDS, its sign-off, scan shift, four-state;
 #              once the partition group has passed, flat timing, both view
-#              comparisons, keep-out, network and the placed top's check
+#              comparisons, keep-out, network, the placed top's check, and
+#              the antenna and pin contact checks of the merged GDS
 #   r12        release 1.2's top to GDS (make r12-final); once the partition
 #              group has passed, make r12-signoff
 #
@@ -54,6 +55,7 @@ partition_group() {
   step $MAKE quad-scan "${VIEWS[@]}"
   step openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb \
     --require-scan --start build/vdsp_quad/2_floorplan.odb
+  step $MAKE quad-antenna
 }
 
 top_group() {
@@ -67,6 +69,7 @@ top_group() {
   step $MAKE flat-views flat-views-fault "${VIEWS[@]}"
   step $MAKE top-keepout top-keepout-fault top-network "${VIEWS[@]}"
   step $MAKE top-place "${VIEWS[@]}"
+  step $MAKE top-antenna top-pin-contact-fault "${VIEWS[@]}"
 }
 
 r12_group() {

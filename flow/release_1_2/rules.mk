@@ -50,6 +50,7 @@ r12-checks:
 	openroad -python -exit tests/keepout_wire_fault.py $(R12_BUILD)/final/vdsp_top.odb $(R12_BUILD)/keepout_wire_fault.odb
 	! openroad -python -exit flow/check_floorplan.py $(R12_BUILD)/keepout_wire_fault.odb
 	rm -f $(R12_BUILD)/keepout_wire_fault.odb
+	$(R12_MAKE) top-antenna top-pin-contact-fault
 
 # The view list names the release's own hand-off folder.
 r12-handoff: r12-final

@@ -7,7 +7,7 @@ QUAD_SCRIPTS := flow/vdsp_quad/setup.tcl constraints/vdsp_quad.sdc
 
 QUAD_FINAL := $(QUAD_BUILD)/final
 
-.PHONY: quad-synth quad-floorplan quad-place quad-cts quad-route quad-final quad-views quad-scan quad-ci
+.PHONY: quad-synth quad-floorplan quad-place quad-cts quad-route quad-final quad-views quad-scan quad-ci quad-antenna
 
 quad-synth: $(QUAD_BUILD)/1_synth.v
 quad-floorplan: $(QUAD_BUILD)/2_floorplan.odb
@@ -99,6 +99,14 @@ $(QUAD_FINAL)/vdsp_quad.gds: $(QUAD_FINAL)/vdsp_quad.odb $(QUAD_FINAL)/klayout.l
 	  -rd out_file=$@ -rd tech_file=$(QUAD_FINAL)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(QUAD_BUILD)/logs/6_gds.log
 	! grep -qi "warn\|error" $(QUAD_BUILD)/logs/6_gds.log
+
+# ANTENNAS ON THE GDS
+# The streamed layout against the technology LEF's antenna rules, as at the
+# top (flow/vdsp_top/rules.mk).
+quad-antenna: $(QUAD_FINAL)/vdsp_quad.gds
+	mkdir -p $(QUAD_BUILD)/reports
+	set -o pipefail; $(PYTHON_EXE) flow/check_antenna_gds.py $< --cell vdsp_quad --threads $(THREADS) \
+	  --def $(QUAD_FINAL)/vdsp_quad.def --report $(QUAD_BUILD)/reports/antenna_gds.rpt | tee $(QUAD_BUILD)/reports/antenna_gds.log
 
 # PARTITION VIEWS
 # Each corner gives a setup view (vdsp_quad_PVT.lib, which the top's flow

@@ -20,7 +20,7 @@ export TOP_BUILD QUAD_VIEWS QUAD_SLOW_LIB QUAD_FAST_LIB TOP_SRAM TOP_SRAM_VIEWS
 TOP_OPENROAD = openroad -exit -no_init -threads $(THREADS)
 TOP_LOG = 2>&1 | tee $(TOP_BUILD)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: top-synth top-floorplan top-place top-route top-final top-ci top-keepout top-keepout-fault top-network top-clean
+.PHONY: top-synth top-floorplan top-place top-route top-final top-ci top-keepout top-keepout-fault top-network top-antenna top-pin-contact-fault top-clean
 
 top-synth: $(TOP_BUILD)/synth/vdsp_top.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -184,6 +184,24 @@ top-keepout-fault: $(TOP_BUILD)/final/vdsp_top.gds
 	  layout.write(sys.argv[2])" $< $(TOP_BUILD)/keepout_fault.gds
 	! $(PYTHON_EXE) $(TOP_FLOW)/check_keepout.py $(TOP_BUILD)/keepout_fault.gds $(TOP_BUILD)/final/vdsp_top.def
 	rm -f $(TOP_BUILD)/keepout_fault.gds
+
+# ANTENNAS AND PIN CONTACT ON THE LAYOUT
+# check_antennas sees a partition or an SRAM only as its abstract, so the
+# merged GDS is checked against the technology LEF's antenna rules with the
+# macros' own metal and gates. A macro's pins are streamed on the pin
+# datatype only, so every top wire on a macro pin must also meet the macro's
+# own drawn metal. The fault run cuts the partition's met3 back from its
+# pins, in a copy, and must fail.
+top-antenna: $(TOP_BUILD)/final/vdsp_top.gds
+	mkdir -p $(TOP_BUILD)/reports
+	set -o pipefail; $(PYTHON_EXE) flow/check_antenna_gds.py $< --cell vdsp_top --threads $(THREADS) \
+	  --def $(TOP_BUILD)/final/vdsp_top.def --report $(TOP_BUILD)/reports/antenna_gds.rpt | tee $(TOP_BUILD)/reports/antenna_gds.log
+	set -o pipefail; $(PYTHON_EXE) flow/check_pin_contact.py $< | tee $(TOP_BUILD)/reports/pin_contact.log
+
+top-pin-contact-fault: $(TOP_BUILD)/final/vdsp_top.gds
+	$(PYTHON_EXE) tests/pin_contact_fault.py $< $(TOP_BUILD)/pin_contact_fault.gds
+	! $(PYTHON_EXE) flow/check_pin_contact.py $(TOP_BUILD)/pin_contact_fault.gds > $(TOP_BUILD)/reports/pin_contact_fault.log
+	rm -f $(TOP_BUILD)/pin_contact_fault.gds
 
 top-clean:
 	rm -rf $(TOP_BUILD)
