@@ -42,17 +42,18 @@ global_route -end_incremental -allow_congestion \
 write_db $build/global_route_repaired.odb
 
 # ANTENNAS
-# Global route has already hopped long nets up a layer. Diodes go where
-# that was not enough, and setup is repaired again for their load. The
-# network region is taken away while the diodes are legalised (setup.tcl);
-# run top_signoff_4, which legalised failed diodes with a 2 mm reach
-# instead, had 351 nets open at them. A legaliser stop now ends the run.
-repair_antennas_without_region sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+# Jumpers first, then one round of diodes for what is left, and setup is
+# repaired again for their load. The router puts no jumper on a net that
+# already has a diode, so mixed rounds only stack diodes on it. The network
+# region is taken away while the diodes are legalised (setup.tcl), and a
+# legaliser stop ends the run. The diodes' load needs a slew margin of 50%.
+repair_antennas_without_region sky130_fd_sc_hd__diode_2 -jumper_only -iterations 5 -ratio_margin 30 -allow_congestion
+repair_antennas_without_region sky130_fd_sc_hd__diode_2 -diode_only -iterations 1 -ratio_margin 30 -allow_congestion
 global_route -start_incremental
 legalise
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 50 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 global_route -start_incremental
 legalise
