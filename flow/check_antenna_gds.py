@@ -256,6 +256,16 @@ def main():
     l2n = db.LayoutToNetlist(db.RecursiveShapeIterator(layout, top, []))
     l2n.threads = args.threads
     regions = {name: l2n.make_polygon_layer(index, name) for name, index in present.items()}
+
+    # Pins are streamed on the pin datatype only, so a top wire and a macro's
+    # own wire can meet on a pin shape alone. Pin shapes count as metal here,
+    # as the mask must have them; flow/check_pin_contact.py reports each such
+    # pin as an open.
+    for name in METALS:
+        pin_index = layout.find_layer(DRAWING[name][0], PIN_DATATYPE)
+        if name in regions and pin_index is not None:
+            regions[name] = regions[name] + l2n.make_polygon_layer(pin_index, f"{name}_pin")
+            l2n.register(regions[name], f"{name}_with_pins")
     gate = regions["poly"] & regions["diff"]
     diffusion = regions["diff"] - regions["poly"]
     l2n.register(gate, "gate")
@@ -346,12 +356,12 @@ def main():
         print("\n".join(stage_lines), flush=True)
         summary += stage_lines
 
-    # A wire that meets a macro's metal only on such shapes is a separate net
-    # here, as it is in the kit's LVS, so its gates may go unjudged.
+    # The kit's LVS does not connect these shapes, and the mask needs them
+    # drawn.
     for name, cells in undrawn_metal(layout, top, args.threads):
         listed = ", ".join(f"{cell} {area:.3f} um2" for cell, area in sorted(cells.items(), key=lambda c: -c[1])[:6])
         more = f" and {len(cells) - 6} more cells" if len(cells) > 6 else ""
-        summary.append(f"note: {name} not covered by the drawing datatype, so not connected here: {listed}{more}")
+        summary.append(f"note: {name} not covered by the drawing datatype, counted as metal here: {listed}{more}")
     for name in unchecked:
         summary.append(f"note: {name} has no shapes under {top.name}, not checked")
 

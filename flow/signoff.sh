@@ -17,7 +17,8 @@
 #              comparisons, keep-out, network, the placed top's check, and
 #              the antenna and pin contact checks of the merged GDS
 #   r12        release 1.2's top to GDS (make r12-final); once the partition
-#              group has passed, make r12-signoff
+#              group has passed and release 1.1's top is built, make
+#              r12-signoff
 #
 # Each step keeps its own thread count (THREADS, 6 unless given), so the
 # results are those of the steps run one after another. Each group writes
@@ -60,6 +61,7 @@ partition_group() {
 
 top_group() {
   step $MAKE -j1 top-final "${VIEWS[@]}"
+  touch "$LOGS/top_final.done"
   step signoff run signoff/vdsp_top.toml --out build/signoff/top_full -j "$THREADS"
   step tests/scan_shift_top.sh
   step tests/scan_shift_top.sh --fault
@@ -75,6 +77,9 @@ top_group() {
 r12_group() {
   step $MAKE r12-final "${VIEWS[@]}"
   after_partition r12
+  # The frozen table compares with release 1.1's final database.
+  until [ -f "$LOGS/top_final.done" ] || [ -f "$LOGS/top.status" ]; do sleep 20; done
+  [ -f "$LOGS/top_final.done" ] || { echo "== release 1.1's top was not built"; exit 1; }
   step $MAKE r12-signoff "${VIEWS[@]}"
 }
 
@@ -88,14 +93,14 @@ $MAKE -j1 top-synth "${VIEWS[@]}" || exit 1
 # SIDE BY SIDE
 { ( partition_group ) > "$LOGS/partition.log" 2>&1; echo $? > "$LOGS/partition.status"; } &
 partition=$!
-( top_group ) > "$LOGS/top.log" 2>&1 &
+{ ( top_group ) > "$LOGS/top.log" 2>&1; echo $? > "$LOGS/top.status"; } &
 top=$!
 ( r12_group ) > "$LOGS/r12.log" 2>&1 &
 r12=$!
 
 failed=()
 wait $partition; [ "$(cat "$LOGS/partition.status")" = 0 ] || failed+=(partition)
-wait $top || failed+=(top)
+wait $top; [ "$(cat "$LOGS/top.status")" = 0 ] || failed+=(top)
 wait $r12 || failed+=(r12)
 for group in partition top r12; do
   echo "######## group $group (build/signoff_logs/$group.log)"
