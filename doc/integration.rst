@@ -122,8 +122,7 @@ is written from the level's final database.
      - ``LEVEL.lef``
      - none
      - ``write_abstract_lef``, with ``-bloat_occupied_layers`` for the
-       partition only, and the gate and diffusion areas of each signal pin's
-       net added
+       partition only, and a gate area on each signal input (see the notes)
    * - netlist
      - ``LEVEL.v``
      - none
@@ -164,6 +163,21 @@ Notes on the views:
 - The written SDC holds the case analysis of its mode. Port delays refer to a
   register at the level's mean clock arrival. The flow's multicycle on
   ``scan_en`` is not part of it (see `Scan and modes`_).
+- Each signal input of an abstract states a gate area of 0.06 um2, or the
+  gate area of the cells on its net where that is smaller, and no pin
+  states a diffusion area (flow/vdsp_quad/lef_antenna.py). The abstract
+  cannot say which of the level's own metals joins a gate or a driver to
+  the pin, nor how much of that metal there is, and OpenROAD's
+  ``check_antennas`` ignores a ``LAYER`` on these areas and any
+  ``ANTENNAPARTIALMETALSIDEAREA``. A driver inside that joins the pin only
+  through a higher metal discharges nothing while the pin's own layer is
+  etched, so the top repairs as if no driver were there.
+- The merged GDS of each level is checked against the technology LEF's
+  antenna rules with every macro's own metal and gates, stage by stage
+  (``make quad-antenna`` and ``make top-antenna``, flow/check_antenna_gds.py).
+  Pins are streamed on the pin datatype only, so ``make top-antenna`` also
+  checks that every top wire on a partition or SRAM pin meets the macro's
+  drawn metal (flow/check_pin_contact.py).
 - The partition's abstract obstructs every layer it uses over its whole
   die. The top's abstract keeps the real shapes, so the north-east keep-out
   stays open (see `Keep-out`_).
@@ -743,6 +757,19 @@ Runs
    * - run
      - what was run
      - result
+   * - release_k
+     - ``make signoff`` on a clean clone of commit 6ff733c (the partition's
+       abstract with 0.06 um2 inputs and no diffusion), stopped in detailed
+       routing, then again in the same clone at c431bde (jumpers before
+       diodes), 6 threads; ``make r12-checks`` by hand in its build folder
+       (runs/vdsp_top/release_k.rst)
+     - vdsp_quad SIGNOFF PASS (28 checks), GDS antenna check passes;
+       vdsp_top_12 SIGNOFF FAIL on antenna (1 net), slew (18 pins at ss),
+       record, and frozen (run order; passes when run again), flat timing, scan and four-state
+       pass, GDS antenna check 1 net, no partition pin with drawn contact;
+       vdsp_top SIGNOFF FAIL on antenna (11 ring hops), slew (17 pins at
+       ss) and record, GDS antenna check 3 nets, no partition pin with
+       drawn contact
    * - release_j
      - ``make signoff`` on a clean clone of commit 27cfe5c (release 1.2), 6
        threads, 3 h 33 min: every level from the RTL, sign-off runs
@@ -872,9 +899,14 @@ Pending items
 
 Every sign-off check of both levels of release 1.1 passes in the clean runs
 release_h and release_i, and of every level of release 1.2 in release_j, and flat
-timing passes with skew within 0.8 ns at both corners. One item of the
-pending list (``signoff/pending``) is open, whose reason is the sign-off
-command's.
+timing passes with skew within 0.8 ns at both corners. Those layouts break
+the antenna rule in their GDS, which the abstract then in use hid from
+``check_antennas``. With the present abstract, release 1.2's top of run
+release_k misses the antenna rule on one net and the slew limit on 18
+pins, and no partition pin of it has drawn contact (rows
+``vdsp_top_12:*``, ``top_12_pin_contact`` and ``top_12_gds_antenna`` of
+``signoff/pending``, runs/vdsp_top/release_k.rst). One more item is open,
+whose reason is the sign-off command's.
 
 .. list-table::
    :header-rows: 1

@@ -11,6 +11,41 @@ eight 512 x 32 1RW+1R SRAM macros.
 
 <img src="runs/vdsp_top/release_1_1.png" width="480" alt="Routed top level of release 1.1">
 
+## Present state: not signed off
+
+The layouts of run `release_j`, on which release 1.2 was signed off, break
+the technology LEF's antenna rule in their GDS, though `check_antennas`
+passed them: a measurement with the partitions' and SRAMs' own metal and
+gates found 9 nets on release 1.2's top and 5 on release 1.1's, all on
+met3 (up to 2132 against 400). The partition's abstract had given each pin
+the gate area and diffusion of the cells on its net, so the top took a
+driver inside a partition as joined at the pin's layer, where in the GDS it
+can join only through met4. The abstract now states 0.06 um2 on each input and
+no diffusion (doc/integration.rst, Hand-off views), the top's global route
+puts in jumpers before diodes, and `make signoff` checks each merged GDS
+against the antenna rules with the macros' own metal and gates
+(flow/check_antenna_gds.py) and checks each macro pin for drawn contact
+(flow/check_pin_contact.py).
+
+Run `release_k` (`make signoff` on a clean clone of `6ff733c`, stopped at
+detailed routing, then again at `c431bde` in the same build folder, with
+the GDS checks of `49d9882` run by hand; runs/vdsp_top/release_k.rst) gave
+these results. Neither top is signed off at this commit.
+
+| level | result (`release_k`) |
+|---|---|
+| partition `vdsp_quad` | SIGNOFF PASS (28 checks); own checks pass; GDS antenna check passes (worst 356.5 against 400 on met3); layout unchanged |
+| release 1.2 top `vdsp_top_12` | SIGNOFF FAIL: antenna (1 net, ring[46] at 691.6 against 400), slew (18 pins at ss, worst 2.402 ns against 1.5 ns, network cells with diodes), record (cell area +2.3%; 4,323 diodes, up to 55 on one net) and frozen, which had run before release 1.1's top existed and passed when run again (`top_12_frozen`); setup +0.596 ns, hold +0.080 ns; flat timing, scan and four-state pass; GDS antenna check 1 net (store_data[121], 437.1 against 400); 1,088 of 1,088 partition pins without drawn contact |
+| release 1.1 top `vdsp_top` | SIGNOFF FAIL: antenna (11 ring hops between partition pins, up to 993.5 against 400 on met3), slew (17 pins at ss, worst 2.816 ns on an 866 um net along the network strip), record (cell area +3.0%); setup +0.260 ns, hold +0.071 ns; DRC and LVS pass; GDS antenna check 3 nets (3277.7 against 2947.8); 1,088 of 1,088 partition pins without drawn contact |
+
+Every partition pin is streamed on the pin datatype only (69/16 and
+70/16), and the top's wire and the partition's own metal meet only on that
+shape, which reaches no mask, so in the GDS every partition pin of both
+tops is open. The SRAMs' pins are drawn. This follows from the streaming,
+which is the same in every earlier run, so the GDS of `release_j` has it
+too (by reasoning; not measured). The kit's deck
+pin_label_purposes_overlapping_drawing flags the same shapes.
+
 ## Release 1.2
 
 Release 1.2 adds CTRL 4, a read and clear of the dropped-sample count with a
@@ -31,7 +66,8 @@ extraction, repairs timing where anything misses and places antenna
 diodes. The outline, pins, pin order and ports are held to release 1.1's by
 the [frozen] table of signoff/vdsp_top_12.toml.
 
-Release 1.2 is commit `27cfe5c`, and it is signed off on run `release_j`:
+Release 1.2 is commit `27cfe5c`, and it was signed off on run `release_j`
+(its GDS breaks the antenna rule and has open partition pins, as above):
 one `make signoff` from a clean clone of that commit (6 threads, 3 h 33 min)
 gave **SIGNOFF PASS** at every level, the partition `vdsp_quad` (28 checks),
 release 1.1's top `vdsp_top` (30) and release 1.2's top `vdsp_top_12` (31),
@@ -140,7 +176,9 @@ Figures are from run `release_h` (`make signoff` on a clean clone of
 | partition outline | rectangle, at most 2:1, 50% start | 408.065 x 756.37 um (1.85:1), 308,648 um2 against the goal of 308,700; 50.13% of the core at the floorplan (cells with scan flops, taps excluded; pass within 1 point) | `release_h`; utilization `release_i` |
 | top global route | no overflow | 0 overflows after 47 congestion iterations | `release_h` |
 | top global route within 10 congestion iterations, three draws | no overflow | **not met**: 37 to 60 iterations in every route of the centre; six trials in `centre_trials.rst` all used 60 | `release_h`, `r11_A` to `r11_wide` |
-| top detailed route, DRC, LVS, antennas | clean | clean (0 router violations, 0 antenna nets) | `release_h` (`top_full`) |
+| top detailed route, DRC, LVS, antennas | clean | clean (0 router violations, 0 antenna nets) with the former abstract; **not met** with the present one: release 1.2's top 1 antenna net (ring[46], 691.6 against 400) | `release_h` (`top_full`); `release_k` (`top_12`) |
+| antennas on the merged GDS, macros' own metal and gates | clean | **not met**: release_j's layouts 9 and 5 nets (a measurement of their GDS); release 1.2's top of `release_k` 1 net (437.1 against 400); partition clean | `release_k` (flow/check_antenna_gds.py) |
+| drawn contact at every macro pin | every pin | **not met**: 0 of 1,088 partition pins, 116 of 116 SRAM pins (release 1.2's top) | `release_k` (flow/check_pin_contact.py) |
 | top setup and hold | no violation | +0.063 ns setup at ss, +0.070 ns hold at ff (both modes; typical SRAM view with derates, estimate for SRAM paths) | `release_h` (`top_full`) |
 | top clock-pin slew at tt | at most 150 ps | 145.40 ps | `release_h` (`top_full`) |
 | top port-register skew at ss | at most 0.5 ns | 0.226 ns | `release_h` (`top_full`) |
@@ -150,7 +188,7 @@ Figures are from run `release_h` (`make signoff` on a clean clone of
 | partition views against flat timing | within 0.1 ns on every boundary group | met: 22 of 22 groups at ss and ff in both modes, worst -0.073 ns (`scan_in` setup at ss) | `release_h` (`make flat-views`) |
 | top hand-off views against the top's timing | within 0.1 ns on every port group | met: 14 of 14 groups, worst -0.013 ns (`m_axis_tready` setup at ss) | `release_h` (`make flat-views`) |
 | broadcast and move nets | no longer than their pins' spread needs | 80 net trees within 1.25 times their pins' spanning tree plus 50 um | `release_h` (`make top-network`) |
-| one `make signoff` from a clean checkout | SIGNOFF PASS at every level, own checks pass | met | `release_j` (release 1.2; `release_h` for release 1.1) |
+| one `make signoff` from a clean checkout | SIGNOFF PASS at every level, own checks pass | met at `27cfe5c` (`release_j`), whose GDS breaks the antenna rule; **not met** at the present commit (`release_k`) | `release_j`, `release_k` |
 | partition size | about 18,000 cells | 18,135 synthesised at `REGISTER_COUNT` 4; 19,084 placed with taps and buffers | `release_h` |
 | top's own logic | about 13,000 cells | 15,298 synthesised | `release_h` |
 | top outline | square | 2711.70 um side, 7.353 mm2 | `release_h` |
@@ -193,7 +231,9 @@ sky130A kit under `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
     make flat-trial-views flat-trial   # the same on flow databases (estimates)
     make signoff       # both levels to GDS, sign-off of each, scan, four-state, flat timing,
                        # timing views against flat timing, keep-out on the GDS, network net
-                       # lengths, floorplan checks, then the release 1.2 top and its checks
+                       # lengths, floorplan checks, antenna and pin contact checks on the GDS,
+                       # then the release 1.2 top and its checks
+    make top-antenna   # antenna rules on the merged GDS with the macros, and macro pin contact
     make flat-views    # both levels' timing views against flat and top timing (after flat-timing)
     make handoff       # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, pin tables
     make r12-final     # the release 1.2 top from the patched sources (build/vdsp_top_12)
@@ -208,13 +248,16 @@ check (and the same check on a planted fault),
 the partition flow through global placement with its own checks, early
 sign-off on the placed partition and on the placed top, and the floorplan
 check at both levels, with a planted floorplan whose starting utilization
-must fail. `make signoff` runs for about three and a half hours on 6
+must fail, and the GDS antenna check on five drawn cases against their hand
+figures. `make signoff` runs for about three and a half hours on 6
 threads (run `release_j`; flow/signoff.sh runs the partition's checks and the two tops side
 by side) and
 is the one command that rebuilds every result from the checkout. Only
 SIGNOFF PASS from `signoff run` counts as signed off; the project's own
 scripts cover the scan shift, the four-state check, flat timing with skew,
-the timing views against flat timing and the network's net lengths. The
+the timing views against flat timing, the network's net lengths, and the
+antenna rules and pin contact on the merged GDS, which `check_antennas`
+sees only through the macros' abstracts. The
 sign-off command takes one Liberty view a corner for the partition, so its
 hold at ss and tt through the partition's outputs reads the setup view;
 flat timing and `make flat-views` stand in for those checks (pending row
@@ -239,6 +282,32 @@ and routing results depend on the thread count.
 
 ## Open items
 
+- Partition pins are streamed on the pin datatype only, so no partition pin
+  of either top has drawn contact with the partition's own metal (run
+  `release_k`, flow/check_pin_contact.py). Drawing each pin shape on its
+  metal's drawing datatype in both levels' GDS would close them, and sign-off
+  and the GDS checks would then have to run again. Not done in this change.
+- With 0.06 um2 on every partition input and no diffusion on its outputs,
+  the top's global route meets about 1,500 antenna violations; jumpers
+  clear about half and one round of diodes puts in about 2,400 (run
+  `release_k`); the rounds after routing bring release 1.2's top to 4,323,
+  up to 55 on one net. Nets that join two partition pins with no top cell between
+  them (the ring) have no driver in the top's eyes, and diodes alone did
+  not clear ring[46]. The diodes at the centre load network nets past the
+  slew limit. A buffer beside each partition input would shorten those
+  nets; it is not yet a stage of the flow.
+- The GDS antenna check (flow/check_antenna_gds.py) counts the partition's
+  pin shapes as metal, as the mask must have them; with the pins as they
+  are streamed, the top's wires and the partitions' nets are apart.
+- The 0.06 um2 on a partition input is not a bound where the cells inside
+  join the pin only through a higher metal: on the pin's own layer the GDS
+  then has no partition gate at all, and the top's gate alone carries the
+  top's metal. Release 1.1's top of run `release_k` has three such nets on
+  met3 (net7636 at `_18812_/B`, 3277.7 against 2947.8; the top's gate
+  0.2475 um2 with two diodes), which `check_antennas` passes with the
+  abstract's 0.06 um2 added. An abstract that states a gate only where one
+  joins at the pin's layer would need the partition's wiring layer by
+  layer; it is not written yet.
 - The clock-pin slew passes with 4.6 ps to spare (145.40 ps), and the flow's ECO limit
   (0.24 ns at ss) is set from the ratio of the slow to the typical corner in
   one run.
