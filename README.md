@@ -176,8 +176,8 @@ Figures are from run `release_h` (`make signoff` on a clean clone of
 | partition outline | rectangle, at most 2:1, 50% start | 408.065 x 756.37 um (1.85:1), 308,648 um2 against the goal of 308,700; 50.13% of the core at the floorplan (cells with scan flops, taps excluded; pass within 1 point) | `release_h`; utilization `release_i` |
 | top global route | no overflow | 0 overflows after 47 congestion iterations | `release_h` |
 | top global route within 10 congestion iterations, three draws | no overflow | **not met**: 37 to 60 iterations in every route of the centre; six trials in `centre_trials.rst` all used 60 | `release_h`, `r11_A` to `r11_wide` |
-| top detailed route, DRC, LVS, antennas | clean | clean (0 router violations, 0 antenna nets) with the former abstract; **not met** with the present one: release 1.2's top 1 antenna net (ring[46], 691.6 against 400) | `release_h` (`top_full`); `release_k` (`top_12`) |
-| antennas on the merged GDS, macros' own metal and gates | clean | **not met**: release_j's layouts 9 and 5 nets (a measurement of their GDS); release 1.2's top of `release_k` 1 net (437.1 against 400); partition clean | `release_k` (flow/check_antenna_gds.py) |
+| top detailed route, DRC, LVS, antennas | clean | clean (0 router violations, 0 antenna nets) with the former abstract; **not met** with the present one: release 1.1's top 11 antenna nets (ring hops, up to 993.5 against 400), release 1.2's top 1 (ring[46], 691.6 against 400); DRC and LVS clean | `release_h` (`top_full`); `release_k` (`top_full`, `top_12`) |
+| antennas on the merged GDS, macros' own metal and gates | clean | **not met**: release_j's layouts 9 and 5 nets (a measurement of their GDS); in `release_k` release 1.1's top 3 nets (3277.7 against 2947.8), release 1.2's 1 net (437.1 against 400); partition clean | `release_k` (flow/check_antenna_gds.py) |
 | drawn contact at every macro pin | every pin | **not met**: 0 of 1,088 partition pins, 116 of 116 SRAM pins (release 1.2's top) | `release_k` (flow/check_pin_contact.py) |
 | top setup and hold | no violation | +0.063 ns setup at ss, +0.070 ns hold at ff (both modes; typical SRAM view with derates, estimate for SRAM paths) | `release_h` (`top_full`) |
 | top clock-pin slew at tt | at most 150 ps | 145.40 ps | `release_h` (`top_full`) |
