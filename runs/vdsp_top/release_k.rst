@@ -79,9 +79,12 @@ Release 1.1's top (top_full, ``signoff run`` in the group)::
   between them, so the top sees the 0.06 um2 input and no driver, and no
   diode finds a row in the channel.
 - wire9006/A ends an 866 um net along the network strip (net8126).
-- The group stopped at this failure. Scan shift, the four-state check,
-  flat timing, keep-out and network were then run by hand in the build
-  folder (see Not run).
+- The group stopped at this failure. Run by hand in the build folder
+  after it: scan shift (3,498 bits) and the four-state check pass, and
+  their fault runs fail; flat timing passes (setup +0.260 ns at ss, hold
+  +0.071 ns at ff, skew 0.578 ns at ss and 0.229 ns at ff); keep-out (its
+  fault run fails) and the network's 80 net trees pass. The view
+  comparisons and the placed top's check were not run.
 
 Release 1.2's top (top_12, ``signoff run`` in the group)::
 
@@ -148,8 +151,7 @@ as on release 1.2's top: 0 of 1,088 partition pins, 116 of 116 SRAM pins.
 Not run
 -------
 
-- Release 1.1's top: flat timing, both view comparisons, keep-out and
-  network were started by hand after its group stopped and had not ended
-  when this record was written; scan shift of its twelve chains passed.
+- Release 1.1's top: both view comparisons and the placed top's
+  floorplan check.
 - ``signoff run --release`` on any level, and the hand-off views.
 - The GDS measurement of release_j's layouts with the new check.

@@ -36,7 +36,7 @@ these results. Neither top is signed off at this commit.
 |---|---|
 | partition `vdsp_quad` | SIGNOFF PASS (28 checks); own checks pass; GDS antenna check passes (worst 356.5 against 400 on met3); layout unchanged |
 | release 1.2 top `vdsp_top_12` | SIGNOFF FAIL: antenna (1 net, ring[46] at 691.6 against 400), slew (18 pins at ss, worst 2.402 ns against 1.5 ns, network cells with diodes), record (cell area +2.3%; 4,323 diodes, up to 55 on one net) and frozen, which had run before release 1.1's top existed and passed when run again (`top_12_frozen`); setup +0.596 ns, hold +0.080 ns; flat timing, scan and four-state pass; GDS antenna check 1 net (store_data[121], 437.1 against 400); 1,088 of 1,088 partition pins without drawn contact |
-| release 1.1 top `vdsp_top` | SIGNOFF FAIL: antenna (11 ring hops between partition pins, up to 993.5 against 400 on met3), slew (17 pins at ss, worst 2.816 ns on an 866 um net along the network strip), record (cell area +3.0%); setup +0.260 ns, hold +0.071 ns; DRC and LVS pass; GDS antenna check 3 nets (3277.7 against 2947.8); 1,088 of 1,088 partition pins without drawn contact |
+| release 1.1 top `vdsp_top` | SIGNOFF FAIL: antenna (11 ring hops between partition pins, up to 993.5 against 400 on met3), slew (17 pins at ss, worst 2.816 ns on an 866 um net along the network strip), record (cell area +3.0%); setup +0.260 ns, hold +0.071 ns; DRC and LVS pass; flat timing, scan, four-state, keep-out and network pass (by hand); GDS antenna check 3 nets (3277.7 against 2947.8); 1,088 of 1,088 partition pins without drawn contact |
 
 Every partition pin is streamed on the pin datatype only (69/16 and
 70/16), and the top's wire and the partition's own metal meet only on that
