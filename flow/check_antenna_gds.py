@@ -51,6 +51,9 @@ def arguments():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--report", help="every violation, one a line")
     parser.add_argument("--def", dest="def_file", help="DEF of the top cell, to name instances and pins")
+    parser.add_argument("--power-pins", default="VDD VSS VPWR VGND", help="pins not measured for --pin-areas")
+    parser.add_argument("--pin-areas", help="write, for each pin of the top cell, the gate and diffusion "
+                                            "area that its net joins while the pin's own metal is etched")
     return parser.parse_args()
 
 
@@ -257,15 +260,20 @@ def main():
     l2n.threads = args.threads
     regions = {name: l2n.make_polygon_layer(index, name) for name, index in present.items()}
 
-    # Pins are streamed on the pin datatype only, so a top wire and a macro's
-    # own wire can meet on a pin shape alone. Pin shapes count as metal here,
-    # as the mask must have them; flow/check_pin_contact.py reports each such
-    # pin as an open.
+    # Pin shapes count as metal here, as the mask must have them; the flow
+    # draws them (flow/draw_pins.py), and flow/check_pin_contact.py reports
+    # any pin shape that is not drawn.
+    pin_regions = {}
     for name in METALS:
         pin_index = layout.find_layer(DRAWING[name][0], PIN_DATATYPE)
         if name in regions and pin_index is not None:
-            regions[name] = regions[name] + l2n.make_polygon_layer(pin_index, f"{name}_pin")
+            pin_regions[name] = l2n.make_polygon_layer(pin_index, f"{name}_pin")
+            regions[name] = regions[name] + pin_regions[name]
             l2n.register(regions[name], f"{name}_with_pins")
+    pin_names = top_pin_names(layout, top) if args.pin_areas else {}
+    if args.pin_areas and not pin_names:
+        raise CheckError(f"--pin-areas: no labelled pin shapes in {top.name}")
+    pin_areas = {}
     gate = regions["poly"] & regions["diff"]
     diffusion = regions["diff"] - regions["poly"]
     l2n.register(gate, "gate")
@@ -302,6 +310,9 @@ def main():
             l2n.connect(regions[metal])
             l2n.connect(regions[below], regions[cut])
             l2n.connect(regions[cut], regions[metal])
+        if metal in pin_regions:
+            l2n.connect(pin_regions[metal])
+            l2n.connect(regions[metal], pin_regions[metal])
         for text in texts.get(metal, []):
             l2n.connect(regions[metal], text)
         l2n.extract_netlist()
@@ -337,6 +348,10 @@ def main():
                     check["violations"] += 1
                     violations.append(finding)
 
+        if metal in pin_names and metal in pin_regions:
+            pin_areas.update(measure_pins(l2n, gate, diffusion, regions[metal], pin_regions[metal],
+                                          l2n.internal_top_cell().cell_index(), pin_names[metal], metal))
+
         if metal == "li1" and not checks.get("li1", {}).get("nets"):
             raise CheckError("no net with a gate and li1 found")
         found = {id(f): f for f in [c["worst"] for c in checks.values() if c["worst"]] + violations if "x" not in f}
@@ -365,6 +380,20 @@ def main():
     for name in unchecked:
         summary.append(f"note: {name} has no shapes under {top.name}, not checked")
 
+    if args.pin_areas:
+        wanted = {name for names in pin_names.values() for name in names.values()} - set(args.power_pins.split())
+        missing = sorted(wanted - set(pin_areas))
+        if missing:
+            raise CheckError(f"--pin-areas: {len(missing)} labelled pins not measured: {' '.join(missing[:10])}")
+        rows = ["# pin\tlayer\tgate_um2\tdiffusion_um2\tmetal_perimeter_um: what the pin's net joins inside "
+                f"{top.name} once the pin's own metal is etched (flow/check_antenna_gds.py)"]
+        for name, (metal, gate_area, diffusion_area, side) in sorted(pin_areas.items()):
+            if name not in wanted:
+                continue
+            rows.append(f"{name}\t{metal}\t{gate_area:.4f}\t{diffusion_area:.4f}\t{side:.4f}")
+        Path(args.pin_areas).write_text("\n".join(rows) + "\n")
+        summary.append(f"pin areas of {len(pin_areas)} pins written to {args.pin_areas}")
+
     violations.sort(key=lambda v: -v["ratio"] / v["limit"])
     lines = [line(v) for v in violations]
     if args.report:
@@ -390,6 +419,54 @@ def measure_nets(l2n, gate, diffusion, metal, cut):
     for cell in iterator.layout().each_cell():
         for shape in cell.shapes(iterator.layer()).each():
             yield cell, shape
+
+
+def top_pin_names(layout, top):
+    """For each metal, the top cell's pin shapes and the label text inside each."""
+    found = {}
+    for name in METALS:
+        number = DRAWING[name][0]
+        pin_index = layout.find_layer(number, PIN_DATATYPE)
+        if pin_index is None:
+            continue
+        labels = []
+        for datatype in (LABEL_DATATYPE, PIN_DATATYPE):
+            index = layout.find_layer(number, datatype)
+            if index is not None:
+                labels += [(shape.text.trans.disp, shape.text.string)
+                           for shape in top.shapes(index).each() if shape.is_text()]
+        pins = {}
+        for shape in top.shapes(pin_index).each():
+            if shape.is_text():
+                continue
+            polygon = shape.polygon
+            inside = {text for point, text in labels if polygon.inside(db.Point(point.x, point.y))}
+            if len(inside) > 1:
+                raise CheckError(f"{name} pin shape at {polygon.bbox()} has labels {' '.join(sorted(inside))}")
+            if inside:
+                pins[polygon.bbox()] = inside.pop()
+        if pins:
+            found[name] = pins
+    return found
+
+
+def measure_pins(l2n, gate, diffusion, metal, pins, top_index, names, layer):
+    """Gate, diffusion and metal side area (perimeter here) of each pin's net at this stage."""
+    expression = ("put('gate', area(gate)); put('diffusion', area(diffusion)); put('perimeter', perimeter(metal)); "
+                  "skip; copy(layer=0)")
+    result = l2n.evaluate_nets(pins, {"gate": gate, "diffusion": diffusion, "metal": metal}, expression, {})
+    measured = {}
+    iterator, _ = result.begin_shapes_rec()
+    for cell in iterator.layout().each_cell():
+        if cell.cell_index() != top_index:
+            continue
+        for shape in cell.shapes(iterator.layer()).each():
+            name = names.get(shape.bbox())
+            if name is None:
+                continue
+            values = shape.properties()
+            measured[name] = (layer, values["gate"], values["diffusion"], values["perimeter"])
+    return measured
 
 
 def describe(l2n, gate, placement, names, violations, dbu):

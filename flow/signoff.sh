@@ -11,7 +11,7 @@
 #
 #   partition  quad-final, quad-views and the top's synthesis (first, alone);
 #              then the partition's sign-off, its scan shift, its floorplan
-#              check and the antenna check of its GDS
+#              check, and the antenna and pin contact checks of its GDS
 #   top        release 1.1's top to GDS, its sign-off, scan shift, four-state;
 #              once the partition group has passed, flat timing, both view
 #              comparisons, keep-out, network, the placed top's check, and
@@ -57,6 +57,7 @@ partition_group() {
   step openroad -python -exit flow/check_floorplan.py build/vdsp_quad/3_1_global_place.odb \
     --require-scan --start build/vdsp_quad/2_floorplan.odb
   step $MAKE quad-antenna
+  step $MAKE quad-pin-contact
 }
 
 top_group() {

@@ -7,7 +7,7 @@ QUAD_SCRIPTS := flow/vdsp_quad/setup.tcl constraints/vdsp_quad.sdc
 
 QUAD_FINAL := $(QUAD_BUILD)/final
 
-.PHONY: quad-synth quad-floorplan quad-place quad-cts quad-route quad-final quad-views quad-scan quad-ci quad-antenna
+.PHONY: quad-synth quad-floorplan quad-place quad-cts quad-route quad-final quad-views quad-scan quad-ci quad-antenna quad-pin-contact
 
 quad-synth: $(QUAD_BUILD)/1_synth.v
 quad-floorplan: $(QUAD_BUILD)/2_floorplan.odb
@@ -93,20 +93,40 @@ $(QUAD_FINAL)/klayout.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	sed -i "s|layer_map('areaid.analog|layer_map($(QUAD_FILL_LAYERS)'areaid.analog|" $@
 	grep -q "met4.FILL : 51/28" $@
 
-$(QUAD_FINAL)/vdsp_quad.gds: $(QUAD_FINAL)/vdsp_quad.odb $(QUAD_FINAL)/klayout.lyt
+# The streaming writes the partition's pins on the pin datatype only, so
+# flow/draw_pins.py draws them on the drawing datatype as well.
+$(QUAD_FINAL)/vdsp_quad.gds: $(QUAD_FINAL)/vdsp_quad.odb $(QUAD_FINAL)/klayout.lyt $(call stamp,quad-gds,flow/draw_pins.py)
 	set -o pipefail; klayout -zz -rd design_name=vdsp_quad -rd in_def=$(QUAD_FINAL)/vdsp_quad.def \
 	  -rd in_files="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(QUAD_FINAL)/klayout.lyt -rd layer_map="" \
+	  -rd out_file=$@.partial -rd tech_file=$(QUAD_FINAL)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(QUAD_BUILD)/logs/6_gds.log
 	! grep -qi "warn\|error" $(QUAD_BUILD)/logs/6_gds.log
+	set -o pipefail; $(PYTHON_EXE) flow/draw_pins.py $@.partial --cell vdsp_quad | tee -a $(QUAD_BUILD)/logs/6_gds.log
+	mv $@.partial $@
 
 # ANTENNAS ON THE GDS
 # The streamed layout against the technology LEF's antenna rules, as at the
 # top (flow/vdsp_top/rules.mk).
-quad-antenna: $(QUAD_FINAL)/vdsp_quad.gds
-	mkdir -p $(QUAD_BUILD)/reports
-	set -o pipefail; $(PYTHON_EXE) flow/check_antenna_gds.py $< --cell vdsp_quad --threads $(THREADS) \
-	  --def $(QUAD_FINAL)/vdsp_quad.def --report $(QUAD_BUILD)/reports/antenna_gds.rpt | tee $(QUAD_BUILD)/reports/antenna_gds.log
+# One run also measures, for each pin, what its net joins inside once the
+# pin's own metal is etched, which the abstract's antenna areas come from
+# (flow/vdsp_quad/lef_antenna.py). The measurement is kept whatever the
+# verdict, which quad-antenna then reads; an error (exit 2) keeps nothing.
+QUAD_ANTENNA := $(QUAD_BUILD)/reports/antenna_gds
+$(QUAD_BUILD)/reports/pin_areas.tsv: $(QUAD_FINAL)/vdsp_quad.gds $(call stamp,quad-antenna,flow/check_antenna_gds.py)
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/check_antenna_gds.py $< --cell vdsp_quad --threads $(THREADS) --def $(QUAD_FINAL)/vdsp_quad.def \
+	  --report $(QUAD_ANTENNA).rpt --pin-areas $@.partial > $(QUAD_ANTENNA).log 2>&1; \
+	  status=$$?; cat $(QUAD_ANTENNA).log; echo $$status > $(QUAD_ANTENNA).status; test $$status -le 1
+	mv $@.partial $@
+
+quad-antenna: $(QUAD_BUILD)/reports/pin_areas.tsv
+	cat $(QUAD_ANTENNA).log
+	test "$$(cat $(QUAD_ANTENNA).status)" = 0
+
+# PIN CONTACT ON THE GDS
+# Every pin shape of the partition lies within its drawn metal.
+quad-pin-contact: $(QUAD_FINAL)/vdsp_quad.gds
+	set -o pipefail; $(PYTHON_EXE) flow/check_pin_contact.py $< --cell vdsp_quad | tee $(QUAD_BUILD)/reports/pin_contact.log
 
 # PARTITION VIEWS
 # Each corner gives a setup view (vdsp_quad_PVT.lib, which the top's flow
@@ -115,9 +135,9 @@ quad-antenna: $(QUAD_FINAL)/vdsp_quad.gds
 # its pins' antenna areas last.
 QUAD_VIEW_SCRIPTS := flow/vdsp_quad/views.tcl flow/handoff/timing_model.tcl flow/handoff/liberty_view.py flow/vdsp_quad/lef_antenna.py
 $(QUAD_BUILD)/views/vdsp_quad.lef: $(QUAD_FINAL)/vdsp_quad_slow.spef $(QUAD_FINAL)/vdsp_quad_typical.spef $(QUAD_FINAL)/vdsp_quad_fast.spef \
-    $(call stamp,quad-views,$(QUAD_SCRIPTS) $(QUAD_VIEW_SCRIPTS))
+    $(QUAD_BUILD)/reports/pin_areas.tsv $(call stamp,quad-views,$(QUAD_SCRIPTS) $(QUAD_VIEW_SCRIPTS))
 	mkdir -p $(QUAD_BUILD)/logs
 	set -o pipefail; for corner in slow fast typical; do \
 	  QUAD_CORNER=$$corner $(QUAD_OPENROAD) flow/vdsp_quad/views.tcl 2>&1 | tee $(QUAD_BUILD)/logs/7_views_$$corner.log || exit 1; \
 	done
-	openroad -python -exit flow/vdsp_quad/lef_antenna.py $(QUAD_FINAL)/vdsp_quad.odb $@
+	$(PYTHON_EXE) flow/vdsp_quad/lef_antenna.py $@ $(QUAD_BUILD)/reports/pin_areas.tsv $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef

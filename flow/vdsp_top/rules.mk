@@ -149,11 +149,16 @@ $(TOP_BUILD)/final/klayout.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(T
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(@D) \
 	  --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(TOP_MACRO_LEFS)
 
-$(TOP_BUILD)/final/vdsp_top.gds: $(TOP_BUILD)/final/vdsp_top.odb $(TOP_BUILD)/final/klayout.lyt $(TOP_GDS_CELLS)
+# The streaming writes the top's own pins on the pin datatype only, so
+# flow/draw_pins.py draws them on the drawing datatype as well (the
+# partition's are drawn in its own GDS).
+$(TOP_BUILD)/final/vdsp_top.gds: $(TOP_BUILD)/final/vdsp_top.odb $(TOP_BUILD)/final/klayout.lyt $(TOP_GDS_CELLS) $(call stamp,top-gds,flow/draw_pins.py)
 	klayout -zz -rd design_name=vdsp_top -rd in_def=$(TOP_BUILD)/final/vdsp_top.def \
-	  -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/final/klayout.lyt \
+	  -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file="" -rd out_file=$@.partial -rd tech_file=$(TOP_BUILD)/final/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py $(call TOP_LOG,gds)
 	! grep -qi "warn\|error" $(TOP_BUILD)/logs/gds.log
+	$(PYTHON_EXE) flow/draw_pins.py $@.partial --cell vdsp_top $(call TOP_LOG,gds_pins)
+	mv $@.partial $@
 	openroad -python -exit $(TOP_FLOW)/layout_image.py $(TOP_BUILD)/final/vdsp_top.odb $(TOP_BUILD)/final/vdsp_top.png $(call TOP_LOG,final_image)
 
 # REPORTS
@@ -188,10 +193,11 @@ top-keepout-fault: $(TOP_BUILD)/final/vdsp_top.gds
 # ANTENNAS AND PIN CONTACT ON THE LAYOUT
 # check_antennas sees a partition or an SRAM only as its abstract, so the
 # merged GDS is checked against the technology LEF's antenna rules with the
-# macros' own metal and gates. A macro's pins are streamed on the pin
-# datatype only, so every top wire on a macro pin must also meet the macro's
-# own drawn metal. The fault run cuts the partition's met3 back from its
-# pins, in a copy, and must fail.
+# macros' own metal and gates. The pin datatype makes no mask, so every pin
+# shape of the top must lie within drawn metal, and every top wire on a
+# macro pin must meet the macro's own drawn metal. The fault run cuts the
+# partition's met3 back from its pins and takes the top's drawn met2 and
+# met3 off its port pins, in a copy, and must fail on both.
 top-antenna: $(TOP_BUILD)/final/vdsp_top.gds
 	mkdir -p $(TOP_BUILD)/reports
 	set -o pipefail; $(PYTHON_EXE) flow/check_antenna_gds.py $< --cell vdsp_top --threads $(THREADS) \
@@ -201,6 +207,8 @@ top-antenna: $(TOP_BUILD)/final/vdsp_top.gds
 top-pin-contact-fault: $(TOP_BUILD)/final/vdsp_top.gds
 	$(PYTHON_EXE) tests/pin_contact_fault.py $< $(TOP_BUILD)/pin_contact_fault.gds
 	! $(PYTHON_EXE) flow/check_pin_contact.py $(TOP_BUILD)/pin_contact_fault.gds > $(TOP_BUILD)/reports/pin_contact_fault.log
+	grep -q "^open " $(TOP_BUILD)/reports/pin_contact_fault.log
+	grep -q "^undrawn " $(TOP_BUILD)/reports/pin_contact_fault.log
 	rm -f $(TOP_BUILD)/pin_contact_fault.gds
 
 top-clean:
