@@ -98,11 +98,11 @@ $(QUAD_FINAL)/klayout.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 $(QUAD_FINAL)/vdsp_quad.gds: $(QUAD_FINAL)/vdsp_quad.odb $(QUAD_FINAL)/klayout.lyt $(call stamp,quad-gds,flow/draw_pins.py)
 	set -o pipefail; klayout -zz -rd design_name=vdsp_quad -rd in_def=$(QUAD_FINAL)/vdsp_quad.def \
 	  -rd in_files="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds" -rd seal_file="" \
-	  -rd out_file=$@.partial -rd tech_file=$(QUAD_FINAL)/klayout.lyt -rd layer_map="" \
+	  -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(QUAD_FINAL)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(QUAD_BUILD)/logs/6_gds.log
 	! grep -qi "warn\|error" $(QUAD_BUILD)/logs/6_gds.log
-	set -o pipefail; $(PYTHON_EXE) flow/draw_pins.py $@.partial --cell vdsp_quad | tee -a $(QUAD_BUILD)/logs/6_gds.log
-	mv $@.partial $@
+	set -o pipefail; $(PYTHON_EXE) flow/draw_pins.py $(@:.gds=.partial.gds) --cell vdsp_quad | tee -a $(QUAD_BUILD)/logs/6_gds.log
+	mv $(@:.gds=.partial.gds) $@
 
 # ANTENNAS ON THE GDS
 # The streamed layout against the technology LEF's antenna rules, as at the

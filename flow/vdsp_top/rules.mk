@@ -154,11 +154,11 @@ $(TOP_BUILD)/final/klayout.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(T
 # partition's are drawn in its own GDS).
 $(TOP_BUILD)/final/vdsp_top.gds: $(TOP_BUILD)/final/vdsp_top.odb $(TOP_BUILD)/final/klayout.lyt $(TOP_GDS_CELLS) $(call stamp,top-gds,flow/draw_pins.py)
 	klayout -zz -rd design_name=vdsp_top -rd in_def=$(TOP_BUILD)/final/vdsp_top.def \
-	  -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file="" -rd out_file=$@.partial -rd tech_file=$(TOP_BUILD)/final/klayout.lyt \
+	  -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file="" -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(TOP_BUILD)/final/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py $(call TOP_LOG,gds)
 	! grep -qi "warn\|error" $(TOP_BUILD)/logs/gds.log
-	$(PYTHON_EXE) flow/draw_pins.py $@.partial --cell vdsp_top $(call TOP_LOG,gds_pins)
-	mv $@.partial $@
+	$(PYTHON_EXE) flow/draw_pins.py $(@:.gds=.partial.gds) --cell vdsp_top $(call TOP_LOG,gds_pins)
+	mv $(@:.gds=.partial.gds) $@
 	openroad -python -exit $(TOP_FLOW)/layout_image.py $(TOP_BUILD)/final/vdsp_top.odb $(TOP_BUILD)/final/vdsp_top.png $(call TOP_LOG,final_image)
 
 # REPORTS
