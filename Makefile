@@ -75,7 +75,8 @@ ci-four-state:
 ci-four-state-fault:
 	tests/four_state.sh --fault $(call CI_LOG,four-state-fault)
 
-# The GDS antenna check on small drawn cases, each against its hand figure.
+# The GDS antenna check on small drawn cases, each against its hand figures,
+# the areas that --pin-areas measures at a labelled pin included.
 ci-antenna-fault:
 	python3 tests/antenna_gds_fault.py build/ci/antenna_cases $(call CI_LOG,antenna-fault)
 

@@ -91,6 +91,12 @@ def write_case(path, length, diode, split):
     else:
         top.shapes(met3).insert(wire)
 
+    # A labelled met3 pin at the wire's far end, inside the wire, which
+    # --pin-areas measures at the met3 stage.
+    pins = layout.layer(LAYERS["met3"][0], 16)
+    top.shapes(pins).insert(db.DBox(wire.left, wire.bottom, wire.left + 0.3, wire.top))
+    top.shapes(layout.layer(LAYERS["met3"][0], 5)).insert(db.DText("P", wire.left + 0.15, y))
+
     if diode:
         top.insert(db.DCellInstArray(layout.cell("sky130_fd_sc_hd__diode_2").cell_index(), db.DTrans(DIODE_X, 0)))
         stack(top, layout, DIODE_PIN, diode)
@@ -120,8 +126,10 @@ def main():
         report = folder / f"{name}.rpt"
         write_case(gds, length, diode, split)
         report.unlink(missing_ok=True)
-        run = subprocess.run([sys.executable, str(CHECK), str(gds), "--threads", "1", "--report", str(report)],
-                             capture_output=True, text=True)
+        areas = folder / f"{name}.tsv"
+        areas.unlink(missing_ok=True)
+        run = subprocess.run([sys.executable, str(CHECK), str(gds), "--threads", "1", "--report", str(report),
+                              "--pin-areas", str(areas)], capture_output=True, text=True)
         found = figures(run.stdout)
         problems = []
         if run.returncode != expected:
@@ -135,6 +143,14 @@ def main():
             problems.append(f"violations on {flagged or 'no layer'}")
         if run.returncode == 2:
             problems.append(run.stderr.strip())
+        # The pin's net at the met3 stage: the buf's gate, the diode only
+        # where it joins below met3, and the wire's perimeter.
+        pin_wanted = (GATE, DIODE if diode == "met1" else 0.0, 2 * (length + WIRE_WIDTH))
+        rows = [line.split("\t") for line in areas.read_text().splitlines()
+                if not line.startswith("#")] if areas.exists() else []
+        pin_got = tuple(float(v) for v in rows[0][2:5]) if len(rows) == 1 and rows[0][:2] == ["P", "met3"] else None
+        if pin_got is None or any(abs(a - b) > 0.001 * max(1.0, b) for a, b in zip(pin_got, pin_wanted)):
+            problems.append(f"pin P areas {pin_got}, hand figures {tuple(round(v, 4) for v in pin_wanted)}")
         verdict = "FAIL" if problems else "PASS"
         compared = ", ".join(f"{layer} {ratio:.1f} against {limit:.1f} by hand, {found.get(layer, ('-', '-'))[0]} "
                              f"against {found.get(layer, ('-', '-'))[1]} by the check" for layer, ratio, limit in wanted)
