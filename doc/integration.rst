@@ -163,21 +163,28 @@ Notes on the views:
 - The written SDC holds the case analysis of its mode. Port delays refer to a
   register at the level's mean clock arrival. The flow's multicycle on
   ``scan_en`` is not part of it (see `Scan and modes`_).
-- Each signal input of an abstract states a gate area of 0.06 um2, or the
-  gate area of the cells on its net where that is smaller, and no pin
-  states a diffusion area (flow/vdsp_quad/lef_antenna.py). The abstract
-  cannot say which of the level's own metals joins a gate or a driver to
-  the pin, nor how much of that metal there is, and OpenROAD's
-  ``check_antennas`` ignores a ``LAYER`` on these areas and any
-  ``ANTENNAPARTIALMETALSIDEAREA``. A driver inside that joins the pin only
-  through a higher metal discharges nothing while the pin's own layer is
-  etched, so the top repairs as if no driver were there.
-- The merged GDS of each level is checked against the technology LEF's
-  antenna rules with every macro's own metal and gates, stage by stage
-  (``make quad-antenna`` and ``make top-antenna``, flow/check_antenna_gds.py).
-  Pins are streamed on the pin datatype only, so ``make top-antenna`` also
-  checks that every top wire on a partition or SRAM pin meets the macro's
-  drawn metal (flow/check_pin_contact.py).
+- The partition's abstract states, for each signal pin, what the pin's net
+  joins inside the partition once the pin's own metal is etched, measured
+  on the partition's GDS layer by layer (``check_antenna_gds.py
+  --pin-areas``, flow/vdsp_quad/lef_antenna.py): the diffusion of drivers
+  and diodes as ``ANTENNADIFFAREA``, and the gate area less the side area
+  of the partition's own metal on that layer over the layer's limit at that
+  diffusion as ``ANTENNAGATEAREA``. A cell that joins the pin only through
+  a higher metal is left out, and a pin that joins no gate or no diffusion
+  there states none. OpenROAD's ``check_antennas`` ignores a ``LAYER`` on
+  these areas and any ``ANTENNAPARTIALMETALSIDEAREA``, so the partition's
+  own metal is taken out of the gate area instead; its metal above the
+  pin's layer is not stated. The SRAM's LEF copy states 0.06 um2 on each
+  input.
+- The GDS of each level is checked against the technology LEF's antenna
+  rules with every macro's own metal and gates, stage by stage (``make
+  quad-antenna`` and ``make top-antenna``, flow/check_antenna_gds.py). The
+  flow draws every pin shape of a level on its metal's drawing datatype
+  (flow/draw_pins.py), since the DEF streaming writes pins on the pin
+  datatype only, which makes no mask. ``make quad-pin-contact`` and ``make
+  top-antenna`` check that each pin shape of the level lies within drawn
+  metal and that every top wire on a partition or SRAM pin meets the
+  macro's drawn metal (flow/check_pin_contact.py).
 - The partition's abstract obstructs every layer it uses over its whole
   die. The top's abstract keeps the real shapes, so the north-east keep-out
   stays open (see `Keep-out`_).

@@ -178,7 +178,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && [llength $slow_
   }
   repair_design -slew_margin 10 -cap_margin 10
   if {$split == 0} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
     repair_timing -hold -hold_margin 0.08 -setup_margin 0.03
   }
 

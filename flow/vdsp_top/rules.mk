@@ -108,13 +108,18 @@ $(TOP_BUILD)/eco_1.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/spef/route_slow.spef
     $(call stamp,top-eco,$(TOP_COMMON) $(TOP_FLOW)/eco.tcl)
 	TOP_ECO_ROUND=1 $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl $(call TOP_LOG,eco_1)
 
+# The last ECO round writes into final/, and its database moves to rounds/
+# for the repeater stage, which writes the final one.
+move_rounds = mkdir -p $(TOP_BUILD)/rounds; for suffix in def v odb; do mv $(TOP_BUILD)/final/vdsp_top.$$suffix $(TOP_BUILD)/rounds/; done
+
 ifeq ($(TOP_LATE_ROUNDS),)
-$(TOP_BUILD)/final/vdsp_top.odb: $(TOP_BUILD)/eco_1.odb $(TOP_BUILD)/spef/eco_1_slow.spef $(TOP_BUILD)/spef/eco_1_fast.spef
+$(TOP_BUILD)/rounds/vdsp_top.odb: $(TOP_BUILD)/eco_1.odb $(TOP_BUILD)/spef/eco_1_slow.spef $(TOP_BUILD)/spef/eco_1_fast.spef
 	TOP_ECO_ROUND=2 $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl $(call TOP_LOG,eco_2)
+	$(move_rounds)
 else
 # A release may add rounds 3 and 4 of its own (round_3.tcl and round_4.tcl
 # in the folder TOP_LATE_ROUNDS). Round 2's database then moves to eco_2,
-# and round 4 writes the final one.
+# and round 4's to rounds/.
 $(TOP_BUILD)/eco_2/vdsp_top.odb: $(TOP_BUILD)/eco_1.odb $(TOP_BUILD)/spef/eco_1_slow.spef $(TOP_BUILD)/spef/eco_1_fast.spef
 	TOP_ECO_ROUND=2 $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl $(call TOP_LOG,eco_2)
 	mkdir -p $(@D)
@@ -133,10 +138,23 @@ $(TOP_BUILD)/spef/eco_3_%.spef: $(TOP_BUILD)/eco_3/vdsp_top.odb $(call stamp,top
 	mkdir -p $(@D)
 	TOP_DB=$< TOP_CORNER=$* TOP_SPEF=$@ $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl $(call TOP_LOG,extract_eco_3_$*)
 
-$(TOP_BUILD)/final/vdsp_top.odb: $(TOP_BUILD)/eco_3/vdsp_top.odb $(TOP_BUILD)/spef/eco_3_slow.spef $(TOP_BUILD)/spef/eco_3_fast.spef \
+$(TOP_BUILD)/rounds/vdsp_top.odb: $(TOP_BUILD)/eco_3/vdsp_top.odb $(TOP_BUILD)/spef/eco_3_slow.spef $(TOP_BUILD)/spef/eco_3_fast.spef \
     $(call stamp,top-round-4,$(TOP_COMMON) $(TOP_LATE_ROUNDS)/late_rounds.tcl $(TOP_LATE_ROUNDS)/round_4.tcl)
 	$(TOP_OPENROAD) $(TOP_LATE_ROUNDS)/round_4.tcl $(call TOP_LOG,eco_4)
+	$(move_rounds)
 endif
+
+# REPEATERS
+# Pins over the slew limit on the extracted rounds get repeaters on their
+# nets' routed paths (flow/vdsp_top/repeaters.tcl).
+$(TOP_BUILD)/spef/rounds_%.spef: $(TOP_BUILD)/rounds/vdsp_top.odb $(call stamp,top-extract,$(TOP_FLOW)/extract.tcl)
+	mkdir -p $(@D)
+	TOP_DB=$< TOP_CORNER=$* TOP_SPEF=$@ $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl $(call TOP_LOG,extract_rounds_$*)
+
+$(TOP_BUILD)/final/vdsp_top.odb: $(TOP_BUILD)/rounds/vdsp_top.odb $(TOP_BUILD)/spef/rounds_slow.spef $(TOP_BUILD)/spef/rounds_fast.spef \
+    $(call stamp,top-repeaters,$(TOP_COMMON) $(TOP_FLOW)/repeaters.tcl $(TOP_FLOW)/repeater_points.py)
+	mkdir -p $(TOP_BUILD)/reports
+	TOP_REPEAT_FROM=rounds/vdsp_top $(TOP_OPENROAD) $(TOP_FLOW)/repeaters.tcl $(call TOP_LOG,repeaters)
 
 # GDS
 # KLayout finds the LEFs relative to the DEF's folder, so the technology
