@@ -15,18 +15,18 @@ vdsp_quad,timed_endpoints,5608
 vdsp_quad,wire_length_um,664631
 vdsp_top,bench_fir_block_cycles,34
 vdsp_top,bench_load_latency_cycles,5
-vdsp_top,cell_area_um2,260970
+vdsp_top,cell_area_um2,266942
 vdsp_top,core_area_um2,7.28703e+06
 vdsp_top,die_area_um2,7.35332e+06
 vdsp_top,excepted_endpoints,0
 vdsp_top,exceptions,1
-vdsp_top,hold_slack_ns,0.069525
+vdsp_top,hold_slack_ns,0.079393
 vdsp_top,period_ns,12.658
-vdsp_top,power_mw,182.904
-vdsp_top,setup_slack_ns,0.062585
+vdsp_top,power_mw,183.188
+vdsp_top,setup_slack_ns,0.04138
 vdsp_top,synth_cells,15298
 vdsp_top,timed_endpoints,20832
-vdsp_top,wire_length_um,2.91431e+06
+vdsp_top,wire_length_um,2.91585e+06
 vdsp_top_12,bench_fir_block_cycles,34
 vdsp_top_12,bench_load_latency_cycles,5
 vdsp_top_12,cell_area_um2,263792
