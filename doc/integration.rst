@@ -163,18 +163,18 @@ Notes on the views:
 - The written SDC holds the case analysis of its mode. Port delays refer to a
   register at the level's mean clock arrival. The flow's multicycle on
   ``scan_en`` is not part of it (see `Scan and modes`_).
-- The partition's abstract states, for each signal pin, what the pin's net
-  joins inside the partition once the pin's own metal is etched, measured
-  on the partition's GDS layer by layer (``check_antenna_gds.py
-  --pin-areas``, flow/vdsp_quad/lef_antenna.py): the diffusion of drivers
-  and diodes as ``ANTENNADIFFAREA``, and the gate area less the side area
-  of the partition's own metal on that layer over the layer's limit at that
-  diffusion as ``ANTENNAGATEAREA``. A cell that joins the pin only through
-  a higher metal is left out, and a pin that joins no gate or no diffusion
-  there states none. OpenROAD's ``check_antennas`` ignores a ``LAYER`` on
-  these areas and any ``ANTENNAPARTIALMETALSIDEAREA``, so the partition's
-  own metal is taken out of the gate area instead; its metal above the
-  pin's layer is not stated. The SRAM's LEF copy states 0.06 um2 on each
+- The partition's abstract states each signal pin's antenna areas from the
+  partition's GDS, measured layer by layer at each stage from the pin's own
+  metal up (``check_antenna_gds.py --pin-areas``,
+  flow/vdsp_quad/lef_antenna.py): as ``ANTENNADIFFAREA`` the diffusion of
+  drivers and diodes that the pin's net joins at its own layer, and as
+  ``ANTENNAGATEAREA`` the least over the stages that join a gate of that
+  gate area less the side area of the partition's own metal of the stage
+  over the stage's limit. A driver that joins the pin only through a higher
+  metal is left out, and a pin that joins no gate states none. OpenROAD's
+  ``check_antennas`` ignores a ``LAYER`` on these areas and any
+  ``ANTENNAPARTIALMETALSIDEAREA``, so the partition's own metal is taken
+  out of the gate area instead. The SRAM's LEF copy states 0.06 um2 on each
   input.
 - The GDS of each level is checked against the technology LEF's antenna
   rules with every macro's own metal and gates, stage by stage (``make

@@ -52,8 +52,8 @@ def arguments():
     parser.add_argument("--report", help="every violation, one a line")
     parser.add_argument("--def", dest="def_file", help="DEF of the top cell, to name instances and pins")
     parser.add_argument("--power-pins", default="VDD VSS VPWR VGND", help="pins not measured for --pin-areas")
-    parser.add_argument("--pin-areas", help="write, for each pin of the top cell, the gate and diffusion "
-                                            "area that its net joins while the pin's own metal is etched")
+    parser.add_argument("--pin-areas", help="write, for each pin of the top cell and each stage from its own "
+                                            "metal up, the gate and diffusion area that its net joins")
     return parser.parse_args()
 
 
@@ -348,9 +348,14 @@ def main():
                     check["violations"] += 1
                     violations.append(finding)
 
-        if metal in pin_names and metal in pin_regions:
-            pin_areas.update(measure_pins(l2n, gate, diffusion, regions[metal], pin_regions[metal],
-                                          l2n.internal_top_cell().cell_index(), pin_names[metal], metal))
+        # Each pin at this stage and every later one: what its net joins,
+        # and the perimeter of this stage's metal on it.
+        for pin_metal in METALS[:METALS.index(metal) + 1]:
+            if pin_metal in pin_names and pin_metal in pin_regions:
+                for name, values in measure_pins(l2n, gate, diffusion, regions[metal], pin_regions[pin_metal],
+                                                 l2n.internal_top_cell().cell_index(), pin_names[pin_metal],
+                                                 pin_metal).items():
+                    pin_areas[(name, metal)] = values
 
         if metal == "li1" and not checks.get("li1", {}).get("nets"):
             raise CheckError("no net with a gate and li1 found")
@@ -382,17 +387,20 @@ def main():
 
     if args.pin_areas:
         wanted = {name for names in pin_names.values() for name in names.values()} - set(args.power_pins.split())
-        missing = sorted(wanted - set(pin_areas))
+        measured = {name for name, _ in pin_areas}
+        missing = sorted(wanted - measured)
         if missing:
             raise CheckError(f"--pin-areas: {len(missing)} labelled pins not measured: {' '.join(missing[:10])}")
-        rows = ["# pin\tlayer\tgate_um2\tdiffusion_um2\tmetal_perimeter_um: what the pin's net joins inside "
-                f"{top.name} once the pin's own metal is etched (flow/check_antenna_gds.py)"]
-        for name, (metal, gate_area, diffusion_area, side) in sorted(pin_areas.items()):
+        rows = ["# pin\tlayer\tstage\tgate_um2\tdiffusion_um2\tmetal_perimeter_um: what the pin's net joins "
+                f"inside {top.name} once the stage's metal is etched, and the perimeter of that metal on it, "
+                "from the pin's own layer up (flow/check_antenna_gds.py)"]
+        for (name, stage), (metal, gate_area, diffusion_area, side) in sorted(
+                pin_areas.items(), key=lambda item: (item[0][0], METALS.index(item[0][1]))):
             if name not in wanted:
                 continue
-            rows.append(f"{name}\t{metal}\t{gate_area:.4f}\t{diffusion_area:.4f}\t{side:.4f}")
+            rows.append(f"{name}\t{metal}\t{stage}\t{gate_area:.4f}\t{diffusion_area:.4f}\t{side:.4f}")
         Path(args.pin_areas).write_text("\n".join(rows) + "\n")
-        summary.append(f"pin areas of {len(pin_areas)} pins written to {args.pin_areas}")
+        summary.append(f"pin areas of {len(wanted)} pins at {len(rows) - 1} stages written to {args.pin_areas}")
 
     violations.sort(key=lambda v: -v["ratio"] / v["limit"])
     lines = [line(v) for v in violations]

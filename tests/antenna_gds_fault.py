@@ -147,10 +147,19 @@ def main():
         # where it joins below met3, and the wire's perimeter.
         pin_wanted = (GATE, DIODE if diode == "met1" else 0.0, 2 * (length + WIRE_WIDTH))
         rows = [line.split("\t") for line in areas.read_text().splitlines()
-                if not line.startswith("#")] if areas.exists() else []
-        pin_got = tuple(float(v) for v in rows[0][2:5]) if len(rows) == 1 and rows[0][:2] == ["P", "met3"] else None
+                if not line.startswith("#") and line.split("\t")[2:3] == ["met3"]] if areas.exists() else []
+        pin_got = tuple(float(v) for v in rows[0][3:6]) if len(rows) == 1 and rows[0][:2] == ["P", "met3"] else None
         if pin_got is None or any(abs(a - b) > 0.001 * max(1.0, b) for a, b in zip(pin_got, pin_wanted)):
             problems.append(f"pin P areas {pin_got}, hand figures {tuple(round(v, 4) for v in pin_wanted)}")
+        # Where the diode joins on met4, the met4 stage has it, with the
+        # strap's perimeter.
+        if diode == "met4":
+            upper = [line.split("\t") for line in areas.read_text().splitlines()
+                     if line.split("\t")[:3] == ["P", "met3", "met4"]] if areas.exists() else []
+            upper_got = tuple(float(v) for v in upper[0][3:6]) if len(upper) == 1 else None
+            upper_wanted = (GATE, DIODE, 2 * (STRAP[1] - STRAP[0] + STRAP[2]))
+            if upper_got is None or any(abs(a - b) > 0.001 * max(1.0, b) for a, b in zip(upper_got, upper_wanted)):
+                problems.append(f"pin P at met4 {upper_got}, hand figures {tuple(round(v, 4) for v in upper_wanted)}")
         verdict = "FAIL" if problems else "PASS"
         compared = ", ".join(f"{layer} {ratio:.1f} against {limit:.1f} by hand, {found.get(layer, ('-', '-'))[0]} "
                              f"against {found.get(layer, ('-', '-'))[1]} by the check" for layer, ratio, limit in wanted)
