@@ -112,14 +112,20 @@ $(TOP_BUILD)/eco_1.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/spef/route_slow.spef
 # for the repeater stage, which writes the final one.
 move_rounds = mkdir -p $(TOP_BUILD)/rounds; for suffix in def v odb; do mv $(TOP_BUILD)/final/vdsp_top.$$suffix $(TOP_BUILD)/rounds/; done
 
+# Rounds 3 and 4 (flow/release_1_2), written for release 1.2's top, follow
+# round 2 at both tops: in run release_l, release 1.1's top came out of
+# round 2 at setup -2.215 ns, with three broadcast trees strung along
+# detours that only round 3 takes out. TOP_LATE_ROUNDS= gives the two
+# rounds alone.
+TOP_LATE_ROUNDS ?= flow/release_1_2
 ifeq ($(TOP_LATE_ROUNDS),)
 $(TOP_BUILD)/rounds/vdsp_top.odb: $(TOP_BUILD)/eco_1.odb $(TOP_BUILD)/spef/eco_1_slow.spef $(TOP_BUILD)/spef/eco_1_fast.spef
 	TOP_ECO_ROUND=2 $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl $(call TOP_LOG,eco_2)
 	$(move_rounds)
 else
-# A release may add rounds 3 and 4 of its own (round_3.tcl and round_4.tcl
-# in the folder TOP_LATE_ROUNDS). Round 2's database then moves to eco_2,
-# and round 4's to rounds/.
+# With rounds 3 and 4 (round_3.tcl and round_4.tcl in the folder
+# TOP_LATE_ROUNDS), round 2's database moves to eco_2, and round 4's to
+# rounds/.
 $(TOP_BUILD)/eco_2/vdsp_top.odb: $(TOP_BUILD)/eco_1.odb $(TOP_BUILD)/spef/eco_1_slow.spef $(TOP_BUILD)/spef/eco_1_fast.spef
 	TOP_ECO_ROUND=2 $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl $(call TOP_LOG,eco_2)
 	mkdir -p $(@D)

@@ -11,40 +11,29 @@ eight 512 x 32 1RW+1R SRAM macros.
 
 <img src="runs/vdsp_top/release_1_1.png" width="480" alt="Routed top level of release 1.1">
 
-## Present state: not signed off
+## Present state
 
 The layouts of run `release_j`, on which release 1.2 was signed off, break
-the technology LEF's antenna rule in their GDS, though `check_antennas`
-passed them: a measurement with the partitions' and SRAMs' own metal and
-gates found 9 nets on release 1.2's top and 5 on release 1.1's, all on
-met3 (up to 2132 against 400). The partition's abstract had given each pin
-the gate area and diffusion of the cells on its net, so the top took a
-driver inside a partition as joined at the pin's layer, where in the GDS it
-can join only through met4. The abstract now states 0.06 um2 on each input and
-no diffusion (doc/integration.rst, Hand-off views), the top's global route
-puts in jumpers before diodes, and `make signoff` checks each merged GDS
-against the antenna rules with the macros' own metal and gates
-(flow/check_antenna_gds.py) and checks each macro pin for drawn contact
-(flow/check_pin_contact.py).
+the technology LEF's antenna rule in their GDS, and in every GDS before run
+`release_l` no partition pin joined the partition's own metal, since the
+flow's DEF streaming writes pins on the pin datatype only, which makes no
+mask. Since then:
 
-Run `release_k` (`make signoff` on a clean clone of `6ff733c`, stopped at
-detailed routing, then again at `c431bde` in the same build folder, with
-the GDS checks of `49d9882` run by hand; runs/vdsp_top/release_k.rst) gave
-these results. Neither top is signed off at this commit.
+- every pin shape of each streamed level is drawn on its metal's drawing
+  datatype (flow/draw_pins.py), and flow/check_pin_contact.py checks that
+  each pin shape of the level lies within drawn metal and that every top
+  wire on a partition or SRAM pin meets the macro's own drawn metal;
+- the partition's abstract states each pin's antenna areas as measured on
+  the partition's GDS, stage by stage from the pin's own layer up
+  (doc/integration.rst, Hand-off views), and `make signoff` checks each
+  level's GDS against the antenna rules with the macros' own metal and
+  gates (flow/check_antenna_gds.py);
+- the top's flow ends with a repeater stage on the routed database
+  (flow/vdsp_top/repeaters.tcl): each pin over the slew limit on the
+  extracted layout gets repeaters along its net's routed path, since the
+  centre's congestion takes some incremental routes round a partition.
 
-| level | result (`release_k`) |
-|---|---|
-| partition `vdsp_quad` | SIGNOFF PASS (28 checks); own checks pass; GDS antenna check passes (worst 356.5 against 400 on met3); layout unchanged |
-| release 1.2 top `vdsp_top_12` | SIGNOFF FAIL: antenna (1 net, ring[46] at 691.6 against 400), slew (18 pins at ss, worst 2.402 ns against 1.5 ns, network cells with diodes), record (cell area +2.3%; 4,323 diodes, up to 55 on one net) and frozen, which had run before release 1.1's top existed and passed when run again (`top_12_frozen`); setup +0.596 ns, hold +0.080 ns; flat timing, scan and four-state pass; GDS antenna check 1 net (store_data[121], 437.1 against 400); 1,088 of 1,088 partition pins without drawn contact |
-| release 1.1 top `vdsp_top` | SIGNOFF FAIL: antenna (11 ring hops between partition pins, up to 993.5 against 400 on met3), slew (17 pins at ss, worst 2.816 ns on an 866 um net along the network strip), record (cell area +3.0%); setup +0.260 ns, hold +0.071 ns; DRC and LVS pass; flat timing, scan, four-state, keep-out and network pass (by hand); GDS antenna check 3 nets (3277.7 against 2947.8); 1,088 of 1,088 partition pins without drawn contact |
-
-Every partition pin is streamed on the pin datatype only (69/16 and
-70/16), and the top's wire and the partition's own metal meet only on that
-shape, which reaches no mask, so in the GDS every partition pin of both
-tops is open. The SRAMs' pins are drawn. This follows from the streaming,
-which is the same in every earlier run, so the GDS of `release_j` has it
-too (by reasoning; not measured). The kit's deck
-pin_label_purposes_overlapping_drawing flags the same shapes.
+RESULTS_PLACEHOLDER
 
 ## Release 1.2
 
@@ -54,8 +43,8 @@ which a legal program could stop the input stream for good: a delayed stream
 write now holds loads and stores at issue, so it waits at most six cycles,
 and a sample at a full window drops while a windowed load that the window
 can never satisfy waits at D (doc/design_review.rst, R32 and R33). The frozen
-RTL, bench, flow and sign-off configurations of release 1.1 stay as they
-are. eco/release_1_2.patch changes a copy, and `make r12-final` lays the
+RTL, bench and sign-off configurations of release 1.1 stay as they are, and
+both tops are laid out with one flow. eco/release_1_2.patch changes a copy, and `make r12-final` lays the
 copy out with the top's own flow and floorplan in `build/vdsp_top_12`, with
 the release 1.1 partition, and then runs two rounds of its own on the routed
 top (flow/release_1_2): round 3 buffers partition outputs over the slew
@@ -63,7 +52,7 @@ limit, feeds late clock leaves again, delays the partitions' clock to the
 top registers' mean and removes the repair buffers of network trees that
 stray from their pins; round 4 trims the new clock feeds on round 3's
 extraction, repairs timing where anything misses and places antenna
-diodes. The outline, pins, pin order and ports are held to release 1.1's by
+diodes. The repeater stage of both tops follows round 4. The outline, pins, pin order and ports are held to release 1.1's by
 the [frozen] table of signoff/vdsp_top_12.toml.
 
 Release 1.2 is commit `27cfe5c`, and it was signed off on run `release_j`
