@@ -16,7 +16,9 @@ import odb
 #
 # usage: repeater_points.py DB VIOLATORS OUT
 #   VIOLATORS: one pin a line, instance/pin as sta names it
-#   OUT: one line a cut: net, cut index, x, y (dbu), then the pins beyond it
+#   OUT: one line a cut: net, cut index, x, y (dbu), then the pins beyond it;
+#   OUT with _opens.txt for .tsv: one line a net whose wire misses a pin,
+#   with that pin
 SPACING_UM = 900.0
 SHORTEST_UM = 1200.0   # a path this short is left alone
 SEARCH_UM = 400.0      # how far along the path a cut may move to leave a macro
@@ -146,6 +148,30 @@ def tree_from(edges, root):
     return parent, distance
 
 
+def open_nets(block, dbu):
+    """Signal nets with a standard cell pin that no point of the routed wire
+    lies on (run release_l: two antenna diodes of release 1.2's top left
+    apart by detailed route, which sign-off's routing and LVS find)."""
+    found = []
+    margin = round(0.1 * dbu)
+    for net in block.getNets():
+        if net.getSigType() != "SIGNAL" or net.getWire() is None:
+            continue
+        points = wire_graph(net.getWire())
+        if not points:
+            continue
+        for iterm in net.getITerms():
+            if iterm.getInst().getMaster().isBlock():
+                continue
+            box = iterm.getBBox()
+            reached = any(box.xMin() - margin <= x <= box.xMax() + margin and
+                          box.yMin() - margin <= y <= box.yMax() + margin for x, y in points)
+            if not reached:
+                found.append((net.getName(), f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"))
+                break
+    return found
+
+
 def main():
     db_path, violators_path, out_path = sys.argv[1:4]
     db = odb.dbDatabase.create()
@@ -165,6 +191,12 @@ def main():
         if not (core.xMin() <= x <= core.xMax() and core.yMin() <= y <= core.yMax()):
             return False
         return not any(a <= x <= c and b <= y <= d for a, b, c, d in macros)
+
+    opens = open_nets(block, dbu)
+    with open(out_path.replace(".tsv", "_opens.txt"), "w") as out:
+        for net_name, pin in opens:
+            out.write(f"{net_name}\t{pin}\n")
+            print(f"repeater_points: {net_name}: the routed wire does not reach {pin}")
 
     by_net = defaultdict(list)
     for line in open(violators_path):

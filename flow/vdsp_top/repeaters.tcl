@@ -10,8 +10,11 @@ set ::clock_tree_built 1
 # edge). repair_design works on wire estimates and sees none of them. Here
 # each pin over the limit on the extracted layout gets repeaters on its
 # net's routed path (flow/vdsp_top/repeater_points.py), at most 900 um
-# apart, and each leg is routed again; setup is repaired on the extraction
-# where it misses; antennas and fill follow as in the ECO rounds.
+# apart, and each leg is routed again. A net whose routed wire misses one
+# of its pins is routed again (release 1.2's top in run release_l: two
+# antenna diodes that detailed route had left apart). Setup is repaired on
+# the extraction where it misses; antennas and fill follow as in the ECO
+# rounds.
 set input $::env(TOP_REPEAT_FROM)
 load_stage $input
 read_spef -corner slow $build/spef/[file dirname $input]_slow.spef
@@ -95,7 +98,18 @@ foreach line [split [read $in] \n] {
 }
 close $in
 
-if {[llength $cuts] == 0 && $setup_slack >= 0} {
+# Nets whose routed wire misses a pin are routed again.
+set opens {}
+set in [open [string map {.tsv _opens.txt} $cut_file] r]
+foreach line [split [read $in] \n] {
+  if {$line ne ""} {
+    lappend opens $line
+  }
+}
+close $in
+puts "nets whose wire misses a pin: [llength $opens]"
+
+if {[llength $cuts] == 0 && [llength $opens] == 0 && $setup_slack >= 0} {
   puts "no repeater and no setup miss: the database is written unchanged"
 } else {
   remove_fillers
@@ -172,8 +186,25 @@ if {[llength $cuts] == 0 && $setup_slack >= 0} {
     legalise
   }
 
+  # The missed pin is taken off the net and put back, so that the
+  # incremental global route gives the net a new route and guides.
+  foreach open_net $opens {
+    lassign [split $open_net \t] name pin
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name"
+    }
+    set iterm [find_iterm $block $pin]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $iterm disconnect
+    $iterm connect $net
+    puts "net $name routed again: its wire missed $pin"
+  }
+
   set after [net_signatures $block]
-  set rerouted 0
+  set rerouted [llength $opens]
   dict for {name pins_of} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins_of} continue
     set wire [[$block findNet $name] getWire]
