@@ -29,18 +29,18 @@ vdsp_top,timed_endpoints,20832
 vdsp_top,wire_length_um,2.91585e+06
 vdsp_top_12,bench_fir_block_cycles,34
 vdsp_top_12,bench_load_latency_cycles,5
-vdsp_top_12,cell_area_um2,263792
+vdsp_top_12,cell_area_um2,268437
 vdsp_top_12,core_area_um2,7.28703e+06
 vdsp_top_12,die_area_um2,7.35332e+06
 vdsp_top_12,excepted_endpoints,0
 vdsp_top_12,exceptions,1
-vdsp_top_12,hold_slack_ns,0.067171
+vdsp_top_12,hold_slack_ns,0.081028
 vdsp_top_12,period_ns,12.658
-vdsp_top_12,power_mw,182.618
-vdsp_top_12,setup_slack_ns,0.136664
+vdsp_top_12,power_mw,182.97
+vdsp_top_12,setup_slack_ns,0.675678
 vdsp_top_12,synth_cells,15274
 vdsp_top_12,timed_endpoints,20836
-vdsp_top_12,wire_length_um,2.87892e+06
+vdsp_top_12,wire_length_um,2.86253e+06
 vdsp_top_eco,bench_fir_block_cycles,34
 vdsp_top_eco,bench_load_latency_cycles,5
 vdsp_top_eco,cell_area_um2,262428
