@@ -764,6 +764,23 @@ Runs
    * - run
      - what was run
      - result
+   * - release_m
+     - ``make signoff`` on a clean clone of commit af5ad94, 6 threads, from
+       20:03, at the lowest priority beside release_l
+     - partition SIGNOFF PASS (28 checks), its final DEF and abstract equal
+       to release_l's; release 1.1's routed database equal to release_l's;
+       release 1.2's clock tree one mirrored cell apart from release_l's
+   * - release_l
+     - ``make signoff`` in one clone with release_k's build folder copied
+       in, at cdf3f79, 84bf811 and af5ad94 (6 threads); release 1.1's rounds
+       3 and 4 and the repeater stage of release 1.2 again by hand at
+       b1f567e and eaeee6f; sign-off, own checks and ``signoff run
+       --release`` by hand (runs/vdsp_top/release_l.rst)
+     - SIGNOFF PASS for vdsp_quad (28 checks), vdsp_top (30) and
+       vdsp_top_12 (30, with ``--record``), and ``signoff run --release``
+       passes for each (29, 31 and 32 checks); own checks pass but the GDS
+       antenna check (1 net on release 1.1's top, 2 on release 1.2's) and
+       release 1.2's view comparisons, which were not run
    * - release_k
      - ``make signoff`` on a clean clone of commit 6ff733c (the partition's
        abstract with 0.06 um2 inputs and no diffusion), stopped in detailed
@@ -904,15 +921,12 @@ flat            ``shift``       +22.14 / +0.264 not run         +23.41 / +0.059 
 Pending items
 ~~~~~~~~~~~~~
 
-Every sign-off check of both levels of release 1.1 passes in the clean runs
-release_h and release_i, and of every level of release 1.2 in release_j, and flat
-timing passes with skew within 0.8 ns at both corners. Those layouts break
-the antenna rule in their GDS, which the abstract then in use hid from
-``check_antennas``. With the present abstract, release 1.2's top of run
-release_k misses the antenna rule on one net and the slew limit on 18
-pins, and no partition pin of it has drawn contact (rows
-``vdsp_top_12:*``, ``top_12_pin_contact`` and ``top_12_gds_antenna`` of
-``signoff/pending``, runs/vdsp_top/release_k.rst). One more item is open,
+In run release_l every sign-off check of every level passes on layouts
+whose pins are drawn and pass the pin contact check; the GDS antenna check
+misses one net on release 1.1's top and two on release 1.2's (rows
+``top_gds_antenna`` and ``top_12_gds_antenna`` of ``signoff/pending``,
+runs/vdsp_top/release_l.rst), and no clean-checkout run of the present
+commit has been made. One sign-off item is open,
 whose reason is the sign-off command's.
 
 .. list-table::

@@ -117,3 +117,4 @@ r12_late_2,vdsp_top_12,make r12-final with the rounds split into three scripts,0
 r12_late_3,vdsp_top_12,make r12-final with the committed rounds 3 and 4 (copy of the build folder),0.137,0.000,0.067,,0,263790,"6 threads, 20:07 to 20:20; feeds from the leaves' own tap trimmed by two clkbuf_2 each in round 4; top_12 SIGNOFF PASS (31 checks, --record); flat skew 0.677/0.244 ns, views within 0.019 ns of flat (broadcast_data, move_data), network 80 of 80 trees, scan, four-state, keep-out and floorplan pass; signoff run --release (top_12_release): SIGNOFF PASS (32 checks)"
 release_j,all,make signoff on a clean clone of 27cfe5c (release 1.2),0.137,0.000,0.067,0,0,263792,"6 threads, 22:08 to 01:41, exit 0, steps in three groups (flow/signoff.sh); SIGNOFF PASS vdsp_quad (28), vdsp_top (30), vdsp_top_12 (31); every own check passes at each level (release 1.2: flat skew 0.677/0.244 ns, views within 0.019 ns of flat, top views within 0.034 ns); final DEF and netlist equal to release_i (partition, release 1.1 top) and r12_late_3 (release 1.2 top); signoff run --release passes for each level (quad_release, top_release, top_12_release); runs/vdsp_top/release_j.rst"
 release_k,all,make signoff at 6ff733c (stopped in detailed route) and again at c431bde in the same clone,0.596,0.000,0.080,0,0,269980,"6 threads, 12:10 and 14:09; partition SIGNOFF PASS (28), GDS antenna pass; first draw: 4,040 diodes, setup -28.35 ns at global route (broadcast_data[6]), stopped; second draw, release 1.2 top: 1,409 jumpers and 2,425 diodes at global route, 1 antenna net left (ring[46]), 18 slew pins at ss, setup +0.596 ns, hold +0.080 ns, top_12 SIGNOFF FAIL (antenna, electrical, record, frozen; frozen passes when run again); flat timing pass (skew 0.592/0.212 ns); GDS antenna 1 net; 0 of 1,088 partition pins with drawn contact; release 1.1 top: setup +0.260 ns, hold +0.071 ns, 11 antenna nets (ring hops), 17 slew pins at ss, top_full SIGNOFF FAIL (antenna, electrical, record), GDS antenna 3 nets; runs/vdsp_top/release_k.rst"
+release_l,all,make signoff in one clone (release_k build copied) at cdf3f79 / 84bf811 / af5ad94; rounds 3-4 and repeaters by hand at b1f567e / eaeee6f,0.240,0.000,0.080,0,0,267114,"6 threads; partition SIGNOFF PASS (28), pins drawn, GDS antenna and pin contact pass; release 1.1 top (third draw, rounds 3 and 4, 9 repeaters, 3,595 diodes): top_full SIGNOFF PASS (30), setup +0.240 ns, hold +0.080 ns, flat timing setup +0.241 ns hold +0.080 ns skew 0.519/0.182 ns, views worst 0.033 ns, top views 0.013 ns, network 80/80, scan, four-state, keep-out pass; release 1.2 top (9 repeaters, 2 open diode nets routed again, 3,849 diodes): top_12 SIGNOFF PASS (30, with --record), setup +0.676 ns, hold +0.081 ns; runs/vdsp_top/release_l.rst"

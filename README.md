@@ -33,7 +33,29 @@ mask. Since then:
   extracted layout gets repeaters along its net's routed path, since the
   centre's congestion takes some incremental routes round a partition.
 
-RESULTS_PLACEHOLDER
+Run `release_l` (`make signoff THREADS=6` in one clone, three times, at
+`cdf3f79`, `84bf811` and `af5ad94`, with release_k's build folder copied in
+so that stages ran again only where their inputs changed; then the stages
+that later commits changed, run by hand; runs/vdsp_top/release_l.rst) gave
+these results. The design is not signed off: no `make signoff` has been
+run from a clean checkout of the present commit, the GDS breaks
+the antenna rule on one net of release 1.1's top and two of release 1.2's
+(pending rows `top_gds_antenna` and `top_12_gds_antenna`), and release
+1.2's view comparisons were not run. Each of those nets ends on a
+partition pin whose cells join it only above the pin's layer (9 inputs and
+15 outputs), which no single antenna area in the abstract can describe at
+every stage; a diode or buffer on the top's side beside each such pin is
+the next step.
+
+From the project's root with that build folder, `signoff run --release`
+passes for each level (`quad_release`, 29 checks; `top_release`, 31;
+`top_12_release`, 32).
+
+| level | result (`release_l`) |
+|---|---|
+| partition `vdsp_quad` | SIGNOFF PASS (28 checks, `quad_full`); GDS antenna check passes (worst 356.5 against 400 on met3); all 301 pin shapes within drawn metal; scan shift and floorplan check pass; layout unchanged |
+| release 1.1 top `vdsp_top` | SIGNOFF PASS (30 checks, `top_full`): setup +0.240 ns at ss, hold +0.080 ns at ff, 3,595 diodes and 9 repeaters; own checks: scan shift, four-state, flat timing (setup +0.241 ns, hold +0.080 ns, flop skew 0.519 and 0.182 ns), both view comparisons (worst 0.033 and 0.013 ns), keep-out, network (80 of 80 trees) and the floorplan checks pass, every pin shape lies within drawn metal and all 1,204 macro pins have drawn contact; the GDS antenna check finds **1 net** (net7683 at `_18647_/A2` on met3, 3244.3 against 2956.4, a partition input whose cells join only through met4) |
+| release 1.2 top `vdsp_top_12` | SIGNOFF PASS (30 checks, `top_12`, run with `--record`): setup +0.676 ns at ss, hold +0.081 ns at ff, 3,849 diodes and 9 repeaters; own checks: scan shift, four-state, flat timing (setup +0.486 ns, hold +0.081 ns, flop skew 0.635 and 0.242 ns), keep-out, network (80 of 80) and the floorplan check pass, every pin shape lies within drawn metal and all 1,204 macro pins have drawn contact; the view comparisons were not run; the GDS antenna check finds **2 nets** (store_data[174] and [234] on met3, 517.3 and 454.9 against 400, partition outputs whose drivers join only through met4) |
 
 ## Release 1.2
 
@@ -152,7 +174,8 @@ sign-off command's one view a corner for the partition.
 ## Targets and results
 
 Figures are from run `release_h` (`make signoff` on a clean clone of
-`86cd7d4`) unless another run is named.
+`86cd7d4`) unless another run is named; `release_l` is described under
+Present state.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -165,19 +188,19 @@ Figures are from run `release_h` (`make signoff` on a clean clone of
 | partition outline | rectangle, at most 2:1, 50% start | 408.065 x 756.37 um (1.85:1), 308,648 um2 against the goal of 308,700; 50.13% of the core at the floorplan (cells with scan flops, taps excluded; pass within 1 point) | `release_h`; utilization `release_i` |
 | top global route | no overflow | 0 overflows after 47 congestion iterations | `release_h` |
 | top global route within 10 congestion iterations, three draws | no overflow | **not met**: 37 to 60 iterations in every route of the centre; six trials in `centre_trials.rst` all used 60 | `release_h`, `r11_A` to `r11_wide` |
-| top detailed route, DRC, LVS, antennas | clean | clean (0 router violations, 0 antenna nets) with the former abstract; **not met** with the present one: release 1.1's top 11 antenna nets (ring hops, up to 993.5 against 400), release 1.2's top 1 (ring[46], 691.6 against 400); DRC and LVS clean | `release_h` (`top_full`); `release_k` (`top_full`, `top_12`) |
-| antennas on the merged GDS, macros' own metal and gates | clean | **not met**: release_j's layouts 9 and 5 nets (a measurement of their GDS); in `release_k` release 1.1's top 3 nets (3277.7 against 2947.8), release 1.2's 1 net (437.1 against 400); partition clean | `release_k` (flow/check_antenna_gds.py) |
-| drawn contact at every macro pin | every pin | **not met**: 0 of 1,088 partition pins, 116 of 116 SRAM pins (release 1.2's top) | `release_k` (flow/check_pin_contact.py) |
-| top setup and hold | no violation | +0.063 ns setup at ss, +0.070 ns hold at ff (both modes; typical SRAM view with derates, estimate for SRAM paths) | `release_h` (`top_full`) |
-| top clock-pin slew at tt | at most 150 ps | 145.40 ps | `release_h` (`top_full`) |
-| top port-register skew at ss | at most 0.5 ns | 0.226 ns | `release_h` (`top_full`) |
-| top IR drop, power | 2% | 0.349% (6.29 mV); 182.90 mW at tt (6 mW for each SRAM assumed, estimate) | `release_h` (`top_full`) |
-| flat timing, both levels routed | no violation | setup +0.063 ns at ss, hold +0.070 ns at ff (typical SRAM view with derates, estimate for SRAM paths); broadcast +2.306 ns at ss; 8 of 96 boundary rows over their budget split (ring hops 1 to 2 and 3 to 0, +1.088 ns and +1.980 ns of slack) | `release_h` |
-| skew, all flops of both levels | at most 0.8 ns | 0.619 ns at ss, 0.218 ns at ff | `release_h` |
-| partition views against flat timing | within 0.1 ns on every boundary group | met: 22 of 22 groups at ss and ff in both modes, worst -0.073 ns (`scan_in` setup at ss) | `release_h` (`make flat-views`) |
-| top hand-off views against the top's timing | within 0.1 ns on every port group | met: 14 of 14 groups, worst -0.013 ns (`m_axis_tready` setup at ss) | `release_h` (`make flat-views`) |
-| broadcast and move nets | no longer than their pins' spread needs | 80 net trees within 1.25 times their pins' spanning tree plus 50 um | `release_h` (`make top-network`) |
-| one `make signoff` from a clean checkout | SIGNOFF PASS at every level, own checks pass | met at `27cfe5c` (`release_j`), whose GDS breaks the antenna rule; **not met** at the present commit (`release_k`) | `release_j`, `release_k` |
+| top detailed route, DRC, LVS, antennas | clean | clean at both tops: 0 router violations, 0 antenna nets, DRC and LVS pass (LVS takes partitions and SRAMs as black boxes) | `release_l` (`top_full`, `top_12`) |
+| antennas on the merged GDS, macros' own metal and gates | clean | **not met**: the partition clean; release 1.1's top 1 net (net7683, 3244.3 against 2956.4 on met3), release 1.2's top 2 nets (store_data[174] and [234], 517.3 and 454.9 against 400 on met3); in `release_k` 3 and 1 nets, in release_j's layouts 5 and 9 | `release_l` (flow/check_antenna_gds.py) |
+| pin shapes within drawn metal; drawn contact at every macro pin | every pin | met at both tops and the partition: every pin shape of each level within drawn metal (301 in the partition, 988 in each top), 1,204 of 1,204 macro pins with drawn contact; the fault run fails | `release_l` (flow/check_pin_contact.py) |
+| top setup and hold | no violation | release 1.1: +0.240 ns setup at ss, +0.080 ns hold at ff; release 1.2: +0.676 ns and +0.081 ns (both modes; typical SRAM view with derates, estimate for SRAM paths) | `release_l` (`top_full`, `top_12`) |
+| top clock-pin slew at tt | at most 150 ps | release 1.1: 145.57 ps; release 1.2: 138.67 ps | `release_l` |
+| top port-register skew at ss | at most 0.5 ns | release 1.1: 0.228 ns; release 1.2: 0.306 ns | `release_l` |
+| top IR drop, power | 2% | release 1.1: 0.350%, 183.15 mW at tt; release 1.2: 0.349%, 182.97 mW at tt (6 mW for each SRAM assumed, estimate) | `release_l` |
+| flat timing, both levels routed | no violation | release 1.1: setup +0.241 ns at ss, hold +0.080 ns at ff; release 1.2: setup +0.486 ns, hold +0.081 ns (typical SRAM view with derates, estimate for SRAM paths) | `release_l` (`make flat-timing`) |
+| skew, all flops of both levels | at most 0.8 ns | release 1.1: 0.519 ns at ss, 0.182 ns at ff; release 1.2: 0.635 ns at ss, 0.242 ns at ff | `release_l` |
+| partition views against flat timing | within 0.1 ns on every boundary group | release 1.1: met, 88 timed groups of 96 at ss and ff in both modes, worst -0.033 ns (`scan_out` setup at ss); release 1.2: **not run** in `release_l` (its make target set off a new synthesis of that top, which was stopped) | `release_l` (`make flat-views`) |
+| top hand-off views against the top's timing | within 0.1 ns on every port group | release 1.1: met, 56 of 56 groups, worst -0.013 ns (`m_axis_tready` setup at ss); release 1.2: **not run** in `release_l` | `release_l` (`make flat-views`) |
+| broadcast and move nets | no longer than their pins' spread needs | 80 of 80 net trees within 1.25 times their pins' spanning tree plus 50 um at both tops | `release_l` (`make top-network`) |
+| one `make signoff` from a clean checkout | SIGNOFF PASS at every level, own checks pass | **not met**: not run at the present commit. A clean clone of `af5ad94` (run `release_m`) rebuilt the partition's final DEF and abstract and release 1.1's routed and round-2 databases byte for byte as in `release_l`; release 1.2's clock tree came out one mirrored cell apart, so its later stages are another draw | `release_l`, `release_m` |
 | partition size | about 18,000 cells | 18,135 synthesised at `REGISTER_COUNT` 4; 19,084 placed with taps and buffers | `release_h` |
 | top's own logic | about 13,000 cells | 15,298 synthesised | `release_h` |
 | top outline | square | 2711.70 um side, 7.353 mm2 | `release_h` |
@@ -222,7 +245,7 @@ sky130A kit under `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
                        # timing views against flat timing, keep-out on the GDS, network net
                        # lengths, floorplan checks, antenna and pin contact checks on the GDS,
                        # then the release 1.2 top and its checks
-    make top-antenna   # antenna rules on the merged GDS with the macros, and macro pin contact
+    make top-antenna   # antenna rules on the merged GDS with the macros, and pin contact
     make flat-views    # both levels' timing views against flat and top timing (after flat-timing)
     make handoff       # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, pin tables
     make r12-final     # the release 1.2 top from the patched sources (build/vdsp_top_12)
@@ -271,33 +294,31 @@ and routing results depend on the thread count.
 
 ## Open items
 
-- Partition pins are streamed on the pin datatype only, so no partition pin
-  of either top has drawn contact with the partition's own metal (run
-  `release_k`, flow/check_pin_contact.py). Drawing each pin shape on its
-  metal's drawing datatype in both levels' GDS would close them, and sign-off
-  and the GDS checks would then have to run again. Not done in this change.
-- With 0.06 um2 on every partition input and no diffusion on its outputs,
-  the top's global route meets about 1,500 antenna violations; jumpers
-  clear about half and one round of diodes puts in about 2,400 (run
-  `release_k`); the rounds after routing bring release 1.2's top to 4,323,
-  up to 55 on one net. Nets that join two partition pins with no top cell between
-  them (the ring) have no driver in the top's eyes, and diodes alone did
-  not clear ring[46]. The diodes at the centre load network nets past the
-  slew limit. A buffer beside each partition input would shorten those
-  nets; it is not yet a stage of the flow.
-- The GDS antenna check (flow/check_antenna_gds.py) counts the partition's
-  pin shapes as metal, as the mask must have them; with the pins as they
-  are streamed, the top's wires and the partitions' nets are apart.
-- The 0.06 um2 on a partition input is not a bound where the cells inside
-  join the pin only through a higher metal: on the pin's own layer the GDS
-  then has no partition gate at all, and the top's gate alone carries the
-  top's metal. Release 1.1's top of run `release_k` has three such nets on
-  met3 (net7636 at `_18812_/B`, 3277.7 against 2947.8; the top's gate
-  0.2475 um2 with two diodes), which `check_antennas` passes with the
-  abstract's 0.06 um2 added. An abstract that states a gate only where one
-  joins at the pin's layer would need the partition's wiring layer by
-  layer; it is not written yet.
-- The clock-pin slew passes with 4.6 ps to spare (145.40 ps), and the flow's ECO limit
+- The cluster's centre has no routing to spare, and the incremental routes
+  after each repair take some nets round a partition: in the second draw of
+  run `release_l`, 120 signal nets of release 1.1's top ran over 500 um longer than their
+  pins' half perimeter, and repair then strung buffers along such detours
+  (13 buffers joining two cells 37 um apart in release 1.2's top). Rounds 3
+  and 4 take out network trees that stray, and the repeater stage mends the
+  slew at the end of a detour; neither removes the detours themselves.
+- The partition's abstract states one gate area and one diffusion area a
+  pin for every stage, since the installed `check_antennas` reads no
+  `LAYER` on them. Its gate area allows for the partition's own metal only
+  where the top's net brings at least the diffusion that the partition
+  joins above the pin's layer (flow/vdsp_quad/lef_antenna.py); the merged
+  GDS check measures every net in full.
+- Both tops hold thousands of antenna diodes (release 1.1: 3,595, up to 44
+  on one net, `release_l`), placed by the global route's repair and the
+  rounds; most guard top nets whose long met3 and met4 wires have only a
+  buffer's gate on them.
+- Release 1.2's clock tree stage gave one mirrored cell more in a clean
+  clone of `af5ad94` (run `release_m`) than in `release_l` from the same
+  placed database, so release 1.2's top is not repeated exactly from one
+  clone to the next; release 1.1's top and the partition were.
+- Rounds 3 and 4 (flow/release_1_2) were written on release 1.2's top of
+  run `r12` and now follow round 2 at both tops; only `release_l`'s third
+  draw of release 1.1's top has been through them.
+- The clock-pin slew passes with 4.4 ps to spare on release 1.1's top (145.57 ps, `release_l`), and the flow's ECO limit
   (0.24 ns at ss) is set from the ratio of the slow to the typical corner in
   one run.
 - The cluster's centre has little routing margin. Every global route of it
